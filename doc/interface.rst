@@ -1,0 +1,372 @@
+Contagem-CAE interface specification
+====================================
+
+Contagem-CAE labels every pixel of the inspector's 32-pixel stream with the
+8-bit region ID of the care area it falls in and with that region's 24-bit
+bright/dark threshold pair. This document gives everything that can be seen at
+the ports and registers of ``cae_top`` and of the lane partition ``cae_lane``,
+with enough detail to verify the design from it. Sizes and the floorplan are
+derived in the plan (doc/plan.rst).
+
+Clocks, resets and modes
+------------------------
+
+============== ============ =========== ========= ===============================================
+port           direction    func        shift     notes
+============== ============ =========== ========= ===============================================
+``clk``        in           8.47 ns     40 ns     core clock of every lane and top unit
+``rst_n``      in           low active            core reset
+``ring_clk``   in           25 ns       40 ns     register ring, asynchronous to ``clk``
+``ring_rst_n`` in           low active            ring reset
+``test_mode``  in           0           1         holds clock gates open, resets follow their pins
+``scan_en``    in           0           1         shift enable of every scan flop
+============== ============ =========== ========= ===============================================
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer of its own clock (``cae_reset_sync``). A reset is said to *end*
+at the second rising edge of its clock after the pin rises. The logic takes
+its first transfer on the third edge, so a beat, frame or response that is
+on the pins in the first cycle after the reset ends is taken.
+
+Each reset must be held low for at least 200 ns. That covers 23 core cycles
+and 8 ring cycles, so both synchronizers and every two-flop synchronizer of
+the handshakes see it. The two resets may be asserted alone or together, in
+any order and overlap.
+
+While a reset is low, no port behind it accepts a transfer. In core reset
+``fetch_req_valid``, ``fetch_rsp_ready`` and ``pix_out_valid`` are 0 and pixel
+beats on the pins are dropped. In ring reset ``ring_out_frame`` and
+``ring_out_data`` are 0 and ring bytes are dropped.
+
+=============== ======================================================= =================================================
+reset           clears                                                  keeps
+=============== ======================================================= =================================================
+``rst_n``       lanes (pipeline valids, decoder, FIFO, expander,         SRAM contents, the core's snapshot register,
+                error flags, shadow-full flags, bank select to bank     the core's synchronizers of ring requests
+                0 active), sequencer (expected swath, swath count,
+                ready, fill), fetch port, arbiter, spine hops,
+                stations' valids and markers, the core's copy of the
+                configuration, the core's acknowledge flops
+``ring_rst_n``  ring node (pass-through register, frame decoder,        hold registers, the ring's synchronizers of core
+                staging registers, sticky flags, snapshot copy),        acknowledges
+                ring request flops; sets ``CORE_RESET``
+=============== ======================================================= =================================================
+
+A core reset alone leaves the ring working, and the ring's ``CORE_RESET``
+flag is set, so that the host commits again. A ring reset alone leaves the
+pixel path working on the maps that it has. A commit that is pending when the
+core is reset is taken by the core after its reset ends, since the hold
+registers keep their value. A ring reset withdraws a pending commit or
+snapshot: if the core has not yet taken it, it never will.
+
+Pixel path
+----------
+
+Tap ``k`` (0 to 3, north to south) occupies bits ``[96k+95:96k]`` of a pixel
+bus, and pixel ``j`` (0 to 7, in line order) of the tap lies at
+``[96k+12j+11:96k+12j]``. Region and threshold buses are ordered alike, with
+8 and 24 bits for each pixel.
+
+======================== ====== ======== =====================================================
+port                     dir    width    meaning
+======================== ====== ======== =====================================================
+``pix_in_valid``         in     4        a beat of 8 pixels on tap k
+``pix_in_data``          in     384      12-bit pixels
+``pix_in_line_start``    in     4        first beat of a line
+``pix_in_line_end``      in     4        last beat of a line
+``pix_in_swath_start``   in     4        first beat of a swath (also a line start)
+``pix_in_swath_end``     in     4        last beat of a swath (also a line end)
+``pix_out_valid``        out    4        the beat on tap k
+``pix_out_pixel``        out    384      the pixels, unchanged
+``pix_out_region``       out    256      8-bit region ID of each pixel
+``pix_out_threshold``    out    768      ``{dark[11:0], bright[11:0]}`` of each pixel
+``pix_out_line_start``   out    4        marker of the beat, delayed with it
+``pix_out_line_end``     out    4
+``pix_out_swath_start``  out    4
+``pix_out_swath_end``    out    4
+======================== ====== ======== =====================================================
+
+The stream is valid-only: there is no ready, and the block never stalls it.
+A beat that is on the west pins in cycle n is on the east pins in cycle n + 6,
+on every tap and whatever the gaps. Markers count only with valid, and an
+output marker is 0 when its ``pix_out_valid`` is 0. In a cycle without a
+valid beat, ``pix_out_pixel``, ``pix_out_region`` and ``pix_out_threshold``
+of that tap hold the values of the tap's last valid beat. These data outputs
+are not reset.
+
+The front end drives the four taps in step: valid and all markers are equal
+on every tap in every cycle, and only the pixel data differ. A line is a
+whole number of beats, at least 8 (64 pixels). A swath is a sequence of
+lines between a swath start and a swath end. Between swaths the front end
+sends at least 64 cycles without a valid beat. Before the first swath after
+a core reset it waits for ``READY`` (see `Register ring`_).
+
+A beat is *mapped* when the lane's map covers it: each pixel then carries the
+region of its run and that region's record from the active threshold bank. An
+*unmapped* beat carries region 0 and threshold pair 0 on all 8 pixels. Beats
+are unmapped in these cases, each of which sets a lane error flag:
+
+============ ========= ====================================================================================
+flag         bit       set by
+============ ========= ====================================================================================
+underrun     0         a beat reaches past the current run and the lane has no next run for it
+marker       1         a line-end beat whose pixel 7 is not the end of a line-end run; a line-end run that
+                       ends anywhere else than on pixel 7 of a line-end beat; a valid beat between swaths;
+                       a swath start inside a swath
+code         2         the decoder reads a code with opcode 3, a run shorter than 16 pixels, an end of
+                       line with no run before it in its line, or a repeat with no line before it in its die
+missed       3         a swath starts and the lane holds no map swapped in since the previous swath ended
+============ ========= ====================================================================================
+
+The beat that sets underrun or marker, and every later beat of the same swath,
+is unmapped. A swath that is missed is unmapped from its first beat. A code
+error stops the decoder for the rest of the swath, so the beats after the last
+good run underrun. The decoder reads ahead of the pixels, so a code error can
+be flagged for a code that lies up to ``LOOKAHEAD_DEPTH`` + 4 codes beyond the
+last code that the swath uses. A valid beat between swaths passes unmapped.
+A swath start inside a swath begins a new swath, which is missed.
+
+The flags of a lane are levels. Each is set for the rest of its swath and for
+the gap after it, and is cleared when the lane's next swath starts or by a
+core reset. The ring keeps sticky copies of them.
+
+Care-area maps
+--------------
+
+Run-code bank
+~~~~~~~~~~~~~
+
+The map of one die, for one swath and one tap, is a list of 32-bit codes at
+word addresses 0 to 511 of the lane's run-code bank.
+
+======== ========== ========================================================================
+bits     field      meaning
+======== ========== ========================================================================
+31:30    opcode     0 run, 1 end of line, 2 repeat, 3 unused (code error)
+29       die_end    end of line and repeat: the die ends after this line
+28:24    reserved   written 0, ignored
+23:16    region     run: region ID; ignored otherwise
+15:0     count      run: length in pixels, at least 16; repeat: N; ignored for end of line
+======== ========== ========================================================================
+
+Decoding starts at address 0 when the maps are swapped in. A run gives
+``count`` pixels of ``region``. An end of line closes the line that the runs
+since the previous line end (or since the die start) have built. A repeat
+with count N plays the previous line N more times, and N = 0 plays it no
+more. A repeat that follows a repeat plays the same line again. After an end
+of line or a repeat whose die_end bit is 1, and after every replay that the
+repeat asks for, decoding continues at address 0 for the next die. Otherwise
+it continues at the next address. Addresses wrap from 511 to 0.
+
+For example, a die of 2,000 lines of four runs each is coded in six words:
+
+======= ============== ==================================================
+address code           meaning
+======= ============== ==================================================
+0       ``0x00050010`` run of 16 pixels, region 5
+1       ``0x00070020`` run of 32 pixels, region 7
+2       ``0x00050010`` run of 16 pixels, region 5
+3       ``0x00090040`` run of 64 pixels, region 9
+4       ``0x40000000`` end of line (128 pixels, 16 beats)
+5       ``0xA00007CF`` repeat 1,999 times, then the die ends
+======= ============== ==================================================
+
+The decoder replays a line by going back to its first code when it reads the
+end of line, so the repeat is read only once. Each jump costs one cycle of
+code reading. A line of at least 64 pixels has at most four runs, so even the
+first pass of a line (four runs, end of line, repeat and the jump) takes seven
+code cycles against its eight beats, and the decoder keeps ahead of the
+pixels at every depth from 16 to 48 (doc/plan.rst derives this).
+
+Threshold bank
+~~~~~~~~~~~~~~
+
+Word r (0 to 255) of the threshold bank is the record of region r: bright
+threshold in bits 11:0, dark threshold in bits 23:12, and bits 31:24 unused.
+``pix_out_threshold`` carries bits 23:0 of the record.
+
+Swaths, fills and swaps
+-----------------------
+
+Each lane has two run-code banks and two threshold banks. In each pair one
+bank is active, read by the lane, and one is shadow, written by fills. After
+a core reset bank 0 of each pair is active. A swap exchanges both pairs at
+once in all four lanes, and the lanes then decode from address 0 of their new
+active run-code bank.
+
+The host commits each swath's configuration over the ring, tagged with the
+swath's 16-bit number. The core takes a commit only while the shadow banks
+are free, which means that the last fill was swapped in, or was passed by its
+swath and has drained every response and write. Until then the commit stays
+pending, and a further commit sets ``OVERRUN`` and is dropped. The first
+commit taken after a core reset sets the sequencer's next swath number to its
+tag. Each swath start then advances that number by one.
+
+A taken commit starts a fill of all four lanes' shadow banks from frame
+memory (`Fetch port`_). When every shadow bank is full, the sequencer swaps
+if the fill's tag equals the next swath number, no swath is running, and
+either no swath has started since the core reset or at most 32 cycles have
+passed since the last swath-end beat was on the west pins. A swap reaches all
+lanes together and they are primed well within the 64 idle cycles. A fill
+that is complete when the last beat of the previous swath is on the west pins,
+or up to 8 cycles later, is always swapped in for the next swath. A fill
+whose last response beat is taken 40 cycles or more after that beat is never
+swapped in for that swath. In between either may happen.
+
+A fill is *passed* when a swath starts whose number equals its tag and it has
+not been swapped in. All four lanes then flag that swath as missed, the
+passed fill is never used, and the host commits again for a later swath. A
+fill whose tag is later than the next swath number waits for its swath.
+
+``READY`` is 1 from a swap until the next swath start. The front end starts
+the first swath after a core reset only once ``READY`` is 1. Counted from the
+cycle in which the fetch port takes the last response beat of the fill,
+``READY`` reaches the core's status within 40 cycles and the ring's status
+register within 5 more ring cycles.
+
+Fetch port
+----------
+
+======================== ====== ======= ================================================
+port                     dir    width   meaning
+======================== ====== ======= ================================================
+``fetch_req_valid``      out    1       a request, held until taken
+``fetch_req_ready``      in     1       the controller takes the request
+``fetch_req_addr``       out    32      byte address, a multiple of 8
+``fetch_req_len``        out    8       number of 64-bit beats, less one
+``fetch_rsp_valid``      in     1       a response beat
+``fetch_rsp_ready``      out    1       the port takes the beat
+``fetch_rsp_data``       in     64      word 2i in bits 31:0, word 2i + 1 in bits 63:32
+``fetch_rsp_last``       in     1       last beat of a request
+======================== ====== ======= ================================================
+
+Both channels are valid/ready: a transfer
+happens in a cycle where valid and ready are both 1, and the sender holds its
+values until then. ``fetch_req_valid`` comes straight from a register. The
+port has one request outstanding at a time, and the controller answers it with
+``fetch_req_len`` + 1 beats in address order. The port may hold
+``fetch_rsp_ready`` low in any cycle.
+
+A fill makes eight requests, two for each lane, in an order that is free:
+256 beats (``fetch_req_len`` = 255) from the lane's run-map base for its
+run-code bank, and 128 beats (127) from its threshold-table base. Bits 2:0 of
+a base are ignored. Word w of a request is written to address w of the bank.
+
+A response beat with ``fetch_rsp_last`` different from the port's own count,
+or a beat with no request outstanding, sets ``FETCH_ERROR``. The port counts
+the beats itself, and drops a beat with no request outstanding.
+
+The frame-memory controller's fetch channel is reset by the same ``rst_n``, so
+no response to a request from before a core reset arrives after it.
+
+Register ring
+-------------
+
+======================= ====== ======= ============================================
+port                    dir    width   meaning
+======================= ====== ======= ============================================
+``ring_in_data``        in     8       byte from the previous node
+``ring_in_frame``       in     1       first byte of a frame
+``ring_out_data``       out    8       byte to the next node
+``ring_out_frame``      out    1
+======================= ====== ======= ============================================
+
+All four ports are timed on ``ring_clk``. Every byte passes to the outputs one
+ring cycle after it arrives. A frame is four bytes on consecutive cycles, the
+first with ``ring_in_frame`` at 1. A frame bit inside a frame starts a new
+frame, and the node ignores the rest of the old one.
+
+====== ================================================================================
+byte   content
+====== ================================================================================
+0      bits 7:6 operation (1 write, 2 read, 0 and 3 pass unchanged), bits 5:0 node address
+1      register address
+2      write data; for a read, this node puts the register's value here
+3      response: this node sets bit 0 (taken), and bit 1 for an address outside the map
+====== ================================================================================
+
+The node's address is 5 (parameter ``RING_NODE``). A frame to any other node
+passes unchanged. A write takes effect at the edge that passes byte 2, and a
+read returns the value at that same edge. A read of a register in the cycle
+in which hardware changes it returns the old or the new value; which one is
+free. A write to a read-only register, or to an address outside the map,
+changes nothing.
+
+==================== ========== ======= ===========================================================
+address              name       access  content
+==================== ========== ======= ===========================================================
+``0x00 + 8k + i``    RUN_BASE   RW      byte i (0 = least significant) of lane k's run-map base
+``0x04 + 8k + i``    THR_BASE   RW      byte i of lane k's threshold-table base
+``0x20``, ``0x21``   SWATH_TAG  RW      tag of the next commit, low and high byte
+``0x22``             COMMIT     W       any write commits; reads 0
+``0x23``             SNAPSHOT   W       any write requests a copy of the swath count; reads 0
+``0x24``, ``0x25``   SWATH_CNT  R       swath starts since the core reset, from the last snapshot
+``0x26``             STATUS     R       bit 0 READY, 1 COMMIT_PENDING, 2 SNAPSHOT_PENDING, 3 FILL_BUSY
+``0x27``             FLAGS      R/W1C   bit 0 OVERRUN, 1 CORE_RESET, 2 FETCH_ERROR
+``0x28``             LANE_ERR0  R/W1C   lane 0 flags in bits 3:0, lane 1 in bits 7:4
+``0x29``             LANE_ERR1  R/W1C   lane 2 flags in bits 3:0, lane 3 in bits 7:4
+``0x2A``             ID         R       ``0xCA``
+==================== ========== ======= ===========================================================
+
+Addresses 0x00 to 0x21 are staging registers, reset to 0, and reads return
+what was written. A write to COMMIT while no commit is pending copies them
+into the hold registers in that ring cycle and raises the commit request.
+The core takes the commit once its shadow banks are free, copies the hold
+registers in one core cycle and acknowledges. ``COMMIT_PENDING`` is 1 from the
+commit until the acknowledge has returned and fallen again. A write to COMMIT
+while it is 1 sets ``OVERRUN`` and changes nothing else. Ring writes never
+wait, and a write to the staging registers during a fill has no effect on it.
+
+SNAPSHOT works alike with its own request: the core keeps a copy of its swath
+count that follows the count while no snapshot is pending and holds still
+while one is, and the ring copies it into SWATH_CNT when the acknowledge
+arrives. A SNAPSHOT write while ``SNAPSHOT_PENDING`` is 1 sets ``OVERRUN``.
+
+FLAGS and LANE_ERR bits are sticky: hardware sets them, and writing 1 to a
+bit clears it. If hardware sets a bit in the cycle in which it is cleared, it
+stays set. ``CORE_RESET`` is set while the core is in reset, after a ring
+reset, and is cleared by writing 1. ``FETCH_ERROR`` and the lane flags are
+set from synchronized core levels. READY and FILL_BUSY are synchronized core
+levels. ``FILL_BUSY`` is 1 from the core taking a commit until its fill has
+written every word.
+
+Write spine and sequencer (lane ports)
+--------------------------------------
+
+The lane ``cae_lane`` has the pixel ports of one tap (``pix_in_*`` and
+``pix_out_*`` with widths 1, 96, 64 and 192), ``clk``, ``rst_n``,
+``test_mode``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]`` and these. Its
+``rst_n`` comes from the top's synchronizer and is timed at the lane as a
+synchronous input.
+
+================= ====== ======= ===============================================================
+port              dir    width   meaning
+================= ====== ======= ===============================================================
+``wr_valid``      in     1       a write to a shadow bank of this lane
+``wr_bank``       in     1       0 run-code bank, 1 threshold bank (address bits 7:0)
+``wr_addr``       in     9       word address
+``wr_data``       in     32      word
+``wr_last``       in     1       last write of the fill to this bank: it sets the bank's full flag
+``seq_swap``      in     1       one-cycle pulse: swap both pairs and decode from address 0
+``seq_clear``     in     1       one-cycle pulse at the start of a fill: clear both full flags
+``seq_idle``      out    1       the lane is between swaths
+``seq_full``      out    2       bit 0 run-code shadow full, bit 1 threshold shadow full
+``seq_error``     out    4       the lane's error flags (underrun, marker, code, missed)
+================= ====== ======= ===============================================================
+
+Every lane port but the clock, reset and test ports is registered on both
+sides of the boundary. A beat at the lane's ``pix_in_*`` ports in cycle n is
+at its ``pix_out_*`` ports in cycle n + 4. A swap also clears both full flags.
+A lane that receives a swap during a swath applies it at once; the
+sequencer's 32-cycle limit and the front end's 64 idle cycles keep that from
+happening.
+
+Scan
+----
+
+In shift mode (``test_mode`` = 1, ``scan_en`` = 1) both clocks run at 25 MHz
+and ``scan_in[i]`` shifts through chain i to ``scan_out[i]``. Chains 0 to 7
+are the lanes' (lane k holds chains 2k and 2k + 1, its own ``scan_in[0]`` and
+``scan_in[1]``), chains 8 to 10 hold the top's ``clk`` flops by region, and
+chain 11 holds the ``ring_clk`` flops. In the RTL the scan outputs are 0; the
+chains are stitched in the layout.
