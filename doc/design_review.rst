@@ -1,0 +1,137 @@
+Contagem-CAE design review
+==========================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it, and a second time once swaths, fills and
+swaps were specified. Each row below gives a failing case that was shown, its
+severity, the fix now in the design and the test or run that covers it. The
+testbench runs are named by their ``+test=`` argument. None of these tests
+exists yet, so each is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - case
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - R1
+     - A slow fetch fills lanes 0 to 2 before the swath-end beat and lane 3 one
+       cycle after it. Lanes 0 to 2 swap and lane 3 swaps a swath late, so tap 3
+       expands the wrong map and nothing flags it.
+     - serious
+     - One swap decision for all four lanes, taken only when every shadow is
+       full for the next swath, and sent through hops of equal depth. A lane
+       marks its shadow full from ``wr_last`` on the write spine itself.
+     - ``+test=late_fill``, a fetch stall that makes one lane's fill late at a
+       swath boundary: no lane swaps, all four flag the swath as missed, and
+       the late fill is never used (planned).
+   * - R2
+     - After reset a commit and swath 1 never start a fill, because fills
+       started only after a swap and a swap needed a full shadow. Every beat
+       underruns.
+     - serious
+     - Reset leaves the lanes idle between swaths. A commit starts the fill, an
+       idle set of lanes swaps once every shadow is full, and ``READY`` tells
+       the front end that the first swath may start.
+     - Every run starts from reset through a commit and ``READY``.
+       ``+test=early_swath`` starts a swath before ``READY`` and checks that it
+       is flagged as missed (planned).
+   * - R3
+     - A 256-beat burst is outstanding when ``rst_n`` falls after beat 90. After
+       release the port takes beats 91 to 255 as the answer to its new request
+       and a wrong map is swapped in.
+     - serious
+     - The frame-memory controller's fetch channel shares ``rst_n``, which the
+       integration notes state, and ``fetch_req_valid`` comes from a register.
+     - ``+test=reset_mid_burst``, ``rst_n`` asserted in mid-burst with the
+       memory model keeping the contract, and the next swath's maps checked
+       word by word (planned).
+   * - R4
+     - ``ring_rst_n`` falls just before the core copies a committed
+       configuration. The copy registers see the reset within their setup
+       window, and the core runs on a configuration that is neither the
+       committed one nor the default.
+     - serious
+     - Hold and snapshot registers have no reset and load only while their
+       handshake is idle. Only the request and acknowledge flops are reset. A
+       core reset sets the sticky ``CORE_RESET`` flag.
+     - ``+test=reset_in_commit`` and ``+test=reset_in_snapshot``, each reset in
+       each cycle of a commit and of a snapshot, from a random start state
+       (planned).
+   * - R5
+     - The pixel input has no ready, so the one stall cycle once accepted at
+       depth 16 is an underrun and wrong labels. An idle beat demanded of the
+       front end would miss the 32 pixels per cycle target.
+     - serious
+     - The model checks every depth from 16 to 48 against the worst legal code
+       stream, and a depth that stalls is taken out of the sizing range.
+     - The reference model's depth check, and ``+test=sustained`` at the chosen
+       depth with die-end jumps after worst-case lines (both planned).
+   * - R6
+     - A 32-pixel line of two 16-pixel runs repeated 1,000 times costs five code
+       cycles per replay against four beats, so the FIFO drains within about 80
+       lines at any depth.
+     - minor
+     - During a replay the decoder jumps back at the end-of-line code, so the
+       repeat is read once. A tap line is at least 64 pixels.
+     - ``+test=min_lines``, minimum lines of four minimum runs, repeated, with
+       die-end jumps, at the chosen depth (planned).
+   * - R7
+     - A commit frame followed at once by a configuration write: the write came
+       while writes were blocked and was dropped without trace.
+     - minor
+     - Writes go to staging registers, a commit copies them into hold
+       registers in one ring cycle, and a commit while one is pending sets the
+       sticky ``OVERRUN`` flag.
+     - ``+test=commit_write``, commit and write frames back to back, and two
+       commits in a row (planned).
+   * - R8
+     - DOUT[i] of the two banks of a pair lie 437 um apart, so a bank-select mux
+       in front of one register has a leg of at least 218 um and can't be
+       within 50 um of both.
+     - minor
+     - Each bank's DOUT is registered at its own pins and the bank select comes
+       after these registers. The pocket above the threshold banks stays free
+       for them.
+     - Placed timing of every SRAM read path at the slow corner, in the trial
+       netlist's run record (planned).
+   * - S1
+     - A commit taken while a fill runs, or waits for its swap, overwrites the
+       shadow maps and no flag shows it.
+     - serious
+     - The core takes a commit only while the shadow banks are free (swapped
+       in, or passed and drained). Until then the commit stays pending, and a
+       further commit sets ``OVERRUN``.
+     - ``+test=commit_during_fill``, commits during a fill, while a fill waits
+       and after it was passed (planned).
+   * - S2
+     - A swap decided just before a swath starts reaches some lanes too late,
+       and the lanes no longer agree on which bank is active.
+     - serious
+     - The sequencer swaps only within 32 cycles after the swath-end beat on
+       the west pins, or at any time before the first swath after a core
+       reset. The hops and the prime then fit in the 64 idle cycles, and a
+       later fill is passed.
+     - ``+test=swap_window``, fills that complete from 8 cycles before to 48
+       cycles after a swath end, with a fill complete up to 8 cycles after it
+       always swapped in and one at 40 or later never, and ``+test=late_fill``
+       (both planned).
+   * - S3
+     - After a core reset in mid-swath, the swath tags and the sequencer's count
+       disagree, so fills wait for ever or are passed.
+     - serious
+     - The first commit taken after a core reset sets the next swath number
+       from its tag. The front end waits for ``READY`` after every core reset.
+     - ``+test=reset_mid_swath``, a core reset in mid-swath followed by a
+       commit with a new tag, ``READY`` and the next swath checked (planned).
+   * - S4
+     - A die that ends in repeated lines can't be coded directly, since only
+       the end-of-line code carried the die-end bit.
+     - minor
+     - The repeat code carries the die-end bit as well (bit 29), and after the
+       last replay the decoder goes to address 0.
+     - ``+test=repeat_die_end``, dies that end in a repeat with and without
+       replays, and the same case in the reference model (planned).
