@@ -1,7 +1,7 @@
 Contagem-CAE design review
 ==========================
 
-The plan was reviewed against the requirements before any design work, by
+The plan was reviewed against the specification's targets before any design work, by
 working concrete cases through it, and a second time once swaths, fills and
 swaps were specified. Each row below gives a failing case that was shown, its
 severity, the fix now in the design and the test or run that covers it. The

@@ -169,7 +169,7 @@ no depth from 16 to 48 stalls, die-end jumps included.
 The last row is the exception. A repeat with N = 0 plays nothing, and when it
 follows another repeat it costs a code cycle with no beat to match. The
 interface specification allows any number of them in a row, and a chain
-longer than the FIFO's lead drains it at every depth. The count above
+longer than the decoder's lead drains it at every depth. The count above
 therefore holds for streams in which a repeat with N = 0 follows only an end of
 line. An encoder has no reason to write such a chain, since it plays nothing,
 but the specification does not yet forbid it.
@@ -467,7 +467,7 @@ south strip   60 high       ring node, the core's copy of the configuration, rin
 
 The sums are 60 + 1,830 + 80 = 1,970 um wide and 60 + 4 x 610 + 3 x 30 + 130 =
 2,720 um high. The lanes cover 4 x 1,116,300 = 4.47 mm\ :sup:`2` of the top's
-5.36 mm\ :sup:`2`, 83%. The requirements allow channels of at most 40 um, and
+5.36 mm\ :sup:`2`, 83%. The specification allows channels of at most 40 um, and
 30 um leaves 10 um of that unused while holding seven rows for repeaters. No
 top signal crosses a lane (the lanes keep Metal1 to Metal5 and their
 TopMetal1 grid), so every top net runs in the strips and channels.
@@ -602,7 +602,7 @@ cells per lane that fit            20.5 um2 per cell  arithmetic (estimate until
 strip densities and tracks         see `Top`_         arithmetic (estimate until placement)
 fill time                          3,090 + 8 L_m      arithmetic (estimate until a testbench run)
 swap timing                        see above          planned register depths (estimate until the RTL)
-FIFO depth range                   16 to 48           hand count above; model's depth check pending
-IR drop and strap sizing           1.5% + 1.5%        limits; block current pending a power run
+FIFO depth range                   16 to 48           hand count above, model's depth check pending
+IR drop and strap sizing           1.5% + 1.5%        the limits, block current pending a power run
 insertion delay, skew              none yet           pending the first clock-tree run
 ================================== ================== ==================================================
