@@ -6,7 +6,7 @@ Contagem-CAE labels every pixel of the inspector's 32-pixel stream with the
 bright/dark threshold pair. This document gives everything that can be seen at
 the ports and registers of ``cae_top`` and of the lane partition ``cae_lane``,
 with enough detail to verify the design from it. Sizes and the floorplan are
-derived in the plan (doc/plan.rst).
+derived in the Contagem-CAE design plan.
 
 Clocks, resets and modes
 ------------------------
@@ -153,7 +153,10 @@ Decoding starts at address 0 when the maps are swapped in. A run gives
 ``count`` pixels of ``region``. An end of line closes the line that the runs
 since the previous line end (or since the die start) have built. A repeat
 with count N plays the previous line N more times, and N = 0 plays it no
-more. A repeat that follows a repeat plays the same line again. After an end
+more. A repeat that follows a repeat plays the same line again. Such a
+repeat with N = 0 gives no pixels for its code cycle, so the throughput
+guarantee below holds only for maps in which every repeat that follows a
+repeat has N of at least 1. After an end
 of line or a repeat whose die_end bit is 1, and after every replay that the
 repeat asks for, decoding continues at address 0 for the next die. Otherwise
 it continues at the next address. Addresses wrap from 511 to 0.
@@ -176,7 +179,7 @@ end of line, so the repeat is read only once. Each jump costs one cycle of
 code reading. A line of at least 64 pixels has at most four runs, so even the
 first pass of a line (four runs, end of line, repeat and the jump) takes seven
 code cycles against its eight beats, and the decoder keeps ahead of the
-pixels at every depth from 16 to 48 (doc/plan.rst derives this).
+pixels at every depth from 16 to 48 (the design plan, "Lookahead depth", derives this).
 
 Threshold bank
 ~~~~~~~~~~~~~~
@@ -219,10 +222,12 @@ passed fill is never used, and the host commits again for a later swath. A
 fill whose tag is later than the next swath number waits for its swath.
 
 ``READY`` is 1 from a swap until the next swath start. The front end starts
-the first swath after a core reset only once ``READY`` is 1. Counted from the
-cycle in which the fetch port takes the last response beat of the fill,
-``READY`` reaches the core's status within 40 cycles and the ring's status
-register within 5 more ring cycles.
+the first swath after a core reset only once ``READY`` is 1. Where nothing
+holds the swap back (a fill for the first swath after a core reset, or one
+that completes between swaths within the 32-cycle limit), ``READY`` reaches
+the core's status within 40 cycles of the fetch port taking the fill's last
+response beat, and the ring's status register within 5 more ring cycles. A
+fill that completes during a swath is swapped after that swath ends.
 
 Fetch port
 ----------
