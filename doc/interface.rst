@@ -179,7 +179,7 @@ end of line, so the repeat is read only once. Each jump costs one cycle of
 code reading. A line of at least 64 pixels has at most four runs, so even the
 first pass of a line (four runs, end of line, repeat and the jump) takes seven
 code cycles against its eight beats, and the decoder keeps ahead of the
-pixels at every depth from 16 to 48 (the design plan, "Lookahead depth", derives this).
+pixels at every depth from 16 to 48 (the design plan, "FIFO depth and why it does not stall", derives this).
 
 Threshold bank
 ~~~~~~~~~~~~~~
