@@ -91,6 +91,18 @@ class LaneMaps:
             raise ValueError("a lane map has 512 code words and 256 threshold words")
 
 
+def throughput_guaranteed(words):
+    """True when no repeat with N = 0 follows a repeat, as the throughput
+    guarantee asks."""
+    after_repeat = False
+    for word in words:
+        opcode, _, _, count = split_code(word)
+        if opcode == REPEAT and after_repeat and count == 0:
+            return False
+        after_repeat = opcode == REPEAT
+    return True
+
+
 # Run decoder
 
 def decode_runs(codes):
