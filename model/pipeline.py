@@ -52,7 +52,6 @@ class LanePipeline:
         self.primed_map = False
         self.decoder_error = False
         self.fifo_low = None
-        self.code_error_cycle = None
         self._clear_decoder()
         self._clear_window()
 
@@ -187,7 +186,6 @@ class LanePipeline:
 
     def _code_error(self):
         self.decoder_error = True
-        self.code_error_cycle = self.cycle_number
         self.pipe.clear()
         if not self.primed_map:
             self.flags |= CODE
