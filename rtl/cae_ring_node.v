@@ -59,6 +59,8 @@ module cae_ring_node #(
     reg         fetch_error;
     reg  [15:0] lane_error;
     reg   [7:0] read_value;
+    reg   [7:0] staging_value;
+    integer     byte_index;
 
     // Core levels and acknowledges
     wire        commit_ack_sync;
@@ -134,7 +136,8 @@ module cae_ring_node #(
         end
     end
 
-    // Staging registers, one clock gate per byte
+    // Staging registers, one clock gate per byte. Each gate also opens in
+    // reset, so that a simulation whose reset never falls still clears them.
     genvar index;
 
     generate
@@ -144,7 +147,7 @@ module cae_ring_node #(
 
             cae_clock_gate u_staging_gate (
                 .clk       (ring_clk),
-                .enable    (write_now & (reg_address == index)),
+                .enable    ((write_now & (reg_address == index)) | ~rst_n),
                 .test_mode (test_mode),
                 .gated_clk (byte_clk)
             );
@@ -235,8 +238,6 @@ module cae_ring_node #(
     end
 
     // Read data. Addresses outside the map and write-only registers read 0.
-    reg   [7:0] staging_value;
-    integer     byte_index;
 
     always @(*) begin
         staging_value = 8'd0;

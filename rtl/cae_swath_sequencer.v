@@ -95,15 +95,16 @@ module cae_swath_sequencer (
     wire swap_now = fill_ready & tag_is_next & lanes_between & swap_window;
 
     // A fill taken in the cycle its swath starts is passed at once.
-    wire commit_passed = swath_start & (next_known ? commit_tag == next_swath : 1'b0);
+    wire commit_passed = swath_start & next_known & (commit_tag == next_swath);
     wire fill_passes = swath_start & fill_valid & ~fill_swapped & tag_is_next;
 
-    // Configuration copy
+    // Configuration copy. The gate also opens in reset, as for the ring's
+    // staging registers.
     wire config_clk;
 
     cae_clock_gate u_config_gate (
         .clk       (clk),
-        .enable    (commit_take),
+        .enable    (commit_take | ~rst_n),
         .test_mode (test_mode),
         .gated_clk (config_clk)
     );
