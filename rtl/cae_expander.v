@@ -40,11 +40,13 @@ module cae_expander (
 
   // Window
   reg [15:0] cur_remaining;
+  reg        cur_short;
   reg [7:0]  cur_region;
   reg        cur_line_end;
   reg        next_valid;
   reg [7:0]  next_region;
   reg [15:0] next_base;
+  reg        next_short;
   reg        next_line_end;
   reg        take_settling;
 
@@ -74,10 +76,12 @@ module cae_expander (
   wire [15:0] head_length   = head_data[15:0];
 
   // Remaining length against the beat
-  wire upper_zero  = (cur_remaining[15:4] == 12'd0);
-  wire below_beat  = upper_zero & ~cur_remaining[3];
-  wire exact_beat  = upper_zero & cur_remaining[3] & (cur_remaining[2:0] == 3'd0);
-  wire beyond_beat = ~below_beat & ~exact_beat;
+  // cur_short keeps the compare with one beat (at most 8 pixels left) in a
+  // register, so the window's moves and the threshold read that follows
+  // them do not wait for a 16-bit compare.
+  wire below_beat  = cur_short & ~cur_remaining[3];
+  wire exact_beat  = cur_short & cur_remaining[3];
+  wire beyond_beat = ~cur_short;
   wire cur_ends    = below_beat & (cur_remaining[2:0] != 3'd0);
   wire next_ready  = next_valid & ~take_settling;
 
@@ -108,6 +112,8 @@ module cae_expander (
   // length after a boundary is a single add of the pixels already used.
   wire [15:0] shifted_remaining = next_base + {12'd0, cur_remaining[3:0]};
   wire [15:0] stepped_remaining = cur_remaining - 16'd8;
+  wire        stepped_short     = (cur_remaining[15:5] == 11'd0) & (~cur_remaining[4] | (cur_remaining[3:0] == 4'd0));
+  wire        shifted_short     = next_short & (cur_remaining[3:0] == 4'd0);
 
   reg [7:0] mask;
   integer pixel;
@@ -120,28 +126,35 @@ module cae_expander (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cur_remaining <= 16'd0;
+      cur_short <= 1'b1;
       cur_line_end <= 1'b0;
       next_valid <= 1'b0;
+      next_short <= 1'b0;
       next_line_end <= 1'b0;
       take_settling <= 1'b0;
     end else if (flush) begin
       cur_remaining <= 16'd0;
+      cur_short <= 1'b1;
       cur_line_end <= 1'b0;
       next_valid <= 1'b0;
       take_settling <= 1'b0;
     end else begin
       if (good & beyond_beat) begin
         cur_remaining <= stepped_remaining;
+        cur_short <= stepped_short;
       end else if (shift) begin
         cur_remaining <= shifted_remaining;
+        cur_short <= shifted_short;
         cur_line_end <= next_line_end;
       end else if (good) begin
         cur_remaining <= 16'd0;
+        cur_short <= 1'b1;
         cur_line_end <= 1'b0;
       end
 
       if (take) begin
         next_valid <= 1'b1;
+        next_short <= (head_length == 16'd16);
         next_line_end <= head_line_end;
       end else if (shift) begin
         next_valid <= 1'b0;

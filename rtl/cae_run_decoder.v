@@ -41,6 +41,7 @@ module cae_run_decoder #(
   reg [8:0]        dout_address;
   reg              code_valid;
   reg [8:0]        code_address;
+  reg              code_bank;
   reg [31:0]       bank0_code;
   reg [31:0]       bank1_code;
   reg              held_valid;
@@ -81,7 +82,9 @@ module cae_run_decoder #(
     bank1_code <= bank1_data;
 
   // Code fields
-  wire [31:0] code_word   = active_bank ? bank1_code : bank0_code;
+  // code_bank names the bank whose register holds the code, so the bank
+  // select of the decode does not share the lane's heavily loaded select.
+  wire [31:0] code_word   = code_bank ? bank1_code : bank0_code;
   wire [1:0]  opcode      = code_word[31:30];
   wire        code_die    = code_word[29];
   wire [7:0]  code_region = code_word[23:16];
@@ -168,6 +171,7 @@ module cae_run_decoder #(
       dout_address <= 9'd0;
       code_valid <= 1'b0;
       code_address <= 9'd0;
+      code_bank <= 1'b0;
     end else if (restart) begin
       running <= 1'b1;
       error_state <= 1'b0;
@@ -191,6 +195,7 @@ module cae_run_decoder #(
         next_address <= address_now;
       code_valid <= dout_pending & ~redirect & ~bad_code;
       code_address <= dout_address;
+      code_bank <= active_bank;
     end
   end
 
