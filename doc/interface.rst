@@ -216,10 +216,19 @@ or up to 8 cycles later, is always swapped in for the next swath. A fill
 whose last response beat is taken 40 cycles or more after that beat is never
 swapped in for that swath. In between either may happen.
 
-A fill is *passed* when a swath starts whose number equals its tag and it has
-not been swapped in. All four lanes then flag that swath as missed, the
-passed fill is never used, and the host commits again for a later swath. A
-fill whose tag is later than the next swath number waits for its swath.
+A fill is *passed* when its tag comes before the next swath number in 16-bit
+serial order, which means that the tag minus that number, modulo 65,536, is
+32,768 or more. That happens when a swath whose number equals the tag starts
+before the fill was swapped in, and when the host commits a tag that has
+already gone by. In the first case all four lanes flag that swath as missed.
+A passed fill still makes its eight requests and writes every word, it is
+never used, and the shadow banks are free once it has drained. The host then
+commits again for a later swath. A fill whose tag is later than the next swath
+number waits for its swath.
+
+A fill is in time only if it completes during the swath before its own, or
+within the 32-cycle limit after that swath ends. The host therefore commits a
+swath's configuration while the swath before it is running, or earlier.
 
 ``READY`` is 1 from a swap until the next swath start. The front end starts
 the first swath after a core reset only once ``READY`` is 1. Where nothing
@@ -258,7 +267,8 @@ run-code bank, and 128 beats (127) from its threshold-table base. Bits 2:0 of
 a base are ignored. Word w of a request is written to address w of the bank.
 
 A response beat with ``fetch_rsp_last`` different from the port's own count,
-or a beat with no request outstanding, sets ``FETCH_ERROR``. The port counts
+or a beat with no request outstanding, sets the core's fetch error level,
+which stays at 1 until the next fill starts or a core reset. The port counts
 the beats itself, and drops a beat with no request outstanding.
 
 The frame-memory controller's fetch channel is reset by the same ``rst_n``, so
@@ -288,6 +298,7 @@ byte   content
 1      register address
 2      write data; for a read, this node puts the register's value here
 3      response: this node sets bit 0 (taken), and bit 1 for an address outside the map
+       (a read of such an address returns 0 in byte 2)
 ====== ================================================================================
 
 The node's address is 5 (parameter ``RING_NODE``). A frame to any other node
@@ -331,7 +342,8 @@ FLAGS and LANE_ERR bits are sticky: hardware sets them, and writing 1 to a
 bit clears it. If hardware sets a bit in the cycle in which it is cleared, it
 stays set. ``CORE_RESET`` is set while the core is in reset, after a ring
 reset, and is cleared by writing 1. ``FETCH_ERROR`` and the lane flags are
-set from synchronized core levels. READY and FILL_BUSY are synchronized core
+set from synchronized core levels, in every ring cycle in which the level is
+1, so a bit cleared while its level is still 1 is set again. READY and FILL_BUSY are synchronized core
 levels. ``FILL_BUSY`` is 1 from the core taking a commit until its fill has
 written every word.
 
