@@ -38,19 +38,25 @@ While a reset is low, no port behind it accepts a transfer. In core reset
 beats on the pins are dropped. In ring reset ``ring_out_frame`` and
 ``ring_out_data`` are 0 and ring bytes are dropped.
 
-=============== ======================================================= =================================================
-reset           clears                                                  keeps
-=============== ======================================================= =================================================
-``rst_n``       lanes (pipeline valids, decoder, FIFO, expander,         SRAM contents, the core's snapshot register,
-                error flags, shadow-full flags, bank select to bank     the core's synchronizers of ring requests
-                0 active), sequencer (expected swath, swath count,
-                ready, fill), fetch port, arbiter, spine hops,
-                stations' valids and markers, the core's copy of the
-                configuration, the core's acknowledge flops
-``ring_rst_n``  ring node (pass-through register, frame decoder,        hold registers, the ring's synchronizers of core
-                staging registers, sticky flags, snapshot copy),        acknowledges
-                ring request flops; sets ``CORE_RESET``
-=============== ======================================================= =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - reset
+     - clears
+     - keeps
+   * - ``rst_n``
+     - lanes (pipeline valids, decoder, FIFO, expander, error flags,
+       shadow-full flags, bank select to bank 0 active), sequencer (expected
+       swath, swath count, ready, fill), fetch port, arbiter, spine hops,
+       stations' valids and markers, the core's copy of the configuration,
+       the core's acknowledge flops
+     - SRAM contents, the core's snapshot register, the core's
+       synchronizers of ring requests
+   * - ``ring_rst_n``
+     - ring node (pass-through register, frame decoder, staging registers,
+       sticky flags, snapshot copy), ring request flops; sets ``CORE_RESET``
+     - hold registers, the ring's synchronizers of core acknowledges
 
 A core reset alone leaves the ring working, and the ring's ``CORE_RESET``
 flag is set, so that the host commits again. A ring reset alone leaves the
