@@ -94,9 +94,11 @@ module cae_swath_sequencer (
     wire fill_ready = fill_valid & ~fill_swapped & ~fill_passed & ~fill_busy & (&lane_full);
     wire swap_now = fill_ready & tag_is_next & lanes_between & swap_window;
 
-    // A fill taken in the cycle its swath starts is passed at once.
-    wire commit_passed = swath_start & next_known & (commit_tag == next_swath);
-    wire fill_passes = swath_start & fill_valid & ~fill_swapped & tag_is_next;
+    // A fill is passed once its tag comes before the next swath number in
+    // 16-bit serial order. That covers a swath that started without it and a
+    // tag that had gone by when it was committed.
+    wire [15:0] tag_distance = fill_tag - next_swath;
+    wire fill_passes = fill_valid & ~fill_swapped & next_known & tag_distance[15];
 
     // Configuration copy. The gate also opens in reset, as for the ring's
     // staging registers.
@@ -137,7 +139,7 @@ module cae_swath_sequencer (
         end else if (commit_take) begin
             fill_valid <= 1'b1;
             fill_swapped <= 1'b0;
-            fill_passed <= commit_passed;
+            fill_passed <= 1'b0;
         end else begin
             if (swap_now) begin
                 fill_swapped <= 1'b1;
