@@ -515,6 +515,12 @@ class Sequencer:
             return True
         return self.shadow.passed and self.shadow.complete is not None
 
+    def _gone_by(self, tag):
+        """The tag comes before the next swath number in 16-bit serial order."""
+        if self.next_number is None:
+            return False
+        return (tag - self.next_number) & SWATH_NUMBER_MASK >= 0x8000
+
     def _take_pending(self):
         if self.pending is None or not self._shadow_free():
             return False
@@ -522,7 +528,7 @@ class Sequencer:
         self.pending = None
         if self.next_number is None:
             self.next_number = tag
-        self.shadow = Fill(tag)
+        self.shadow = Fill(tag, passed=self._gone_by(tag))
         return True
 
     # core side
@@ -588,10 +594,10 @@ class Sequencer:
         self.swap_decided = True
 
         if number is not None:
-            if self.shadow is not None and self.shadow.tag == number and not self.shadow.swapped:
+            self.next_number = (number + 1) & SWATH_NUMBER_MASK
+            if self.shadow is not None and not self.shadow.passed and self._gone_by(self.shadow.tag):
                 self.shadow.passed = True
                 if self.shadow.complete is not None:
                     self.shadow = None
                     self._take_pending()
-            self.next_number = (number + 1) & SWATH_NUMBER_MASK
         return SwathStart(number, maps, not swapped, decided)

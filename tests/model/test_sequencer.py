@@ -164,3 +164,32 @@ def test_ring_reset_withdraws_a_pending_commit():
     sequencer.swath_start(200)
     sequencer.swath_end(1000)
     assert sequencer.swath_start(1100).missed
+
+
+def test_commit_of_a_tag_that_has_gone_by_is_passed():
+    sequencer = Sequencer()
+    started(sequencer, 10)
+    assert sequencer.commit(9) == "taken"
+    assert sequencer.commit(11) == "pending"
+    assert sequencer.fill_busy
+    # the passed fill still runs to its end, then frees the shadow banks
+    sequencer.fill_complete(300)
+    assert not sequencer.commit_pending
+    sequencer.fill_complete(400)
+    sequencer.swath_end(1000)
+    start = sequencer.swath_start(1100)
+    assert (start.number, start.maps, start.missed) == (11, 11, False)
+
+
+@pytest.mark.parametrize("next_tag, tag, passed", [
+    (0x0001, 0xFFFF, True),
+    (0xFFFF, 0x0001, False),
+    (0x0010, 0x800F, False),
+    (0x0010, 0x8010, True),
+])
+def test_serial_order_of_tags(next_tag, tag, passed):
+    sequencer = Sequencer()
+    started(sequencer, (next_tag - 1) & 0xFFFF)
+    assert sequencer.next_number == next_tag
+    sequencer.commit(tag)
+    assert sequencer.shadow.passed is passed
