@@ -128,9 +128,15 @@ The beat that sets underrun or marker, and every later beat of the same swath,
 is unmapped. A swath that is missed is unmapped from its first beat. A code
 error stops the decoder for the rest of the swath, so the beats after the last
 good run underrun. The decoder reads ahead of the pixels, so a code error can
-be flagged for a code that lies up to ``LOOKAHEAD_DEPTH`` + 4 codes beyond the
-last code that the swath uses. A valid beat between swaths passes unmapped.
-A swath start inside a swath begins a new swath, which is missed.
+be flagged for a code that lies up to ``LOOKAHEAD_DEPTH`` + 4 runs beyond the
+last run that the swath uses (end of line and repeat codes take no FIFO
+entry, so they don't count). A code error that the decoder reads while it
+primes, before its swath starts, is flagged from that swath's first beat. A
+run that is held when a code error is read is delivered without a line end.
+A valid beat between swaths passes unmapped. A swath start inside a swath
+begins a new swath, which is flagged as marker and missed. After the beat
+that sets underrun or marker, the lane checks nothing more in that swath, so
+one beat can set both and later beats set neither.
 
 The flags of a lane are levels. Each is set for the rest of its swath and for
 the gap after it, and is cleared when the lane's next swath starts or by a
