@@ -7,7 +7,7 @@
 // beat takes exactly four cycles from the input ports to the output ports.
 
 module cae_lane #(
-  parameter LOOKAHEAD_DEPTH = 32
+  parameter LOOKAHEAD_DEPTH = 48
 ) (
   input          clk,
   input          rst_n,
