@@ -11,4 +11,5 @@ head = re.sub(r"\s*\b%s\b\s*,|,\s*\b%s\b(?=\s*$)" % (name, name), "", text[:head
 body = text[head_end:]
 body = re.sub(r"^\s*output\s+(\[[^\]]*\]\s*)?%s\s*;\s*\n" % name, "", body, flags=re.M)
 body = re.sub(r"^\s*assign\s+%s\b[^;]*;\s*\n" % name, "", body, flags=re.M)
+body = re.sub(r"\(\s*%s\s*(\[\d+\])?\s*\)" % name, "()", body)
 sys.stdout.write(head + body)

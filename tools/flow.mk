@@ -47,6 +47,8 @@ endef
 
 # Equivalence of a layout netlist with the RTL, scan held off. eqcheck refuses paths through
 # links and inputs in its working folder, so it runs in the real folder with inputs below it.
+# An x of the reference (the findings file lists each, such as a read past the end of an array)
+# may take any value in the netlist, and the proof starts from the reset on rst_n.
 # $(call equivalence,TOP,OUT_DIR,NETLIST,SOURCES,STAGES,LIBERTY)
 define equivalence
 	rm -rf $(2) && mkdir -p $(2)/in
@@ -56,12 +58,16 @@ define equivalence
 	python3 tools/drop_port.py scan_out $(3) > $(2)/in/netlist.v
 	cp -r $(5) $(2)/in/stages
 	printf '%s\n' \
-	    "input_paths: [['in/reference.v', 'in/reference.v.boxes'], ['in/netlist.v', 'in/reference.v.boxes']]" \
+	    "input_paths:" \
+	    "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	    "  - ['in/netlist.v', 'in/reference.v.boxes']" \
 	    "verilog_design1_top: '$(1)'" \
 	    "verilog_design2_top: '$(1)'" \
 	    "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(6),'$(lib)'))]" \
 	    "mode: replace" \
-	    "golden_x: free" \
+	    "golden_x: dont_care" \
+	    "reset: {rst_n: 0}" \
+	    "reset_cycles: 2" \
 	    "coarse_cells: true" \
 	    "clock: ['clk']" \
 	    "constants: {scan_en: 0}" \
@@ -69,9 +75,9 @@ define equivalence
 	    "report_json: 'report.json'" \
 	    "threads: $(THREADS)" \
 	    "budget_wall_s: 1800" > $(2)/job.yaml
-	cd $$(realpath $(2)) && $(EQUIV_EXE) --config job.yaml > equivalence.log 2>&1; \
-	    status=$$?; tail -15 $$(realpath $(2))/equivalence.log; \
-	    if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
+	cd -P $(2) && { $(EQUIV_EXE) --config job.yaml > equivalence.log 2>&1; status=$$?; \
+	    tail -15 equivalence.log; \
+	    if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi; }
 endef
 
 comma := ,
