@@ -1,0 +1,112 @@
+include tools/flow.mk
+
+BUILD := build
+
+LANE_RTL := rtl/cae_lane.v rtl/cae_run_decoder.v rtl/cae_lookahead_fifo.v rtl/cae_expander.v \
+            rtl/cae_threshold_join.v rtl/cae_sram_512x32.v rtl/cae_sram_256x32.v rtl/cae_clock_gate.v
+TOP_RTL  := rtl/cae_top.v rtl/cae_fetch.v rtl/cae_prefetch_arbiter.v rtl/cae_swath_sequencer.v \
+            rtl/cae_ring_node.v rtl/cae_station.v rtl/cae_sync.v rtl/cae_reset_sync.v \
+            rtl/cae_clock_gate.v
+
+SRAM_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+             $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: all ci synth-lane synth-top counts lane-floorplan lane-place lane-report lane-picture \
+        check-floorplan check-faults ci-lane-place ci-lane-equiv early-lane early-top clean-lane
+
+all: ci-lane-place
+
+# Continuous integration: the lane's flow through placement and its checks, the equivalence
+# proof of its placed netlist, and the fault inputs of our own checks
+ci: ci-lane-place ci-lane-equiv check-faults
+
+# Synthesis
+LANE_SYNTH := $(BUILD)/cae_lane/synth
+TOP_SYNTH  := $(BUILD)/cae_top/synth
+
+$(LANE_SYNTH)/cae_lane.v: $(LANE_RTL) constraints/cae_lane.func.sdc tools/synth.tcl
+	$(call synthesize,cae_lane,$(LANE_SYNTH),constraints/cae_lane.func.sdc,$(LANE_RTL))
+
+$(TOP_SYNTH)/cae_top.v: $(TOP_RTL) rtl/cae_lane.v constraints/cae_top.func.sdc tools/synth.tcl
+	$(call synthesize,cae_top,$(TOP_SYNTH),constraints/cae_top.func.sdc,$(TOP_RTL) rtl/cae_lane.v,cae_lane)
+
+synth-lane: $(LANE_SYNTH)/cae_lane.v
+synth-top: $(TOP_SYNTH)/cae_top.v
+
+# Cell counts of each level and of the whole design, the top's lane counted four times
+counts: $(LANE_SYNTH)/cae_lane.v $(TOP_SYNTH)/cae_top.v
+	python3 scripts/count_cells $(LANE_SYNTH)/cae_lane.v $(TOP_SYNTH)/cae_top.v:cae_lane=4 \
+	    | tee $(BUILD)/cell_counts.txt
+
+# Lane layout through placement
+LANE_CONFIG  := $(CURDIR)/flow/cae_lane/config.mk
+LANE_FLOW    := $(CURDIR)/$(BUILD)/cae_lane/flow
+LANE_RESULTS := $(LANE_FLOW)/results/ihp-sg13g2/cae_lane/base
+LANE_REPORTS := $(LANE_FLOW)/reports/ihp-sg13g2/cae_lane/base
+LANE_LOGS    := $(LANE_FLOW)/logs/ihp-sg13g2/cae_lane/base
+LANE_FLOW_FILES := $(wildcard flow/*.tcl flow/cae_lane/*) constraints/cae_lane.func.sdc
+
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_SYNTH)/cae_lane.v $(LANE_FLOW_FILES)
+	rm -rf $(LANE_FLOW)
+	$(call flow,$(LANE_CONFIG),$(LANE_FLOW),$(LANE_RESULTS),$(LANE_SYNTH)/cae_lane.v,constraints/cae_lane.func.sdc,floorplan)
+
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb
+	$(call flow,$(LANE_CONFIG),$(LANE_FLOW),$(LANE_RESULTS),$(LANE_SYNTH)/cae_lane.v,constraints/cae_lane.func.sdc,place)
+
+lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
+lane-place: $(LANE_RESULTS)/3_place.odb
+
+# Timing by group, SRAM read paths and congestion of the placed lane
+lane-report: $(LANE_RESULTS)/3_place.odb
+	$(call flow_script,$(LANE_CONFIG),$(LANE_FLOW),$(CURDIR)/flow/report_place.tcl,place_report)
+	grep -q 'Final congestion report' $(LANE_FLOW)/place_report.log || { tail $(LANE_FLOW)/place_report.log; exit 1; }
+	head -4 $(LANE_REPORTS)/place_timing.rpt
+
+# Picture of the placed lane, drawn from its DEF
+lane-picture: $(LANE_RESULTS)/3_place.odb
+	DEF_FILE=$(LANE_RESULTS)/3_place.def PNG_FILE=$(BUILD)/cae_lane/placed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit -threads $(THREADS) scripts/save_picture.tcl \
+	    > $(BUILD)/cae_lane/picture.log 2>&1 || { tail $(BUILD)/cae_lane/picture.log; exit 1; }
+
+check-floorplan: $(LANE_RESULTS)/3_place.odb
+	scripts/check_floorplan $(LANE_RESULTS)/3_place.def flow/cae_lane/config.mk
+
+# CI: the lane through placement, held to its constraints, grid and floorplan
+ci-lane-place: $(LANE_RESULTS)/3_place.odb
+	scripts/check_flow_reports $(LANE_REPORTS) $(LANE_LOGS)
+	scripts/check_floorplan $(LANE_RESULTS)/3_place.def flow/cae_lane/config.mk
+
+# Each check of our own must reject its fault input (tests/faults)
+FAULTS := $(CURDIR)/$(BUILD)/faults
+FAULT_FLOW := $(FAULTS)/cae_lane/flow
+FAULT_RESULTS := $(FAULT_FLOW)/results/ihp-sg13g2/cae_lane/base
+
+check-faults: $(LANE_RESULTS)/3_place.odb
+	rm -rf $(FAULTS) && mkdir -p $(FAULTS)
+	sed -f tests/faults/sram_facing_south.sed $(LANE_RESULTS)/3_place.def > $(FAULTS)/sram_facing_south.def
+	! cmp -s $(LANE_RESULTS)/3_place.def $(FAULTS)/sram_facing_south.def
+	! scripts/check_floorplan $(FAULTS)/sram_facing_south.def flow/cae_lane/config.mk > $(FAULTS)/floorplan.txt
+	grep 'u_run_bank1.u_macro is R0, pins not facing north' $(FAULTS)/floorplan.txt
+	cp constraints/cae_lane.func.sdc $(FAULTS)/cae_lane.func.sdc
+	patch -s $(FAULTS)/cae_lane.func.sdc tests/faults/sdc_unmatched_port.patch
+	$(call flow,$(LANE_CONFIG),$(FAULT_FLOW),$(FAULT_RESULTS),$(LANE_SYNTH)/cae_lane.v,$(FAULTS)/cae_lane.func.sdc,place)
+	! scripts/check_flow_reports $(FAULT_FLOW)/reports/ihp-sg13g2/cae_lane/base \
+	    $(FAULT_FLOW)/logs/ihp-sg13g2/cae_lane/base > $(FAULTS)/reports.txt
+	grep "port 'scan_enable' not found" $(FAULTS)/reports.txt
+	@echo "check-faults: every check rejected its fault input"
+
+# CI: the placed netlist proved equal to the RTL, scan held off
+ci-lane-equiv: $(LANE_RESULTS)/3_place.odb
+	$(call equivalence,cae_lane,$(BUILD)/cae_lane/equiv,$(LANE_RESULTS)/3_place.v,$(LANE_RTL),$(LANE_SYNTH)/stages,$(SLOW_LIBS))
+
+# Early sign-off of each level's constraints
+early-lane: $(LANE_RESULTS)/3_place.odb
+	signoff run signoff/cae_lane.toml --early $(LANE_RESULTS)/3_place.def --out $(BUILD)/signoff-early-cae_lane
+
+early-top: $(TOP_SYNTH)/cae_top.v
+	signoff run signoff/cae_top.toml --early $(TOP_SYNTH)/cae_top.v --out $(BUILD)/signoff-early-cae_top
+
+clean-lane:
+	rm -rf $(BUILD)/cae_lane

@@ -1,0 +1,9 @@
+# Global routing layers and capacity
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Metal2 and Metal3 carry most pin access, so global routing leaves them more room and detailed
+# routing finishes far sooner than with one flat adjustment.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
