@@ -41,6 +41,41 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Each supply pin shape of a macro meets a via up to the grid of its own net
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+        set vias {}
+        foreach wire [[$iterm getNet] getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+                if {[[[$box getBlockVia] getBottomLayer] getName] eq [lindex [split $::env(MACRO_SUPPLY_LAYERS) -] 0]} {
+                    lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        set shapes 0
+        set reached 0
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                set rect [odb::Rect]
+                $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                $transform apply $rect
+                incr shapes
+                foreach via $vias {
+                    lassign $via x1 y1 x2 y2
+                    if {$x1 < [$rect xMax] && $x2 > [$rect xMin] && $y1 < [$rect yMax] && $y2 > [$rect yMin]} {
+                        incr reached
+                        break
+                    }
+                }
+            }
+        }
+        puts $supply "macro pin [$inst getName]/[[$iterm getMTerm] getName] [expr {$shapes - $reached}] of $shapes shapes unreached"
+    }
+}
 foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net -error_file $reports/3_place_grid_$net.rpt} message]} {
         puts $supply "grid $net failed: $message"

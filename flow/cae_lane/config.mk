@@ -58,6 +58,7 @@ export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
 export PLACE_PINS_ARGS = -exclude top:* -exclude bottom:*
 export PDN_TCL = $(LANE_DIR)/pdn.tcl
+export MACRO_SUPPLY_LAYERS = Metal4-Metal5
 
 # Placement
 # Timing-driven global placement is off, as scan stitching on this platform needs.
