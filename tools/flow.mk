@@ -30,19 +30,20 @@ define flow
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	    FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(1) WORK_HOME=$(2) PROJECT_DIR=$(CURDIR) \
 	    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
-	    -o $(3)/1_2_yosys.v -o $(3)/1_2_yosys.sdc $(6) > $(2)/$(6).log 2>&1 \
-	    || { grep -E 'ERROR|Error' $(2)/$(6).log | head; tail -20 $(2)/$(6).log; exit 1; }
-	grep -hE '^\[(WARNING|ERROR)|FLW-09' $(2)/$(6).log | sort | uniq -c || true
+	    -o $(3)/1_2_yosys.v -o $(3)/1_2_yosys.sdc $(6) > $(2)/$(firstword $(6)).log 2>&1 \
+	    || { grep -E "ERROR|Error" $(2)/$(firstword $(6)).log | head; tail -20 $(2)/$(firstword $(6)).log; exit 1; }
+	grep -hE '^\[(WARNING|ERROR)|FLW-09' $(2)/$(firstword $(6)).log | sort | uniq -c || true
 endef
 
 # A script of our own in the flow's setting, on a saved stage
-# $(call flow_script,DESIGN_CONFIG,WORK_HOME,SCRIPT,LOG_NAME)
+# $(call flow_script,DESIGN_CONFIG,WORK_HOME,SCRIPT,LOG_NAME [VARIABLE=VALUE..])
 define flow_script
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	    FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(1) WORK_HOME=$(2) PROJECT_DIR=$(CURDIR) \
 	    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) RUN_SCRIPT=$(3) RUN_LOG_NAME_STEM=$(4) run \
-	    > $(2)/$(4).log 2>&1
-	grep -hE '^\[(WARNING|ERROR)' $(2)/$(4).log | sort | uniq -c || true
+	    > $(2)/$(firstword $(4)).log 2>&1
+	grep -hE '^\[(WARNING|ERROR)' $(2)/$(firstword $(4)).log | sort | uniq -c || true
+	! grep -qE '^\[ERROR|^Error' $(2)/$(firstword $(4)).log
 endef
 
 # Equivalence of a layout netlist with the RTL, scan held off. eqcheck refuses paths through
