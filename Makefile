@@ -13,7 +13,7 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: all ci synth-lane synth-top counts lane-floorplan lane-place lane-report lane-picture \
+.PHONY: all ci synth-lane synth-top counts lane-floorplan lane-place lane-report lane-picture lane-views top-floorplan top-place top-picture \
         check-floorplan check-faults ci-lane-place ci-lane-equiv early-lane early-top clean-lane
 
 all: ci-lane-place
@@ -70,13 +70,46 @@ lane-picture: $(LANE_RESULTS)/3_place.odb
 	    openroad -no_init -exit -threads $(THREADS) scripts/save_picture.tcl \
 	    > $(BUILD)/cae_lane/picture.log 2>&1 || { tail $(BUILD)/cae_lane/picture.log; exit 1; }
 
+# Early views of the placed lane for the top's floorplan: LEF and one Liberty file per corner,
+# each corner in a session of its own so that no view takes another corner's delays
+LANE_VIEWS := $(LANE_RESULTS)/cae_lane.lef $(LANE_RESULTS)/cae_lane_slow.lib $(LANE_RESULTS)/cae_lane_fast.lib
+
+$(LANE_VIEWS) &: $(LANE_RESULTS)/3_place.odb
+	$(call flow_script,$(LANE_CONFIG),$(LANE_FLOW),$(CURDIR)/flow/write_views.tcl,views_slow CORNERS=slow VIEW_STAGE=3_place)
+	$(call flow_script,$(LANE_CONFIG),$(LANE_FLOW),$(CURDIR)/flow/write_views.tcl,views_fast CORNERS=fast VIEW_STAGE=3_place)
+
+lane-views: $(LANE_VIEWS)
+
 check-floorplan: $(LANE_RESULTS)/3_place.odb
 	scripts/check_floorplan $(LANE_RESULTS)/3_place.def flow/cae_lane/config.mk
 
 # CI: the lane through placement, held to its constraints, grid and floorplan
 ci-lane-place: $(LANE_RESULTS)/3_place.odb
-	scripts/check_flow_reports $(LANE_REPORTS) $(LANE_LOGS)
+	scripts/check_flow_reports $(LANE_REPORTS) $(LANE_LOGS) constraints/cae_lane.func.sdc
 	scripts/check_floorplan $(LANE_RESULTS)/3_place.def flow/cae_lane/config.mk
+
+# Top layout through placement, on the lane's early views
+TOP_CONFIG  := $(CURDIR)/flow/cae_top/config.mk
+TOP_FLOW    := $(CURDIR)/$(BUILD)/cae_top/flow
+TOP_RESULTS := $(TOP_FLOW)/results/ihp-sg13g2/cae_top/base
+TOP_FLOW_FILES := $(wildcard flow/*.tcl flow/cae_top/*) constraints/cae_top.func.sdc
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_SYNTH)/cae_top.v $(LANE_VIEWS) $(TOP_FLOW_FILES)
+	rm -rf $(TOP_FLOW)
+	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_RESULTS),$(TOP_SYNTH)/cae_top.v,constraints/cae_top.func.sdc,floorplan)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_RESULTS),$(TOP_SYNTH)/cae_top.v,constraints/cae_top.func.sdc,place)
+
+top-picture: $(TOP_RESULTS)/3_place.odb
+	DEF_FILE=$(TOP_RESULTS)/3_place.def PNG_FILE=$(BUILD)/cae_top/placed.png EXTRA_LEFS=$(LANE_RESULTS)/cae_lane.lef \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) scripts/save_picture.tcl \
+	    > $(BUILD)/cae_top/picture.log 2>&1 || { tail $(BUILD)/cae_top/picture.log; exit 1; }
+
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+	scripts/check_flow_reports $(TOP_FLOW)/reports/ihp-sg13g2/cae_top/base \
+	    $(TOP_FLOW)/logs/ihp-sg13g2/cae_top/base constraints/cae_top.func.sdc
 
 # Each check of our own must reject its fault input (tests/faults)
 FAULTS := $(CURDIR)/$(BUILD)/faults

@@ -56,23 +56,36 @@ foreach inst [$block getInsts] {
                 }
             }
         }
-        set shapes 0
-        set reached 0
+        set rects {}
         foreach mpin [[$iterm getMTerm] getMPins] {
             foreach shape [$mpin getGeometry] {
                 set rect [odb::Rect]
                 $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
                 $transform apply $rect
-                incr shapes
-                foreach via $vias {
-                    lassign $via x1 y1 x2 y2
-                    if {$x1 < [$rect xMax] && $x2 > [$rect xMin] && $y1 < [$rect yMax] && $y2 > [$rect yMin]} {
-                        incr reached
-                        break
-                    }
-                }
+                lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
             }
         }
+        # A shape counts as reached if a via lands on it, or if it overlaps a reached shape of
+        # the same pin (the views cut one strap into pieces).
+        set reached {}
+        set unreached $rects
+        set grown 1
+        while {$grown} {
+            set grown 0
+            set left {}
+            foreach rect $unreached {
+                lassign $rect x1 y1 x2 y2
+                set hit 0
+                foreach other [concat $vias $reached] {
+                    lassign $other a1 b1 a2 b2
+                    if {$a1 < $x2 && $a2 > $x1 && $b1 < $y2 && $b2 > $y1} { set hit 1; break }
+                }
+                if {$hit} { lappend reached $rect; set grown 1 } else { lappend left $rect }
+            }
+            set unreached $left
+        }
+        set shapes [llength $rects]
+        set reached [llength $reached]
         puts $supply "macro pin [$inst getName]/[[$iterm getMTerm] getName] [expr {$shapes - $reached}] of $shapes shapes unreached"
     }
 }
