@@ -1,7 +1,8 @@
 # Scan flops in place of plain ones
 # A scan twin has two more pins (SCD, SCE), so the flop is rebuilt under its own name with the
 # same nets. SCE goes to the scan enable now, SCD is left for the stitch after placement.
-# This runs before the grid is built, because swapping masters afterwards has crashed.
+# It runs before the grid is built: scan replacement on this platform has crashed once the grid
+# was in place.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
