@@ -63,7 +63,15 @@ module cae_lookahead_fifo #(
   // Head register
   // The entry behind the head is read one cycle ahead through the prefetch
   // pointer, so the wide read mux ends in a register and not in the expander.
-  wire [WIDTH-1:0] prefetch_data = storage[prefetch_pointer*WIDTH +: WIDTH];
+  // An AND-OR select, so pointer codes past the last entry read 0 and not x
+  reg [WIDTH-1:0] prefetch_data;
+  integer read_index;
+
+  always @* begin
+    prefetch_data = {WIDTH{1'b0}};
+    for (read_index = 0; read_index < DEPTH; read_index = read_index + 1)
+      prefetch_data = prefetch_data | (storage[read_index*WIDTH +: WIDTH] & {WIDTH{prefetch_pointer == read_index[POINTER_WIDTH-1:0]}});
+  end
 
   wire fill_empty = (fill == {COUNT_WIDTH{1'b0}});
   wire fill_one   = (fill == {{(COUNT_WIDTH-1){1'b0}}, 1'b1});

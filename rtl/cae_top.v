@@ -54,8 +54,8 @@ module cae_top #(
     output          ring_out_frame
 );
 
-    // Scan chains are stitched in the layout
-    assign scan_out = 12'd0;
+    // The top's own chains are stitched in the layout
+    assign scan_out[11:8] = 4'd0;
 
     // Resets
     wire core_rst_n;
@@ -313,6 +313,8 @@ module cae_top #(
     wire [255:0] lane_out_region;
     wire [767:0] lane_out_threshold;
     wire   [7:0] lane_scan_out;
+
+    assign scan_out[7:0] = lane_scan_out;
 
     cae_lane u_lane0 (
         .clk                 (clk),
