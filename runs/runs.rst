@@ -1,0 +1,20 @@
+Runs
+====
+
+One line for each run that decided something. Slack is in ns, at the slow
+corner for setup and the fast corner for hold, with 5% OCV and the
+specification's uncertainty. Figures before the clock tree use ideal clocks.
+
+===== ========= ========= ===================== ========= ======== ============= ========== ========= ===========================
+run   RTL       level     stage reached         WNS       TNS      hold          overflow   DRC       area, cells
+===== ========= ========= ===================== ========= ======== ============= ========== ========= ===========================
+001   2c2c818   both      synthesis             n/a       n/a      n/a           n/a        n/a       lane 4,834, top 4,426 cells
+002   33af60c   both      synthesis             n/a       n/a      n/a           n/a        n/a       lane 5,727, top 4,426 cells
+003   33af60c   cae_lane  detailed placement    +0.914    0.000    -0.483 (a)    0          n/a       51.1% of the core
+===== ========= ========= ===================== ========= ======== ============= ========== ========= ===========================
+
+(a) Before the clock tree and hold repair. The misses are into the SRAMs'
+``A_DIN`` pins, which hold repair after the tree takes care of.
+
+Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
+`003, trial placement of the lane <003-lane-placement.rst>`_.
