@@ -8,7 +8,7 @@ specification's uncertainty. Figures before the clock tree use ideal clocks.
 ===== ========= ========= ===================== ========= ======== ============= ========== ========= ===========================
 run   RTL       level     stage reached         WNS       TNS      hold          overflow   DRC       area, cells
 ===== ========= ========= ===================== ========= ======== ============= ========== ========= ===========================
-001   2c2c818   both      synthesis             n/a       n/a      n/a           n/a        n/a       lane 4,834, top 4,426 cells
+001   48e728f   both      synthesis             n/a       n/a      n/a           n/a        n/a       lane 4,834, top 4,426 cells
 002   33af60c   both      synthesis             n/a       n/a      n/a           n/a        n/a       lane 5,727, top 4,426 cells
 003   33af60c   cae_lane  detailed placement    +0.914    0.000    -0.483 (a)    0          n/a       51.1% of the core
 ===== ========= ========= ===================== ========= ======== ============= ========== ========= ===========================
