@@ -13,7 +13,7 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: all ci synth-lane synth-top counts lane-floorplan lane-place lane-report lane-picture lane-views top-floorplan top-place top-picture \
+.PHONY: all ci synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views top-floorplan top-place top-picture \
         check-floorplan check-faults ci-lane-place ci-lane-equiv early-lane early-top clean-lane
 
 all: ci-lane-place
@@ -57,6 +57,24 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb
 
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-place: $(LANE_RESULTS)/3_place.odb
+
+# Lane layout from the clock tree to GDS, each stage saved
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb flow/cts_repair.tcl
+	$(call flow,$(LANE_CONFIG),$(LANE_FLOW),$(LANE_RESULTS),$(LANE_SYNTH)/cae_lane.v,constraints/cae_lane.func.sdc,cts)
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb flow/antenna_repair.tcl flow/fastroute.tcl
+	$(call flow,$(LANE_CONFIG),$(LANE_FLOW),$(LANE_RESULTS),$(LANE_SYNTH)/cae_lane.v,constraints/cae_lane.func.sdc,grt)
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+	$(call flow,$(LANE_CONFIG),$(LANE_FLOW),$(LANE_RESULTS),$(LANE_SYNTH)/cae_lane.v,constraints/cae_lane.func.sdc,route)
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
+	$(call flow,$(LANE_CONFIG),$(LANE_FLOW),$(LANE_RESULTS),$(LANE_SYNTH)/cae_lane.v,constraints/cae_lane.func.sdc,finish)
+
+lane-cts: $(LANE_RESULTS)/4_cts.odb
+lane-grt: $(LANE_RESULTS)/5_1_grt.odb
+lane-route: $(LANE_RESULTS)/5_route.odb
+lane-final: $(LANE_RESULTS)/6_final.gds
 
 # Timing by group, SRAM read paths and congestion of the placed lane
 lane-report: $(LANE_RESULTS)/3_place.odb

@@ -72,3 +72,21 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # Repair
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# The library's fanout limit of 8 binds clock nets too, so leaf clusters hold 8 sinks at most and
+# the root is buffered every 160 um. Skew is bounded, since the port registers must stay near
+# the mean arrival that the budgets count from.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+    -distance_between_buffers 160 -max_skew 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# Global route
+# Antennas are repaired right after global routing with a 30% margin on the ratio, in place of
+# the flow's own pass without one.
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna_repair.tcl
+
+# Fill cells alone: the kit's decaps break Metal1 spacing (M1.b)
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
