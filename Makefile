@@ -13,7 +13,7 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: all ci synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views top-floorplan top-place top-picture \
+.PHONY: all ci synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views top-floorplan top-place top-cts top-grt top-route top-final top-picture \
         check-floorplan check-faults ci-lane-place ci-lane-equiv early-lane early-top clean-lane
 
 all: ci-lane-place
@@ -46,7 +46,9 @@ LANE_FLOW    := $(CURDIR)/$(BUILD)/cae_lane/flow
 LANE_RESULTS := $(LANE_FLOW)/results/ihp-sg13g2/cae_lane/base
 LANE_REPORTS := $(LANE_FLOW)/reports/ihp-sg13g2/cae_lane/base
 LANE_LOGS    := $(LANE_FLOW)/logs/ihp-sg13g2/cae_lane/base
-LANE_FLOW_FILES := $(wildcard flow/*.tcl flow/cae_lane/*) constraints/cae_lane.func.sdc
+PLACE_SCRIPTS := $(addprefix flow/,make_tracks.tcl fastroute.tcl scan_swap.tcl scan_stitch.tcl resize.tcl \
+                 place_repair.tcl stage_reports.tcl)
+LANE_FLOW_FILES := $(wildcard flow/cae_lane/*) $(PLACE_SCRIPTS) constraints/cae_lane.func.sdc
 
 $(LANE_RESULTS)/2_floorplan.odb: $(LANE_SYNTH)/cae_lane.v $(LANE_FLOW_FILES)
 	rm -rf $(LANE_FLOW)
@@ -88,15 +90,20 @@ lane-picture: $(LANE_RESULTS)/3_place.odb
 	    openroad -no_init -exit -threads $(THREADS) scripts/save_picture.tcl \
 	    > $(BUILD)/cae_lane/picture.log 2>&1 || { tail $(BUILD)/cae_lane/picture.log; exit 1; }
 
-# Early views of the placed lane for the top's floorplan: LEF and one Liberty file per corner,
-# each corner in a session of its own so that no view takes another corner's delays
-LANE_VIEWS := $(LANE_RESULTS)/cae_lane.lef $(LANE_RESULTS)/cae_lane_slow.lib $(LANE_RESULTS)/cae_lane_fast.lib
+# Hand-off views of the routed lane: parasitics for each corner, then LEF and one Liberty file
+# per corner, each corner in a session of its own so that no view takes another corner's delays
+LANE_SPEF  := $(foreach corner,slow typ fast,$(LANE_RESULTS)/cae_lane_$(corner).spef)
+LANE_VIEWS := $(LANE_RESULTS)/cae_lane.lef $(foreach corner,slow typ fast,$(LANE_RESULTS)/cae_lane_$(corner).lib)
 
-$(LANE_VIEWS) &: $(LANE_RESULTS)/3_place.odb
-	$(call flow_script,$(LANE_CONFIG),$(LANE_FLOW),$(CURDIR)/flow/write_views.tcl,views_slow CORNERS=slow VIEW_STAGE=3_place)
-	$(call flow_script,$(LANE_CONFIG),$(LANE_FLOW),$(CURDIR)/flow/write_views.tcl,views_fast CORNERS=fast VIEW_STAGE=3_place)
+$(LANE_SPEF) &: $(LANE_RESULTS)/6_final.gds flow/write_spef.tcl
+	$(call flow_script,$(LANE_CONFIG),$(LANE_FLOW),$(CURDIR)/flow/write_spef.tcl,spef)
 
-lane-views: $(LANE_VIEWS)
+$(LANE_VIEWS) &: $(LANE_SPEF) flow/write_views.tcl
+	$(call flow_script,$(LANE_CONFIG),$(LANE_FLOW),$(CURDIR)/flow/write_views.tcl,views_slow CORNERS=slow VIEW_STAGE=6_final)
+	$(call flow_script,$(LANE_CONFIG),$(LANE_FLOW),$(CURDIR)/flow/write_views.tcl,views_typ CORNERS=typ VIEW_STAGE=6_final)
+	$(call flow_script,$(LANE_CONFIG),$(LANE_FLOW),$(CURDIR)/flow/write_views.tcl,views_fast CORNERS=fast VIEW_STAGE=6_final)
+
+lane-views: $(LANE_VIEWS) $(LANE_SPEF)
 
 check-floorplan: $(LANE_RESULTS)/3_place.odb
 	scripts/check_floorplan $(LANE_RESULTS)/3_place.def flow/cae_lane/config.mk
@@ -110,7 +117,7 @@ ci-lane-place: $(LANE_RESULTS)/3_place.odb
 TOP_CONFIG  := $(CURDIR)/flow/cae_top/config.mk
 TOP_FLOW    := $(CURDIR)/$(BUILD)/cae_top/flow
 TOP_RESULTS := $(TOP_FLOW)/results/ihp-sg13g2/cae_top/base
-TOP_FLOW_FILES := $(wildcard flow/*.tcl flow/cae_top/*) constraints/cae_top.func.sdc
+TOP_FLOW_FILES := $(addprefix flow/cae_top/,config.mk macros.tcl pdn.tcl pins.tcl) $(PLACE_SCRIPTS) constraints/cae_top.func.sdc
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_SYNTH)/cae_top.v $(LANE_VIEWS) $(TOP_FLOW_FILES)
 	rm -rf $(TOP_FLOW)
@@ -128,6 +135,24 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 	scripts/check_flow_reports $(TOP_FLOW)/reports/ihp-sg13g2/cae_top/base \
 	    $(TOP_FLOW)/logs/ihp-sg13g2/cae_top/base constraints/cae_top.func.sdc
+
+# Top layout from the clock tree to GDS, the lanes' GDS merged in
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/cts_repair.tcl
+	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_RESULTS),$(TOP_SYNTH)/cae_top.v,constraints/cae_top.func.sdc,cts)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/cae_top/lane_antennas.tcl flow/antenna_repair.tcl flow/fastroute.tcl
+	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_RESULTS),$(TOP_SYNTH)/cae_top.v,constraints/cae_top.func.sdc,grt)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_RESULTS),$(TOP_SYNTH)/cae_top.v,constraints/cae_top.func.sdc,route)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(LANE_RESULTS)/6_final.gds
+	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_RESULTS),$(TOP_SYNTH)/cae_top.v,constraints/cae_top.func.sdc,finish)
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
 
 # Each check of our own must reject its fault input (tests/faults)
 FAULTS := $(CURDIR)/$(BUILD)/faults

@@ -1,4 +1,4 @@
-# LEF and timing view of a placed partition, for one corner (CORNERS) a session
+# LEF and timing view of a partition, for one corner (CORNERS) a session
 # With several corners loaded, every view would take the slow corner's clock-to-output.
 set corner $::env(CORNERS)
 set results $::env(RESULTS_DIR)
@@ -18,8 +18,14 @@ foreach line [split [read $saved] \n] {
 close $saved
 close $filtered
 read_sdc $::env(OBJECTS_DIR)/${stage}_views.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Routed wires from the corner's own SPEF, placed ones estimated
+if {$stage eq "6_final"} {
+    read_spef $results/$::env(DESIGN_NAME)_$corner.spef
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
