@@ -12,12 +12,14 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/,cae_top.v cae_fetch.v \
     cae_reset_sync.v cae_clock_gate.v)
 export SDC_FILE = $(PROJECT_DIR)/constraints/cae_top.func.sdc
 
-# Lane views from the lane's own flow, one Liberty file per corner
+# Routed lane from the lane's own flow: its abstract, one Liberty file per corner and its GDS
 LANE_VIEWS ?= $(PROJECT_DIR)/build/cae_lane/flow/results/ihp-sg13g2/cae_lane/base
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/cae_lane.lef
+export ADDITIONAL_GDS  = $(LANE_VIEWS)/6_final.gds
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_VIEWS)/cae_lane_slow.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(LANE_VIEWS)/cae_lane_fast.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(LANE_VIEWS)/cae_lane_typ.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 export DONT_USE_CELLS = sg13g2_IOPad*
@@ -51,7 +53,7 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export MACRO_SUPPLY_LAYERS = TopMetal1-TopMetal2
 
 # Placement
-export PLACE_DENSITY = 0.40
+export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
@@ -61,3 +63,22 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # Repair
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# Clusters of 8 sinks at most under the library's fanout limit, the root buffered every 200 um;
+# at 160 um the trunks to the east strip took 36 to 53 levels and 4 ns.
+# The lanes' clock pins count with the insertion delay that their timing views give.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+    -distance_between_buffers 200 -max_skew 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# Global route
+# The lanes' abstracts carry no antenna values, so a diode stands beside each lane input and
+# each gate that a lane drives before the nets are routed.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/lane_antennas.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna_repair.tcl
+
+# Fill cells alone: the kit's decaps break Metal1 spacing (M1.b)
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
