@@ -1,0 +1,113 @@
+# Lane partition: files, modes and budgets of the implementation
+
+[files]
+synth = "build/cae_lane/synth/cae_lane.v"
+def = "build/cae_lane/flow/results/ihp-sg13g2/cae_lane/base/6_final.def"
+gds = "build/cae_lane/flow/results/ihp-sg13g2/cae_lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cae_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cae_lane.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+# Port budgets: the top's side of each lane port, from the mean clock arrival
+[[timing.port]]
+name = "pix_in_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "wr_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "seq_swap"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "seq_clear"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "pix_out_*"
+modes = ["func"]
+output_ns = [0.0, 3.0]
+load_ff = 20
+
+[[timing.port]]
+name = "seq_idle"
+modes = ["func"]
+output_ns = [0.0, 3.0]
+load_ff = 20
+
+[[timing.port]]
+name = "seq_full*"
+modes = ["func"]
+output_ns = [0.0, 3.0]
+load_ff = 20
+
+[[timing.port]]
+name = "seq_error*"
+modes = ["func"]
+output_ns = [0.0, 3.0]
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.0]
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+driver = "sg13g2_buf_4"
+load_ff = 20
