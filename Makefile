@@ -13,7 +13,7 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: all ci synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views top-floorplan top-place top-cts top-grt top-route top-final top-picture \
+.PHONY: all ci synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views top-floorplan top-place top-cts top-grt top-route top-final top-picture flat-timing \
         check-floorplan check-faults ci-lane-place ci-lane-equiv early-lane early-top clean-lane
 
 all: ci-lane-place
@@ -103,7 +103,10 @@ $(LANE_VIEWS) &: $(LANE_SPEF) flow/write_views.tcl
 	$(call flow_script,$(LANE_CONFIG),$(LANE_FLOW),$(CURDIR)/flow/write_views.tcl,views_typ CORNERS=typ VIEW_STAGE=6_final)
 	$(call flow_script,$(LANE_CONFIG),$(LANE_FLOW),$(CURDIR)/flow/write_views.tcl,views_fast CORNERS=fast VIEW_STAGE=6_final)
 
-lane-views: $(LANE_VIEWS) $(LANE_SPEF)
+$(LANE_RESULTS)/cae_lane_timing.v: $(LANE_RESULTS)/6_final.gds flow/write_netlist.tcl
+	$(call flow_script,$(LANE_CONFIG),$(LANE_FLOW),$(CURDIR)/flow/write_netlist.tcl,netlist)
+
+lane-views: $(LANE_VIEWS) $(LANE_SPEF) $(LANE_RESULTS)/cae_lane_timing.v
 
 check-floorplan: $(LANE_RESULTS)/3_place.odb
 	scripts/check_floorplan $(LANE_RESULTS)/3_place.def flow/cae_lane/config.mk
@@ -148,6 +151,28 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(LANE_RESULTS)/6_final.gds
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_RESULTS),$(TOP_SYNTH)/cae_top.v,constraints/cae_top.func.sdc,finish)
+
+# Parasitics of the routed top for each corner, and its netlist for flat timing
+TOP_SPEF := $(foreach corner,slow typ fast,$(TOP_RESULTS)/cae_top_$(corner).spef)
+
+$(TOP_SPEF) &: $(TOP_RESULTS)/6_final.gds flow/write_spef.tcl
+	$(call flow_script,$(TOP_CONFIG),$(TOP_FLOW),$(CURDIR)/flow/write_spef.tcl,spef)
+
+$(TOP_RESULTS)/cae_top_timing.v: $(TOP_RESULTS)/6_final.gds flow/write_netlist.tcl
+	$(call flow_script,$(TOP_CONFIG),$(TOP_FLOW),$(CURDIR)/flow/write_netlist.tcl,netlist)
+
+# Flat timing across both levels at the slow and fast corners; fails on a negative slack or a
+# missing file
+FLAT := $(BUILD)/flat
+
+flat-timing: $(LANE_SPEF) $(TOP_SPEF) $(LANE_RESULTS)/cae_lane_timing.v $(TOP_RESULTS)/cae_top_timing.v
+	mkdir -p $(FLAT)
+	for corner in slow fast; do \
+	    FLAT_CORNER=$$corner FLAT_OUT=$(FLAT) FLAT_SDC=constraints/cae_top.func.sdc LANE_RESULTS=$(LANE_RESULTS) \
+	    TOP_RESULTS=$(TOP_RESULTS) sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$$corner.log 2>&1; \
+	    status=$$?; grep '^FLAT' $(FLAT)/$$corner.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^FLAT '$$corner' setup' $(FLAT)/$$corner.log; then exit 1; fi; \
+	done
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb

@@ -19,3 +19,4 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
     puts -nonewline $target $scaled
     close $target
 }
+
