@@ -13,7 +13,7 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: all ci synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views top-floorplan top-place top-cts top-grt top-route top-final top-picture flat-timing \
+.PHONY: all ci synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views top-floorplan top-place top-cts top-grt top-route top-final top-picture flat-timing lane-budgets signoff \
         check-floorplan check-faults ci-lane-place ci-lane-equiv early-lane early-top clean-lane
 
 all: ci-lane-place
@@ -174,6 +174,14 @@ flat-timing: $(LANE_SPEF) $(TOP_SPEF) $(LANE_RESULTS)/cae_lane_timing.v $(TOP_RE
 	    if [ $$status -ne 0 ] || ! grep -q '^FLAT '$$corner' setup' $(FLAT)/$$corner.log; then exit 1; fi; \
 	done
 
+# The top's side of each lane port, for the lane's port budgets
+lane-budgets: $(LANE_SPEF) $(TOP_SPEF) $(LANE_RESULTS)/cae_lane_timing.v $(TOP_RESULTS)/cae_top_timing.v
+	mkdir -p $(FLAT)
+	FLAT_CORNER=slow FLAT_SDC=constraints/cae_top.func.sdc LANE_RESULTS=$(LANE_RESULTS) TOP_RESULTS=$(TOP_RESULTS) \
+	    sta -no_splash -exit scripts/lane_budgets.tcl > $(FLAT)/lane_budgets.log 2>&1 \
+	    || { grep -E '^(BUDGET|FLAT)' $(FLAT)/lane_budgets.log; exit 1; }
+	grep -A13 '^ports' $(FLAT)/lane_budgets.log | tee $(FLAT)/lane_budgets.txt
+
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
@@ -211,3 +219,19 @@ early-top: $(TOP_SYNTH)/cae_top.v
 
 clean-lane:
 	rm -rf $(BUILD)/cae_lane
+
+# Sign-off: both levels rebuilt to GDS from the checkout, the sign-off command at the lane and
+# then at the top, flat timing and our own checks. Every step runs, and the target fails if any
+# of them failed.
+ifneq ($(wildcard scripts/checks.mk),)
+include scripts/checks.mk
+OWN_CHECKS := own-checks
+endif
+
+signoff: lane-views top-final
+	rm -f $(BUILD)/signoff.failed
+	signoff run signoff/cae_lane.toml || touch $(BUILD)/signoff.failed
+	signoff run signoff/cae_top.toml || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory flat-timing || touch $(BUILD)/signoff.failed
+	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory $(OWN_CHECKS) || touch $(BUILD)/signoff.failed)
+	! test -e $(BUILD)/signoff.failed

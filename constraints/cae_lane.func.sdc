@@ -21,22 +21,44 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port budgets
-# Every port but clock, reset and test is registered on both sides, and the top's side gets
-# 3.0 ns of the period in each direction, counted from the mean clock arrival.
+# Every port but clock, reset and test is registered on both sides. Each budget is the top's side
+# of the port as measured in flat timing of the routed top at the slow corner, plus 0.25 ns and
+# rounded up to a tenth, counted from the mean clock arrival at the lane's registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set lane_inputs [get_ports {pix_in_* wr_* seq_swap seq_clear}]
-set_input_delay {*}$outside -max 3.0 $lane_inputs
-set_input_delay {*}$outside -min 0.0 $lane_inputs
+set_input_delay {*}$outside -max 2.7 [get_ports {pix_in_*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {pix_in_*}]
 
-set lane_outputs [get_ports {pix_out_* seq_idle seq_full* seq_error*}]
-set_output_delay {*}$outside -max 3.0 $lane_outputs
-set_output_delay {*}$outside -min 0.0 $lane_outputs
+set_input_delay {*}$outside -max 1.9 [get_ports {wr_*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {wr_*}]
+
+set_input_delay {*}$outside -max 2.1 [get_ports {seq_swap seq_clear}]
+set_input_delay {*}$outside -min 0.0 [get_ports {seq_swap seq_clear}]
+
+set_output_delay {*}$outside -max 1.7 [get_ports {pix_out_*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {pix_out_*}]
+
+set_output_delay {*}$outside -max 1.8 [get_ports {seq_idle}]
+set_output_delay {*}$outside -min 0.0 [get_ports {seq_idle}]
+
+set_output_delay {*}$outside -max 0.9 [get_ports {seq_full*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {seq_full*}]
+
+set_output_delay {*}$outside -max 0.5 [get_ports {seq_error*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {seq_error*}]
 
 # Reset and scan
-# rst_n comes from the top's reset synchronizer and is timed here as a synchronous input.
-set_input_delay {*}$outside -max 3.0 [get_ports {rst_n scan_en scan_in*}]
-set_input_delay {*}$outside -min 0.0 [get_ports {rst_n scan_en scan_in*}]
-set_output_delay {*}$outside -max 3.0 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+# rst_n comes from the top's reset synchronizer, whose tree reaches all four lanes, and is timed
+# here as a synchronous input. The scan ports run to the top's south edge.
+set_input_delay {*}$outside -max 5.4 [get_ports {rst_n}]
+set_input_delay {*}$outside -min 0.0 [get_ports {rst_n}]
+
+set_input_delay {*}$outside -max 3.8 [get_ports {scan_en}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en}]
+
+set_input_delay {*}$outside -max 4.7 [get_ports {scan_in*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in*}]
+
+set_output_delay {*}$outside -max 4.5 [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out*}]

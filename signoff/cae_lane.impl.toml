@@ -25,77 +25,78 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
 
-# Port budgets: the top's side of each lane port, from the mean clock arrival
+# Port budgets: the top's side of each lane port, from the mean clock arrival, as flat timing of
+# the routed top measured it (make lane-budgets) plus 0.25 ns
 [[timing.port]]
 name = "pix_in_*"
 modes = ["func"]
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 2.7]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "wr_*"
 modes = ["func"]
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 1.9]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "seq_swap"
 modes = ["func"]
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 2.1]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "seq_clear"
 modes = ["func"]
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 2.1]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 5.4]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 3.8]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 4.7]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "pix_out_*"
 modes = ["func"]
-output_ns = [0.0, 3.0]
+output_ns = [0.0, 1.7]
 load_ff = 20
 
 [[timing.port]]
 name = "seq_idle"
 modes = ["func"]
-output_ns = [0.0, 3.0]
+output_ns = [0.0, 1.8]
 load_ff = 20
 
 [[timing.port]]
 name = "seq_full*"
 modes = ["func"]
-output_ns = [0.0, 3.0]
+output_ns = [0.0, 0.9]
 load_ff = 20
 
 [[timing.port]]
 name = "seq_error*"
 modes = ["func"]
-output_ns = [0.0, 3.0]
+output_ns = [0.0, 0.5]
 load_ff = 20
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 3.0]
+output_ns = [0.0, 4.5]
 load_ff = 20
 
 [[timing.port]]
