@@ -84,9 +84,9 @@ lane-report: $(LANE_RESULTS)/3_place.odb
 	grep -q 'Final congestion report' $(LANE_FLOW)/place_report.log || { tail $(LANE_FLOW)/place_report.log; exit 1; }
 	head -4 $(LANE_REPORTS)/place_timing.rpt
 
-# Picture of the placed lane, drawn from its DEF
-lane-picture: $(LANE_RESULTS)/3_place.odb
-	DEF_FILE=$(LANE_RESULTS)/3_place.def PNG_FILE=$(BUILD)/cae_lane/placed.png QT_QPA_PLATFORM=offscreen \
+# Picture of the routed lane, drawn from its DEF
+lane-picture: $(LANE_RESULTS)/6_final.gds
+	DEF_FILE=$(LANE_RESULTS)/6_final.def PNG_FILE=$(BUILD)/cae_lane/final.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit -threads $(THREADS) scripts/save_picture.tcl \
 	    > $(BUILD)/cae_lane/picture.log 2>&1 || { tail $(BUILD)/cae_lane/picture.log; exit 1; }
 
@@ -129,8 +129,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_SYNTH)/cae_top.v $(LANE_VIEWS) $(TOP_FLOW_
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_RESULTS),$(TOP_SYNTH)/cae_top.v,constraints/cae_top.func.sdc,place)
 
-top-picture: $(TOP_RESULTS)/3_place.odb
-	DEF_FILE=$(TOP_RESULTS)/3_place.def PNG_FILE=$(BUILD)/cae_top/placed.png EXTRA_LEFS=$(LANE_RESULTS)/cae_lane.lef \
+top-picture: $(TOP_RESULTS)/6_final.gds
+	DEF_FILE=$(TOP_RESULTS)/6_final.def PNG_FILE=$(BUILD)/cae_top/final.png EXTRA_LEFS=$(LANE_RESULTS)/cae_lane.lef \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) scripts/save_picture.tcl \
 	    > $(BUILD)/cae_top/picture.log 2>&1 || { tail $(BUILD)/cae_top/picture.log; exit 1; }
 
