@@ -35,8 +35,10 @@ if {$level eq "ir"} {
         puts "ir $name: [format %.3f $drop]% static drop"
         set total [expr {$total + $drop}]
     }
-    if {$total > 3.0} { fault "static drop of both levels [format %.3f $total]%, over 3%" }
-    puts "ir both levels: [format %.3f $total]% of the 3% limit"
+    if {$faults == 0} {
+        puts "ir both levels: [format %.3f $total]% of the 3% limit"
+        if {$total > 3.0} { fault "static drop of both levels [format %.3f $total]%, over 3%" }
+    }
     puts [expr {$faults ? "check_targets ir: $faults faults" : "check_targets ir: clean"}]
     exit [expr {$faults ? 1 : 0}]
 }

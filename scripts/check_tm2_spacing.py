@@ -38,7 +38,8 @@ def violations(layout, top, layer, datatype):
 
     # Parts wider than 5 um survive shrinking by half that width and growing back
     half = int(round(WIDE_UM / 2 / layout.dbu))
-    wide_edges = metal.sized(-half).sized(half).edges()
+    wide = metal.sized(-half).sized(half)
+    wide_edges = wide.edges()
 
     # Spaces and notches under 5 um over more than 50 um, kept where one side is a wide part
     pairs = metal.space_check(int(round(SPACE_UM / layout.dbu)), False, db.Metrics.Projection,
@@ -47,7 +48,7 @@ def violations(layout, top, layer, datatype):
     for pair in pairs.each():
         if any(not (db.Edges([edge]) & wide_edges).is_empty() for edge in (pair.first, pair.second)):
             found.append(pair)
-    return metal, found
+    return metal, wide, found
 
 
 def main():
@@ -62,9 +63,10 @@ def main():
     tops = layout.top_cells()
     if len(tops) != 1:
         raise SystemExit(f"check_tm2_spacing: {len(tops)} top cells in {gds}")
-    metal, found = violations(layout, tops[0], layer, datatype)
+    metal, wide, found = violations(layout, tops[0], layer, datatype)
 
-    lines = [f"{tops[0].name}: TopMetal2 on {layer}/{datatype}, {metal.count()} merged shapes"]
+    lines = [f"{tops[0].name}: TopMetal2 on {layer}/{datatype}, {metal.count()} merged shapes, "
+             f"{wide.count()} parts wider than {WIDE_UM:g} um"]
     for pair in found:
         box = pair.bbox()
         run = max(pair.first.length(), pair.second.length()) * layout.dbu
