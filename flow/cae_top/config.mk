@@ -13,13 +13,13 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/,cae_top.v cae_fetch.v \
 export SDC_FILE = $(PROJECT_DIR)/constraints/cae_top.func.sdc
 
 # Routed lane from the lane's own flow: its abstract, one Liberty file per corner and its GDS
-LANE_VIEWS ?= $(PROJECT_DIR)/build/cae_lane/flow/results/ihp-sg13g2/cae_lane/base
-export ADDITIONAL_LEFS = $(LANE_VIEWS)/cae_lane.lef
-export ADDITIONAL_GDS  = $(LANE_VIEWS)/6_final.gds
+LANE_RESULTS ?= $(PROJECT_DIR)/build/cae_lane/flow/results/ihp-sg13g2/cae_lane/base
+export ADDITIONAL_LEFS = $(LANE_RESULTS)/cae_lane.lef
+export ADDITIONAL_GDS  = $(LANE_RESULTS)/6_final.gds
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_VIEWS)/cae_lane_slow.lib
-export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(LANE_VIEWS)/cae_lane_fast.lib
-export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(LANE_VIEWS)/cae_lane_typ.lib
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_RESULTS)/cae_lane_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(LANE_RESULTS)/cae_lane_fast.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(LANE_RESULTS)/cae_lane_typ.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 export DONT_USE_CELLS = sg13g2_IOPad*
