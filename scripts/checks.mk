@@ -9,6 +9,9 @@ CHECK_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 export CHECK_THREADS CHECK_TIMEOUT
 
 # Inputs, each overridable from the command line
+FLOW_HOME           ?= /opt/orfs/flow
+PLATFORM_DIR        ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export PLATFORM_DIR
 LANE_RESULTS        ?= $(CURDIR)/build/cae_lane/flow/results/ihp-sg13g2/cae_lane/base
 TOP_RESULTS         ?= $(CURDIR)/build/cae_top/flow/results/ihp-sg13g2/cae_top/base
 CHECK_RTL           ?= $(sort $(LANE_RTL) $(TOP_RTL))

@@ -76,3 +76,4 @@ if {$level eq "cae_top"} {
         puts "pin_order: [llength $edge_pins] pins on the $edge edge, for the $neighbour"
     }
 }
+puts "pin_order: $level written"
