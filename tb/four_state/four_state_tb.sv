@@ -27,7 +27,8 @@ module four_state_tb;
   wire [7:0] ring_out_data;
   wire ring_out_frame;
 
-  // Every input held at a known value, the fetch controller ready and silent
+  // Every input held at a known value. The fetch controller is held not ready, so that a request
+  // flop left unknown stays unknown rather than being cleared by a handshake.
   cae_top dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -52,7 +53,7 @@ module four_state_tb;
     .pix_out_swath_start(pix_out_swath_start),
     .pix_out_swath_end(pix_out_swath_end),
     .fetch_req_valid(fetch_req_valid),
-    .fetch_req_ready(1'b1),
+    .fetch_req_ready(1'b0),
     .fetch_req_addr(),
     .fetch_req_len(),
     .fetch_rsp_valid(1'b0),
