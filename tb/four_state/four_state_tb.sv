@@ -1,4 +1,4 @@
-// Control outputs of cae_top known after reset, in a four-state run from an unknown start
+// Control outputs of cae_top known in and after reset, in a four-state run from an unknown start
 `timescale 1ns/1ps
 
 module four_state_tb;
@@ -99,20 +99,22 @@ module four_state_tb;
     end
 
   initial begin
+    // The outputs are held at 0 in reset, so they are checked from a few cycles into it.
+    repeat (SETTLE_CYCLES) @(posedge ring_clk);
+    checking = 1'b1;
     #(RESET_NS);
     @(negedge clk) rst_n = 1'b1;
     @(negedge ring_clk) ring_rst_n = 1'b1;
 
     // Both synchronizers release after two edges of their clock
     repeat (2 + SETTLE_CYCLES) @(posedge ring_clk);
-    checking = 1'b1;
     repeat (CHECK_CYCLES) @(posedge clk);
     checking = 1'b0;
 
-    $display("four_state: %0d samples of the control outputs after reset", checks);
+    $display("four_state: %0d samples of the control outputs, in and after reset", checks);
     if (errors > 0 || checks == 0) begin
       $display("four_state: %0d unknown samples", errors);
-      $error("control outputs unknown after reset");
+      $error("control outputs unknown in or after reset");
     end else begin
       $display("four_state: every control output known");
     end
