@@ -26,29 +26,29 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
 
 # Port budgets: the top's side of each lane port, from the mean clock arrival, as flat timing of
-# the routed top measured it (make lane-budgets) plus 0.25 ns
+# the routed top measured it (make lane-budgets), the larger of two runs plus 0.25 ns
 [[timing.port]]
 name = "pix_in_*"
 modes = ["func"]
-input_ns = [0.0, 2.7]
+input_ns = [0.0, 2.8]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "wr_*"
 modes = ["func"]
-input_ns = [0.0, 1.9]
+input_ns = [0.0, 2.1]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "seq_swap"
 modes = ["func"]
-input_ns = [0.0, 2.1]
+input_ns = [0.0, 2.2]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "seq_clear"
 modes = ["func"]
-input_ns = [0.0, 2.1]
+input_ns = [0.0, 2.2]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
@@ -60,7 +60,7 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.0, 3.8]
+input_ns = [0.0, 3.9]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
@@ -84,19 +84,19 @@ load_ff = 20
 [[timing.port]]
 name = "seq_full*"
 modes = ["func"]
-output_ns = [0.0, 0.9]
+output_ns = [0.0, 1.4]
 load_ff = 20
 
 [[timing.port]]
 name = "seq_error*"
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 1.2]
 load_ff = 20
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 4.5]
+output_ns = [0.0, 4.7]
 load_ff = 20
 
 [[timing.port]]
