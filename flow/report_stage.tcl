@@ -8,7 +8,11 @@ foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 read_db $results/$stage.odb
 read_sdc $results/$stage.sdc
-set_propagated_clock [all_clocks]
+
+# Clocks are ideal until the tree is built
+if {![string match {[23]_*} $stage]} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[string match 5_* $stage] || [string match 6_* $stage]} {
     estimate_parasitics -global_routing
