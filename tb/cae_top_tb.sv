@@ -838,6 +838,14 @@ module cae_top_tb;
   bit [3:0] held_seen = '0;
   longint beats_mapped = 0;
 
+  // replay of a case: the beats are also held to the model's expectation
+  string case_name = "";
+  int case_swath = 0;
+  int case_first = 0;
+  int case_pos = 0;
+  int case_set_id = 0;
+  int swaths_at_case = 0;
+
   function automatic void check_outputs();
     if (!rst_n || core_up < 2) begin
       if (pix_out_valid !== 4'h0)
@@ -922,6 +930,8 @@ module cae_top_tb;
                          lane, beat.cycle, pix_out_region[64 * lane +: 64], pix_out_threshold[192 * lane +: 192]));
         end
       end
+      if (case_name != "" && beat.swath >= 0)
+        case_compare();
       if (mapped == 4'hF)
         beats_mapped++;
       pixels_checked += 8 * $countones(mapped);

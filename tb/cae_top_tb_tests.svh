@@ -1139,6 +1139,155 @@
     endcase
   endtask
 
+  // ---------------------------------------------------------------------
+  // The reference model's cases
+  // ---------------------------------------------------------------------
+
+  localparam int CASE_WORDS = 4 * 3072;
+  localparam int CASE_BEATS = 40000;
+
+  bit [31:0] case_maps [CASE_WORDS];
+  bit [31:0] case_swaths [16];
+  bit [71:0] case_expect [CASE_BEATS];
+
+  // loads swath k of the case into set k
+  function automatic void case_set(int swath);
+    int set;
+    set = swath + 1;
+    gen_begin(set, 1'b0);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int address = 0; address < 512; address++)
+        map_code[set][lane][address] = case_maps[3072 * swath + 768 * lane + address];
+      for (int region = 0; region < 256; region++)
+        map_thr[set][lane][region] = case_maps[3072 * swath + 768 * lane + 512 + region];
+    end
+  endfunction
+
+  // every beat of a case swath against the model's regions
+  function automatic void case_compare();
+    bit [71:0] word;
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [191:0] thresholds;
+      if (case_pos * 4 + lane >= CASE_BEATS) begin
+        fail("case beat past the expected beats");
+        return;
+      end
+      word = case_expect[case_pos * 4 + lane];
+      for (int pixel = 0; pixel < 8; pixel++)
+        thresholds[24 * pixel +: 24] = word[64] ? map_thr[case_set_id][lane][word[8 * pixel +: 8]][23:0] : 24'h0;
+      if (pix_out_region[64 * lane +: 64] !== word[63:0] || pix_out_threshold[192 * lane +: 192] !== thresholds) begin
+        fail($sformatf("case %s swath %0d beat %0d lane %0d: region %h, model %h (mapped %b)", case_name, case_swath,
+                       case_pos - case_first, lane, pix_out_region[64 * lane +: 64], word[63:0], word[64]));
+      end
+    end
+    case_pos++;
+  endfunction
+
+  task automatic case_stream(int swath, int stretch);
+    int beats_per_line;
+    int lines;
+    int gap;
+    beats_per_line = int'(case_swaths[4 * swath + 1]);
+    lines = int'(case_swaths[4 * swath + 2]);
+    // spread the beats so that the next fill completes inside this swath
+    gap = (stretch > beats_per_line * lines) ? (stretch - beats_per_line * lines) / (beats_per_line * lines) + 1 : 0;
+    for (int line = 0; line < lines; line++)
+      for (int beat = 0; beat < beats_per_line; beat++) begin
+        if (gap > 0 && !(line == 0 && beat == 0))
+          idle(gap);
+        @(negedge clk);
+        drive_pins(1'b1, beat == 0, beat == beats_per_line - 1, line == 0 && beat == 0,
+                   line == lines - 1 && beat == beats_per_line - 1);
+      end
+    idle(1);
+  endtask
+
+  task automatic run_case(string name);
+    int count;
+    int first_beat [4];
+    int total;
+    for (int i = 0; i < 16; i++)
+      case_swaths[i] = 32'hFFFF_FFFF;
+    for (int i = 0; i < CASE_BEATS; i++)
+      case_expect[i] = '1;
+    $readmemh({"tests/cases/", name, ".maps.hex"}, case_maps);
+    $readmemh({"tests/cases/", name, ".swaths.hex"}, case_swaths);
+    $readmemh({"tests/cases/", name, ".expect.hex"}, case_expect);
+    count = 0;
+    total = 0;
+    while (count < 4 && case_swaths[4 * count] != 32'hFFFF_FFFF) begin
+      first_beat[count] = total;
+      total += int'(case_swaths[4 * count + 1] * case_swaths[4 * count + 2]);
+      count++;
+    end
+    if (count == 0 || total > CASE_BEATS / 4 || case_expect[4 * total - 1] === '1) begin
+      fail($sformatf("case %s cannot be read", name));
+      return;
+    end
+    case_name = name;
+    for (int swath = 0; swath < count; swath++)
+      case_set(swath);
+
+    // every case starts from a core reset
+    pulse_resets(1'b1, 1'b0, 220.0);
+    wait_core_cycles(4);
+    clear_flags(8'h02);
+    mem_hold_last = 1'b0;
+    fill_allowed = '0;
+    host_commit(1, int'(case_swaths[0][15:0]));
+    wait_ready(60);
+    for (int swath = 0; swath < count; swath++) begin
+      bit [15:0] want;
+      bit [7:0] err0;
+      bit [7:0] err1;
+      bit next_missed;
+      want = case_swaths[4 * swath + 3][15:0];
+      next_missed = (swath + 1 < count) && (case_swaths[4 * (swath + 1) + 3][15:0] & ALL_MISSED) == ALL_MISSED;
+      case_swath = swath;
+      case_first = first_beat[swath];
+      case_pos = first_beat[swath];
+      case_set_id = swath + 1;
+      fork
+        case_stream(swath, (swath + 1 < count) ? 3800 : 0);
+        begin
+          // the host clears the flags of the swath before and commits the next swath's maps
+          wait_swaths(swaths_at_case + swath + 1);
+          wait_core_cycles(40);
+          ring_write(REG_LANE_ERR0, 8'hFF);
+          ring_write(REG_LANE_ERR1, 8'hFF);
+          if (swath + 1 < count && !(swath > 0 && (want & ALL_MISSED) == ALL_MISSED && next_missed)) begin
+            mem_hold_last = next_missed;
+            mem_release_cycle = 64'h7FFF_FFFF_FFFF;
+            host_commit(swath + 2, int'(case_swaths[4 * (swath + 1)][15:0]));
+            if (next_missed)
+              late_fill_release(swaths_at_case + swath + 1, 60);
+          end
+        end
+      join
+      idle(63);
+      wait_core_cycles(20);
+      ring_read(REG_LANE_ERR0, err0);
+      ring_read(REG_LANE_ERR1, err1);
+      if ({err1, err0} !== want)
+        fail($sformatf("case %s swath %0d: lane flags %h, model %h", name, swath, {err1, err0}, want));
+      if (case_pos != first_beat[swath] + int'(case_swaths[4 * swath + 1] * case_swaths[4 * swath + 2]))
+        fail($sformatf("case %s swath %0d: %0d beats compared", name, swath, case_pos - first_beat[swath]));
+      mem_hold_last = 1'b0;
+    end
+    drain();
+    case_name = "";
+    swaths_at_case = swaths;
+    acc_must = '0;
+    acc_may = '0;
+  endtask
+
   task automatic test_cases();
-    fail("the model's cases are not replayed yet");
+    string names [$];
+    names = '{"repeats", "die_end", "wrap", "code_errors", "marker", "mid_die", "extremes", "short_lines", "long_runs",
+              "missed", "random"};
+    start_clean(250.0);
+    clear_flags(8'h02);
+    swaths_at_case = 0;
+    foreach (names[i])
+      run_case(names[i]);
   endtask
