@@ -828,8 +828,8 @@
     int tag;
     bit [7:0] data;
     tag = 16'h9100 + rnd_range(0, 255);
-    for (int set = 0; set < 4; set++)
-      gen_map(set, STYLE_RANDOM);
+    for (int set = 0; set < 5; set++)
+      gen_map(set, (set == 1) ? STYLE_WORST : STYLE_RANDOM);
     // both resets together from time 0, for exactly 200 ns
     pulse_resets(1'b1, 1'b1, 200.0);
     for (int i = 0; i < 34; i++)
@@ -838,27 +838,33 @@
     expect_read(REG_ID, 8'hCA, 8'hFF, "ID after both resets");
     clear_flags(8'h02);
     bring_up(0, tag);
-    send_swath(0, 300);
+    fork
+      send_swath(0, 3800);
+      begin
+        wait_swaths(1);
+        host_commit(1, tag + 1);
+      end
+    join
     idle(63);
 
-    // core reset alone, in mid-swath
+    // core reset alone, in mid-swath while the lanes decode
     fork
-      send_swath(0, 2000);
+      send_swath(1, 2000);
       begin
-        wait_core_cycles(150);
+        wait_core_cycles(rnd_range(100, 400));
         frontend_stop = 1'b1;
         pulse_resets(1'b1, 1'b0, 200.0);
       end
     join
     frontend_stop = 1'b0;
     idle(70);
-    bring_up(1, tag + 10);
-    send_swath(1, 300);
+    bring_up(4, tag + 10);
+    send_swath(4, 300);
     idle(63);
 
     // ring reset alone, in mid-frame and mid-swath
     fork
-      send_swath(1, 400);
+      send_swath(4, 400);
       begin
         fork
           begin
