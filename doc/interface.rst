@@ -98,14 +98,17 @@ on every tap and whatever the gaps. Markers count only with valid, and an
 output marker is 0 when its ``pix_out_valid`` is 0. In a cycle without a
 valid beat, ``pix_out_pixel``, ``pix_out_region`` and ``pix_out_threshold``
 of that tap hold the values of the tap's last valid beat. These data outputs
-are not reset.
+are not reset. A core reset takes ``pix_out_valid`` to 0 at once, so a beat
+that was on the pins when the reset came counts as the last valid beat even
+though its cycle was cut short, and the data outputs keep it.
 
 The front end drives the four taps in step: valid and all markers are equal
 on every tap in every cycle, and only the pixel data differ. A line is a
 whole number of beats, at least 8 (64 pixels). A swath is a sequence of
 lines between a swath start and a swath end. Between swaths the front end
 sends at least 64 cycles without a valid beat. Before the first swath after
-a core reset it waits for ``READY`` (see `Register ring`_).
+a core reset, and before the next swath after a missed one, it waits for
+``READY`` (see `Register ring`_).
 
 A beat is *mapped* when the lane's map covers it: each pixel then carries the
 region of its run and that region's record from the active threshold bank. An
@@ -220,8 +223,9 @@ tag. Each swath start then advances that number by one.
 A taken commit starts a fill of all four lanes' shadow banks from frame
 memory (`Fetch port`_). When every shadow bank is full, the sequencer swaps
 if the fill's tag equals the next swath number, no swath is running, and
-either no swath has started since the core reset or at most 32 cycles have
-passed since the last swath-end beat was on the west pins. A swap reaches all
+either the sequencer is waiting for the first swath (no swath with maps has
+started since the core reset, or the last swath was missed) or at most 32
+cycles have passed since the last swath-end beat was on the west pins. A swap reaches all
 lanes together and they are primed well within the 64 idle cycles. A fill
 that is complete when the last beat of the previous swath is on the west pins,
 or up to 8 cycles later, is always swapped in for the next swath. A fill
@@ -243,9 +247,12 @@ within the 32-cycle limit after that swath ends. The host therefore commits a
 swath's configuration while the swath before it is running, or earlier.
 
 ``READY`` is 1 from a swap until the next swath start. The front end starts
-the first swath after a core reset only once ``READY`` is 1. Where nothing
-holds the swap back (a fill for the first swath after a core reset, or one
-that completes between swaths within the 32-cycle limit), ``READY`` reaches
+the first swath after a core reset, and the next swath after a missed one,
+only once ``READY`` is 1: a fill that completes while the sequencer waits is
+swapped as soon as no swath is running, whenever that is, so a swath started
+without ``READY`` could meet a swap in its first cycles. Where nothing holds
+the swap back (a fill that completes while the sequencer waits, or one that
+completes between swaths within the 32-cycle limit), ``READY`` reaches
 the core's status within 40 cycles of the fetch port taking the fill's last
 response beat, and the ring's status register within 5 more ring cycles. A
 fill that completes during a swath is swapped after that swath ends.

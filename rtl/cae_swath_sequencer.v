@@ -163,8 +163,10 @@ module cae_swath_sequencer (
             end else if (swath_start) begin
                 swath_running <= 1'b1;
             end
+            // A missed swath puts us back to waiting for READY, as after a
+            // reset, so the next fill swaps whenever it completes between swaths.
             if (swath_start) begin
-                swath_seen <= 1'b1;
+                swath_seen <= ready;
                 swath_count <= swath_count + 16'd1;
             end
             // The marker reaches us one cycle after the pins, so the age
