@@ -13,14 +13,28 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: all ci synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views top-floorplan top-place top-cts top-grt top-route top-final top-picture flat-timing lane-budgets signoff \
+.PHONY: all ci ci-model ci-function synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views top-floorplan top-place top-cts top-grt top-route top-final top-picture flat-timing lane-budgets signoff \
         check-floorplan check-faults ci-lane-place ci-lane-equiv early-lane early-top clean-lane
 
 all: ci-lane-place
 
-# Continuous integration: the lane's flow through placement and its checks, the equivalence
-# proof of its placed netlist, and the fault inputs of our own checks
-ci: ci-lane-place ci-lane-equiv check-faults
+# Continuous integration: the reference model, the testbench at both levels, the lane's flow
+# through placement and its checks, the equivalence proof of its placed netlist, the fault inputs
+# of the flow's checks, the early sign-off of both levels and the four-state check of the RTL
+ci: ci-model ci-function ci-lane-place ci-lane-equiv check-faults early-lane early-top four-state-rtl
+
+# Reference model: unit tests and the lookahead depth check over the accepted range
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider tests/model
+	python3 -m model.depth --range 16 48 > $(BUILD)/depth_check.txt
+	tail -1 $(BUILD)/depth_check.txt
+
+# Testbench, coverage and mutants at both levels, each run in a folder of its own
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+ci-function:
+	signoff run signoff/cae_top.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-ci-cae_top
+	signoff run signoff/cae_lane.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-ci-cae_lane
 
 # Synthesis
 LANE_SYNTH := $(BUILD)/cae_lane/synth
