@@ -5,8 +5,8 @@ The plan was reviewed against the specification's targets before any design work
 working concrete cases through it, and a second time once swaths, fills and
 swaps were specified. Each row below gives a failing case that was shown, its
 severity, the fix now in the design and the test or run that covers it. The
-testbench runs are named by their ``+test=`` argument. None of these tests
-exists yet, so each is marked planned.
+testbench runs are named by their ``+test=`` argument. Row S5 was found
+later, by the testbench, and was reviewed the same way.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ exists yet, so each is marked planned.
        marks its shadow full from ``wr_last`` on the write spine itself.
      - ``+test=late_fill``, a fetch stall that makes one lane's fill late at a
        swath boundary: no lane swaps, all four flag the swath as missed, and
-       the late fill is never used (planned).
+       the late fill is never used.
    * - R2
      - After reset a commit and swath 1 never start a fill, because fills
        started only after a swap and a swap needed a full shadow. Every beat
@@ -38,7 +38,7 @@ exists yet, so each is marked planned.
        the front end that the first swath may start.
      - Every run starts from reset through a commit and ``READY``.
        ``+test=early_swath`` starts a swath before ``READY`` and checks that it
-       is flagged as missed (planned).
+       is flagged as missed, in ``+test=registers``.
    * - R3
      - A 256-beat burst is outstanding when ``rst_n`` falls after beat 90. After
        release the port takes beats 91 to 255 as the answer to its new request
@@ -46,9 +46,10 @@ exists yet, so each is marked planned.
      - serious
      - The frame-memory controller's fetch channel shares ``rst_n``, which the
        integration notes state, and ``fetch_req_valid`` comes from a register.
-     - ``+test=reset_mid_burst``, ``rst_n`` asserted in mid-burst with the
-       memory model keeping the contract, and the next swath's maps checked
-       word by word (planned).
+     - ``+test=core_reset``, ``rst_n`` asserted at beat 90 of a 256-beat
+       burst with the memory model keeping the contract, then a map that uses
+       all 512 run-code words and all 256 regions, checked through the
+       outputs.
    * - R4
      - ``ring_rst_n`` falls just before the core copies a committed
        configuration. The copy registers see the reset within their setup
@@ -58,9 +59,9 @@ exists yet, so each is marked planned.
      - Hold and snapshot registers have no reset and load only while their
        handshake is idle. Only the request and acknowledge flops are reset. A
        core reset sets the sticky ``CORE_RESET`` flag.
-     - ``+test=reset_in_commit`` and ``+test=reset_in_snapshot``, each reset in
-       each cycle of a commit and of a snapshot, from a random start state
-       (planned).
+     - ``+test=reset_commit`` and ``+test=reset_snapshot``, each reset in
+       each cycle of a commit and of a snapshot, and ``+test=reset_min``, both
+       resets at 200 ns from a random start state.
    * - R5
      - The pixel input has no ready, so the one stall cycle once accepted at
        depth 16 is an underrun and wrong labels. An idle beat demanded of the
@@ -68,8 +69,9 @@ exists yet, so each is marked planned.
      - serious
      - The model checks every depth from 16 to 48 against the worst legal code
        stream, and a depth that stalls is taken out of the sizing range.
-     - The reference model's depth check, and ``+test=sustained`` at the chosen
-       depth with die-end jumps after worst-case lines (both planned).
+     - The reference model's depth check (no underrun at any depth from 16
+       to 48, run 002), and ``+test=workload`` at depth 48 with die-end jumps
+       after worst-case lines, measuring 32 pixels per cycle.
    * - R6
      - A 32-pixel line of two 16-pixel runs repeated 1,000 times costs five code
        cycles per replay against four beats, so the FIFO drains within about 80
@@ -77,8 +79,9 @@ exists yet, so each is marked planned.
      - minor
      - During a replay the decoder jumps back at the end-of-line code, so the
        repeat is read once. A tap line is at least 64 pixels.
-     - ``+test=min_lines``, minimum lines of four minimum runs, repeated, with
-       die-end jumps, at the chosen depth (planned).
+     - ``+test=workload`` and the model's case ``short_lines`` in
+       ``+test=cases``: minimum lines of four minimum runs, repeated, with
+       die-end jumps, at depth 48.
    * - R7
      - A commit frame followed at once by a configuration write: the write came
        while writes were blocked and was dropped without trace.
@@ -86,8 +89,8 @@ exists yet, so each is marked planned.
      - Writes go to staging registers, a commit copies them into hold
        registers in one ring cycle, and a commit while one is pending sets the
        sticky ``OVERRUN`` flag.
-     - ``+test=commit_write``, commit and write frames back to back, and two
-       commits in a row (planned).
+     - ``+test=registers``, commit and write frames back to back, and two
+       commits in a row.
    * - R8
      - DOUT[i] of the two banks of a pair lie 437 um apart, so a bank-select mux
        in front of one register has a leg of at least 218 um and can't be
@@ -96,8 +99,8 @@ exists yet, so each is marked planned.
      - Each bank's DOUT is registered at its own pins and the bank select comes
        after these registers. The pocket above the threshold banks stays free
        for them.
-     - Placed timing of every SRAM read path at the slow corner, in the trial
-       netlist's run record (planned).
+     - Placed timing of every SRAM read path at the slow corner (run 003,
+       worst +0.914 ns), and the sign-off timing of the routed lane (run 004).
    * - S1
      - A commit taken while a fill runs, or waits for its swap, overwrites the
        shadow maps and no flag shows it.
@@ -105,8 +108,8 @@ exists yet, so each is marked planned.
      - The core takes a commit only while the shadow banks are free (swapped
        in, or passed and drained). Until then the commit stays pending, and a
        further commit sets ``OVERRUN``.
-     - ``+test=commit_during_fill``, commits during a fill, while a fill waits
-       and after it was passed (planned).
+     - ``+test=commit_fill``, commits during a fill, while a fill waits and
+       after it was passed, and a fill tagged for a later swath.
    * - S2
      - A swap decided just before a swath starts reaches some lanes too late,
        and the lanes no longer agree on which bank is active.
@@ -115,23 +118,31 @@ exists yet, so each is marked planned.
        the west pins, or at any time before the first swath after a core
        reset. The hops and the prime then fit in the 64 idle cycles, and a
        later fill is passed.
-     - ``+test=swap_window``, fills that complete from 8 cycles before to 48
-       cycles after a swath end, with a fill complete up to 8 cycles after it
-       always swapped in and one at 40 or later never, and ``+test=late_fill``
-       (both planned).
+     - ``+test=late_fill``, fills whose last beat comes 8, 24, 40 and 60
+       cycles after a swath end: swapped at 8, never at 40 or 60.
    * - S3
      - After a core reset in mid-swath, the swath tags and the sequencer's count
        disagree, so fills wait for ever or are passed.
      - serious
      - The first commit taken after a core reset sets the next swath number
        from its tag. The front end waits for ``READY`` after every core reset.
-     - ``+test=reset_mid_swath``, a core reset in mid-swath followed by a
-       commit with a new tag, ``READY`` and the next swath checked (planned).
+     - ``+test=core_reset``, a core reset in mid-swath followed by a commit
+       with a new tag, ``READY`` and the next swath checked.
    * - S4
      - A die that ends in repeated lines can't be coded directly, since only
        the end-of-line code carried the die-end bit.
      - minor
      - The repeat code carries the die-end bit as well (bit 29), and after the
        last replay the decoder goes to address 0.
-     - ``+test=repeat_die_end``, dies that end in a repeat with and without
-       replays, and the same case in the reference model (planned).
+     - ``+test=workload`` (dies ended by a repeat with and without replays)
+       and the model's case ``die_end`` in ``+test=cases``.
+   * - S5
+     - A swath started before ``READY`` is missed, and a fill for the next swath
+       that completed more than 32 cycles after its end was never swapped, so a
+       front end that waited for ``READY`` waited for ever.
+     - serious
+     - A missed swath puts the sequencer back to waiting, as after a core
+       reset: the next fill swaps as soon as no swath is running, and the front
+       end waits for ``READY`` before the next swath after a missed one.
+     - A swath started before ``READY``, then a fill that completes over 40
+       cycles after its end, swapped and mapped, in the testbench.
