@@ -12,22 +12,27 @@ swaths and carries the register-ring node.
 
 What is seen at the ports and registers is given in "Contagem-CAE interface
 specification". This plan is the design behind it. It derives the main sizes
-and margins, and it marks every figure that rests on a run not yet made as an
-estimate or as pending.
+and margins. A measured figure names the run that made it (runs 001 to 005
+in runs/, or a make target), and a figure that no run has measured yet is
+marked as an estimate.
 
 Levels, clocks and modes
 ------------------------
 
-=============== ============== ================================ ===================== =======
-level           module         placed as                        own cells (estimate)  SRAMs
-=============== ============== ================================ ===================== =======
-lane partition  ``cae_lane``   ``u_lane0`` to ``u_lane3``       15,000 each           4 each
-top             ``cae_top``    the block                        15,000                none
-=============== ============== ================================ ===================== =======
+=============== ============== ================================ ====================== =======
+level           module         placed as                        synthesized cells (a)  SRAMs
+=============== ============== ================================ ====================== =======
+lane partition  ``cae_lane``   ``u_lane0`` to ``u_lane3``       5,727 each             4 each
+top             ``cae_top``    the block                        4,426                  none
+=============== ============== ================================ ====================== =======
+
+(a) First synthesis at ``LOOKAHEAD_DEPTH`` = 48, run 002.
 
 Lane k serves tap k, and lane 0 is the northernmost. The lane is hardened once
-and placed four times, so the whole block holds about 75,000 cells and 16
-SRAMs. The cell counts are estimates until trial synthesis.
+and placed four times, so the whole block holds 27,334 synthesized cells
+(lane x 4 + top) and 16 SRAMs. The plan started from about 75,000 cells, an
+estimate made before any synthesis. That size is corrected to the synthesized
+one, and nothing is padded to reach it (see `Sizing and verification`_).
 
 ============ ========= ========= ==================================================
 clock        func      shift     domain
@@ -67,11 +72,10 @@ The six cycles follow from the boundaries. The top registers every pixel port
 at its pins (stations 1 and 6), so that its port budgets (3.4 ns in, 4.2 ns
 out) are met within the strips and don't depend on the lanes' placement. Every
 lane port is registered on both sides of the boundary, which gives stages 2
-and 5. The
-lane's own work needs two stages, one to expand and one to join. That uses
-the whole 6-cycle limit, so no further station can be added anywhere on the
-path. All four lanes are the same netlist and the top's stations are alike,
-so the latency is the same on every tap.
+and 5. The lane's own work needs two stages, one to expand and one to join.
+That uses the whole 6-cycle limit, so no further station can be added anywhere
+on the path. All four lanes are the same netlist and the top's stations are
+alike, so the latency is the same on every tap.
 
 Map path
 ~~~~~~~~
@@ -100,12 +104,12 @@ later still, so the record is in place with a cycle to spare.
 Decoder timing
 ~~~~~~~~~~~~~~
 
-The 512x32 bank's data arrive about 6.4 ns after the clock at the slow corner
-(see `Memories`_), too late to be decoded in the cycle in which they are read.
-Each bank's DOUT therefore goes straight into the code register at its pins,
-and the decoder chooses the next address in the cycle after. The read in
-between has already gone to the next sequential address. When the decoder
-jumps instead, that read is dropped, and each jump costs one bubble.
+The 512x32 bank's data arrive 6.77 ns after the clock at the slow corner with
+OCV (placed timing, run 003), too late to be decoded in the cycle in which they
+are read. Each bank's DOUT therefore goes straight into the code register at
+its pins, and the decoder chooses the next address in the cycle after. The
+read in between has already gone to the next sequential address. When the
+decoder jumps instead, that read is dropped, and each jump costs one bubble.
 
 The example die of the interface specification ("Care-area maps", four runs,
 an end of line and a repeat of 1,999 with the die-end bit) is read like this:
@@ -161,34 +165,39 @@ run. The longest such stretch is 4 cycles (end of line, bubble, a repeat after
 a repeat, bubble). In 4 beats (32 pixels) the expander can take at most 2 runs,
 because run boundaries are at least 16 pixels apart. The decoder's write path
 (code register, the hold for the end-of-line check, the FIFO write) adds about
-3 cycles, in which up to 2 more runs may be taken. About 4 entries besides the
-window's two slots therefore cover the worst moment of any line (estimate, by
-hand). That is well below the smallest accepted depth of 16, so by this count
-no depth from 16 to 48 stalls, die-end jumps included.
+3 cycles, in which up to 2 more runs may be taken. By this hand count about 4
+entries besides the window's two slots cover the worst moment of any line,
+well below the smallest accepted depth of 16.
 
-The last row is the exception. A repeat with N = 0 plays nothing, and when it
-follows another repeat it costs a code cycle with no beat to match. The
-interface specification allows any number of them in a row, and a chain
-longer than the decoder's lead drains it at every depth. The count above
-therefore holds for streams in which a repeat with N = 0 follows only an end of
-line. An encoder has no reason to write such a chain, since it plays nothing,
-but the specification does not yet forbid it.
+The reference model's depth check (``python3 -m model.depth --range 16 48``,
+run 002) runs every depth from 16 to 48 against the worst legal streams,
+die-end jumps after worst-case lines included. It finds no underrun at any
+depth in the range. The lowest FIFO fill it sees is this:
 
-The reference model's depth check runs every depth from 16 to 48 against the
-worst legal stream, die-end jumps after worst-case lines included. A depth
-that stalls is taken out of the sizing range. The model has not been run for
-this yet, so its figures are pending.
+=============== ================================
+depth           lowest FIFO fill (entries)
+=============== ================================
+16 and 17       10
+18              11
+19              12
+20              13
+21 to 48        14
+=============== ================================
 
-======= ====================================== ===========================
-depth   smallest FIFO level seen (model)       stalls (model)
-======= ====================================== ===========================
-16      pending (depth check)                  pending (depth check)
-32      pending (depth check)                  pending (depth check)
-48      pending (depth check)                  pending (depth check)
-======= ====================================== ===========================
+The same run gives the prime: the first beat of a swath can be taken 5 cycles
+after the swap reaches the decoder.
 
-``LOOKAHEAD_DEPTH`` is planned at 32 and is set after trial synthesis, within
-the range that the model shows free of stalls.
+The last row of the first table is outside this guarantee. A repeat with
+N = 0 plays nothing, and when it follows another repeat it costs a code cycle
+with no beat to match. A chain of them longer than the decoder's lead starves
+the expander at every depth, which the depth check shows as well. The
+interface specification states the caveat, in that its throughput guarantee
+holds only for maps in which every repeat that follows a repeat has N of at
+least 1. An encoder has no reason to write such a chain, since it plays
+nothing.
+
+``LOOKAHEAD_DEPTH`` is 48, the largest depth that the check accepts, because
+it comes nearest the planned size (run 002).
 
 Memories
 --------
@@ -209,37 +218,41 @@ macro            size (kit's LEF)   access, slow corner         left of 8.47 ns
 The access times are read from the macros' slow-corner Liberty at 0.19 ns clock
 slew and 10 fF load, and the last column is 8.47 ns less the 0.25 ns setup
 uncertainty and the access time with 5% OCV. The register setup time and the
-wire from the pin come out of that. Both figures rest on the kit's timing
-model and are estimates until placed timing reports them.
+wire from the pin come out of that. Placed timing agrees with the table. The
+run-bank DOUT arrives at 6.77 ns, and the worst read path into its register
+has +0.914 ns of slack (run 003). After routing and sign-off extraction the
+worst read path has +1.036 ns (run 004). Both rest on the kit's Liberty model
+of the SRAMs.
 
 The two banks of a pair sit 416.64 + 20 = 436.64 um apart, so DOUT[i] of one
 bank is 437 um from DOUT[i] of the other. A select mux in front of one register
 would put at least 218 um of wire on one leg, which the 1.44 ns can't carry
-with margin. Each bank's DOUT is therefore registered within 50 um of its own
-pins, and the bank select follows these registers.
+with margin. Each bank's DOUT is therefore registered near its own pins, and
+the bank select follows these registers.
 
 Top units
 ---------
 
 ===================== ======================== ============================ ==========================================================
-unit                  module                   placed in                    job
+unit                  module                   planned in                   job
 ===================== ======================== ============================ ==========================================================
 fetch port            ``cae_fetch``            north strip                  request and response channels, one request at a time
 prefetch arbiter      ``cae_prefetch_arbiter`` north strip, west end        the lanes' fill jobs in turn, each 64-bit beat as two writes
 swath sequencer       ``cae_swath_sequencer``  north strip                  fill on commit, the one swap decision, ``READY``, swath count
-register-ring node    ``cae_ring_node``        south strip                  frames, registers, pass-through, handshakes to the core
+register-ring node    ``cae_ring_node``        south strip (placed north)   frames, registers, pass-through, handshakes to the core
 pipeline stations     ``cae_station``          west and east strips, spine  pixel in and out registers, hop registers
 reset synchronizers   ``cae_reset_sync``       west strip (``rst_n``),      assert at once, release after two clock edges
                                                south strip (``ring_rst_n``)
 ===================== ======================== ============================ ==========================================================
 
 The write spine is one shared bus (``wr_valid``, ``wr_lane``, ``wr_bank``,
-``wr_addr``, ``wr_data`` and ``wr_last``, 46 bits) that runs down the west
-strip and is registered once at each lane. The hops sit at each lane's pins,
-270 um from the arbiter for lane 0 and one lane pitch (640 um) apart after
-that, so every segment is under 700 um. The last write to each bank carries
-``wr_last`` on the same path, so a lane marks its shadow full only after every
-write has reached it, and the unequal depths of the lanes need no care.
+``wr_addr``, ``wr_data`` and ``wr_last``, 46 bits). The arbiter registers it
+once, and a hop register for each lane, fed from that spine register, sits at
+the lane's west edge. Every lane is therefore one hop from the arbiter. The
+plan had chains of hops with segments under 700 um, but the single hop meets
+timing, although the trunk to lane 3 is one segment of about 2 mm (run 005).
+The last write to each bank carries ``wr_last`` on the same path, so a lane
+marks its shadow full only after every write has reached it.
 
 Configuration lives in the ring domain. Ring writes go to staging registers,
 a commit copies them into hold registers in one ring cycle, and a four-phase
@@ -249,9 +262,13 @@ their handshake is idle. These handshakes are the only crossings between the
 clocks, and each has a maximum delay of one core period (8.47 ns).
 
 The core's copy of the configuration is 8 x 32 bits of bases and a 16-bit tag,
-272 bits. It stays in the south strip beside the ring node, and the arbiter
-reads one 32-bit base at a time through a select, because 272 wires can't
-climb the block in a strip (see `Top`_ under `Floorplan`_).
+272 bits, and the arbiter reads one 32-bit base at a time through a select.
+The ring node was planned in the south strip beside the ring pins. Placement
+regions for the units failed in global placement, and the node was placed in
+the north strip with the sequencer and the arbiter instead. Its ring pins stay
+on the south edge, so the ring nets run the height of the block to it, which
+the ring's 12.5 ns budget allows. Its crossings and its port timing pass there
+(run 005), and the configuration copy no longer has to climb the block.
 
 Swath sequencing
 ----------------
@@ -265,67 +282,62 @@ controller's latency L\ :sub:`m`, since only one is outstanding at a time:
 
   fill time = 3,072 + 8 (2 + L\ :sub:`m`) cycles = about 3,090 cycles + 8 L\ :sub:`m`
 
-That is 26.0 us plus eight memory latencies at 8.47 ns (estimate until a
-testbench run measures it). A commit must be taken at least that long before
-the previous swath ends for its fill to be swapped in.
+That is 26.0 us plus eight memory latencies at 8.47 ns (estimate, no run has
+measured a whole fill yet). The host commits a swath's configuration while
+the swath before it runs, so that the fill is done before that swath ends.
 
 The sequencer takes one swap decision for all four lanes. It swaps when every
 shadow bank is full, the fill's tag is the next swath's number and no swath is
 running, and only within 32 cycles after the swath-end beat was on the west
-pins (or at any time before the first swath after a core reset). The planned
-register depths are these:
+pins. The limit does not apply while the sequencer waits for the first swath,
+which it does after a core reset and again after a missed swath. A fill whose
+tag has gone by in 16-bit serial order is passed and never swapped in. The
+interface specification gives these rules in full ("Swaths, fills and swaps").
+
+The registers between the sequencer and the lanes are these, as built:
 
 ======================================================== =====================================
-path                                                     registers (planned)
+path                                                     registers
 ======================================================== =====================================
-sequencer to ``seq_swap`` of every lane                  4 top hops and the lane port register
-``seq_full`` and ``seq_idle`` back to the sequencer      the lane's output register and 4 top
-                                                         hops for lane 3, fewer for the others
-arbiter to the write port of lane k                      arbiter output, k + 1 top hops and the
+sequencer to ``seq_swap`` and ``seq_clear`` of each lane the sequencer's output register, one hop
+                                                         at the lane's west edge and the lane
+                                                         port register
+``seq_full``, ``seq_idle`` and ``seq_error`` back        the lane's output register and one
+                                                         return register in the top
+arbiter to the write port of each lane                   the spine register, one hop and the
                                                          lane port register
 ======================================================== =====================================
 
-The swap goes through the same depth to every lane. Lane 3, the farthest,
-needs four hops to keep each wire segment under 700 um, and the nearer lanes
-take theirs through padding registers. With the swath-end beat on the west
-pins in cycle t, the latest swap runs like this:
+Every lane sees the same depth, so the swap reaches all four in the same
+cycle. The plan had four hops on each path, one for every 640 um of the west
+strip. Because one hop meets timing (run 005), the swap and the status come
+back three cycles sooner than planned.
 
-================ =====================================================================
-cycle            event
-================ =====================================================================
-t                last beat of the swath on the west pins
-t + 32           last cycle in which the sequencer may decide
-t + 33           swap pulse in the sequencer's output register
-t + 34 to t + 37 four top hops
-t + 38           lane port register, both bank pairs change at the end of the cycle
-t + 39           first read of address 0 of the new run-code bank
-t + 65           earliest first beat of the next swath on the west pins (64 idle cycles)
-t + 67           that beat in the lane's input register, expanded in this cycle
-================ =====================================================================
+With the swath-end beat on the west pins in cycle t, the latest decision is
+in cycle t + 32. The swap then passes the sequencer's output register, the
+hop and the lane's port register, and the decoder primes in the 5 cycles
+after that (run 002). The earliest first beat of the next swath is on the
+west pins at t + 65, after the 64 idle cycles, so about 25 cycles are left
+(by the register count).
 
-The prime must fill the window and read its records in cycles t + 39 to
-t + 66, which is 28 cycles. It takes about 8 (code register, end-of-line
-check, FIFO, window, threshold read and its register), so about 20 cycles are
-left, in which the decoder already runs ahead into the FIFO (estimate until
-the RTL fixes the prime).
+The fill's timing was measured on the RTL with a short simulation of the top,
+which has no record in runs/:
 
-The fill's own path decides when a late fill still makes it. From the cycle f
-in which the fetch port takes the fill's last beat, the second word leaves the
-arbiter at f + 2, reaches lane 3 after four hops and its port register, sets
-the full flag, and comes back through the lane's output register and four hops
-to the decision at about f + 14 (estimate from the planned depths). For the
-nearest lane the same count is about f + 8. So:
+=============================================================== ===========================
+case                                                            result
+=============================================================== ===========================
+``READY`` after the fill's last response beat, nothing holding  7 cycles
+the swap back
+earliest swap after the swath-end beat                          4 cycles
+fill whose last beat comes up to 22 cycles after the            swapped in
+swath-end beat
+fill whose last beat comes 26 to 46 cycles after it             not swapped in
+=============================================================== ===========================
 
-- a fill complete at f <= t + 8 is decided by t + 22, 10 cycles inside the
-  window, and is always swapped in,
-- a fill whose last beat is taken at f >= t + 40 can't be decided before t + 48,
-  16 cycles after the window closed, and is never swapped in.
-
-These are the 8 and 40 cycles of the interface specification ("Swaths, fills
-and swaps"). Its bound of 40 cycles from the last beat to ``READY``, where
-nothing else holds the swap back (before the first swath after a core reset),
-has the same origin: about 14 cycles to the decision and one more to the
-status, with about 25 cycles to spare.
+The interface specification promises a swap for a fill whose last beat is
+taken up to 8 cycles after the swath-end beat and none from 40 cycles on, and
+``READY`` within 40 cycles of the last beat. The measured edge, between 22
+and 26 cycles, and the 7 cycles to ``READY`` lie inside those bounds.
 
 Ports and budgets
 -----------------
@@ -353,26 +365,36 @@ Lane ports
 
 Every lane port but clock, reset and test is registered on both sides of the
 boundary. The lane's ``rst_n`` comes from the top's synchronizer and is timed
-as a synchronous input with the same budget. The starting budget gives the top
-side of each lane port 3.0 ns, which leaves the lane 8.47 - 0.25 - 3.0 =
-5.22 ns from its pin to its port register, or from its port register to its
-pin.
+as a synchronous input. The lane's first runs used a starting budget of
+3.0 ns on the top side of every port.
 
-===================================================== ====== ===== ========== ==========
-ports                                                 dir    pins  top side   lane side
-===================================================== ====== ===== ========== ==========
-``pix_in_*``                                          in     101   3.0 ns     5.22 ns
-``wr_*``                                              in     44    3.0 ns     5.22 ns
-``seq_swap``, ``seq_clear``                           in     2     3.0 ns     5.22 ns
-``rst_n``                                             in     1     3.0 ns     5.22 ns
-``seq_idle``, ``seq_full``, ``seq_error``             out    7     3.0 ns     5.22 ns
-``pix_out_*``                                         out    357   3.0 ns     5.22 ns
-===================================================== ====== ===== ========== ==========
+The final budgets come from flat timing of the routed top (``make
+lane-budgets``, after run 005). For each port group we take the top side as
+measured from the mean clock arrival, the larger of two builds of the top,
+add 0.25 ns and round up to 0.1 ns. Taking the larger of two builds keeps the
+margin when the top is placed again. The lane side is what is left,
+8.47 - 0.25 ns less the budget.
 
-Each top-side path is a register in a strip and a short wire to the lane's
-edge, so 3.0 ns is generous. These are starting budgets. The final ones follow
-from the placed top, and the lane is closed against them in all four placed
-contexts.
+=================== ====== ===== ================== ============= ==========
+ports               dir    pins  measured top side  budget        lane side
+=================== ====== ===== ================== ============= ==========
+``pix_in_*``        in     101   2.35 to 2.52 ns    2.8 ns        5.42 ns
+``wr_*``            in     44    1.45 to 1.78 ns    2.1 ns        6.12 ns
+``seq_swap``,       in     2     1.81 to 1.94 ns    2.2 ns        6.02 ns
+``seq_clear``
+``rst_n``           in     1     3.20 to 5.31 ns    5.4 ns        2.82 ns
+``scan_en``         in     1                        3.9 ns        4.32 ns
+``scan_in*``        in     2                        4.7 ns        3.52 ns
+``pix_out_*``       out    357   1.36 to 1.54 ns    1.7 ns        6.52 ns
+``seq_idle``        out    1                        1.8 ns        6.42 ns
+``seq_full*``       out    2                        1.4 ns        6.82 ns
+``seq_error*``      out    4                        1.2 ns        7.02 ns
+``scan_out*``       out    2                        4.7 ns        3.52 ns
+=================== ====== ===== ================== ============= ==========
+
+The lane must close against these budgets in all four placed contexts, and
+the lane's constraints carry them. The lane of run 004 was built before they
+were derived, since they come from the top built on it.
 
 Floorplan
 ---------
@@ -380,69 +402,59 @@ Floorplan
 Lane
 ~~~~
 
-The lane is planned at 1,830 x 610 um, 3:1 with the long axis west to east. Its
-outline is fixed at RTL freeze from trial placement, at 53% utilization of the
-core by standard cells (scan, tree and repair buffers included) plus SRAMs.
-
-The core keeps about 10 um from each edge and is snapped to whole rows and
-sites (3.78 um and 0.48 um). That gives 3,770 sites by 156 rows,
-1,809.6 x 589.68 um = 1,067,085 um\ :sup:`2`. The arithmetic of the outline is
-this:
+The lane is 1,787.04 x 544.32 um (3.28:1), long axis west to east, with a core
+of 1,766.88 x 521.64 um (3,681 sites by 138 rows of 0.48 x 3.78 um). The
+outline was derived from the synthesized area of run 002 at 53% utilization
+of the core by standard cells and SRAMs:
 
 ================================================ ===================================================
 quantity                                         value
 ================================================ ===================================================
 SRAM area                                        2 x 416.64 x 191.34 + 2 x 416.64 x 118.78
-                                                 = 258,417 um\ :sup:`2` (24.2% of the core)
-cells and SRAMs at 53%                           0.53 x 1,067,085 = 565,555 um\ :sup:`2`
-room for standard cells                          565,555 - 258,417 = 307,138 um\ :sup:`2`
-per cell at 15,000 cells                         20.5 um\ :sup:`2`, 11.3 sites (estimate)
-placeable area (core less SRAMs and gaps)        1,067,085 - 258,417 - 10,029 = 798,639 um\ :sup:`2`
-mean placement density                           307,138 / 798,639 = 38%
+                                                 = 258,417 um\ :sup:`2`
+standard cells, without buffers                  153,952 um\ :sup:`2`
+scan swap (2,596 flops from 48.99 to 63.50 um2)  + 37,681 um\ :sup:`2`
+clock tree, repair and ties                      + 20%, giving 229,960 um\ :sup:`2`
+core at 53%                                      (258,417 + 229,960) / 0.53 = 921,465 um\ :sup:`2`
 ================================================ ===================================================
 
-The registers alone take a good share of that. The pipeline stages 2 to 5
-hold 101 + 165 + 357 + 357 flops, the FIFO 32 x 25, the code and threshold
-registers 64 + 48 and the write port 44, which makes about 1,940. As
-``sg13g2_sdfrbpq_1`` scan flops (16.80 x 3.78 um) they cover about
-123,000 um\ :sup:`2`, 40% of the room (estimate). Trial synthesis will tell
-whether 15,000 cells fit, and the outline is set from it.
+The SRAM row fixes the width. Four macros of 416.64 um and three 20 um gaps
+make 1,726.56 um, and 20 um of cells at each end, snapped to whole sites,
+give the core's 1,766.88 um.
+The height then follows from the area, so the aspect is 3.28:1 and not the
+3:1 that the specification asks for about. At 3:1 the utilization would fall
+to about 46%. The placed lane fills 51.1% of its core (run 003), and the
+routed one 52.3% with the tree, repair buffers and ties (run 004).
 
-The four SRAMs form one row flush with the south edge of the core, mirrored so
-that their pins face north. From west to east they are run bank 0, run bank 1,
-threshold bank 0 and threshold bank 1, 20 um apart. The row is
-4 x 416.64 + 3 x 20 = 1,726.56 um long, which leaves 83 um of the core's width,
-41.5 um at each end. Those end rows hold cells. The gaps are hard placement
-blockages, since cells in a 20 um slot between two macros would have little
-track access.
+The four SRAMs form one row along the south edge of the core, at
+y = 11.34 um, mirrored (MX) so that their pins face north. From west to east
+they are run bank 0, run bank 1, threshold bank 0 and threshold bank 1, 20 um
+apart. The gaps are hard placement blockages, since cells in a 20 um slot
+between two macros would have little track access.
 
 ================= ====================== ================
-macro             x in the core (um)     top edge (um)
+macro             x (um)                 top edge (um)
 ================= ====================== ================
-run bank 0        41.5 to 458.2          191.34
-run bank 1        478.2 to 894.8         191.34
-threshold bank 0  914.8 to 1,331.4       118.78
-threshold bank 1  1,351.4 to 1,768.1     118.78
+run bank 0        30.24 to 446.88        202.68
+run bank 1        466.88 to 883.52       202.68
+threshold bank 0  903.52 to 1,320.16     130.12
+threshold bank 1  1,340.16 to 1,756.80   130.12
 ================= ====================== ================
 
-The floorplan script snaps these to the site grid. The logic band runs above
-the row, 589.68 - 191.34 = 398 um high (105 whole rows). From west to east it
-holds the input and write-port registers, the decoder over the run banks, the
-FIFO, then the expander, lookup and join over the threshold banks, and the
-output registers at the east edge. The threshold banks are 191.34 - 118.78 =
-72.56 um lower than the run banks, which opens a pocket 853.28 um wide (two
-banks and their gap) and 72 um high, 19 whole rows and about
+The logic band runs above the row, 532.98 - 202.68 = 330.3 um high. From west
+to east it holds the input and write-port registers, the decoder over the run
+banks, the FIFO, then the expander, lookup and join over the threshold banks,
+and the output registers at the east edge. The threshold banks are
+191.34 - 118.78 = 72.56 um lower than the run banks, which opens a pocket
+853.28 um wide (two banks and their gap) and 72.56 um high, about
 61,900 um\ :sup:`2`. The threshold DOUT registers sit there, right at the
-pins. The macros' placement halo on the pin side must stay well under the
-50 um within which these registers must sit, or it eats the pocket.
+pins.
 
 The west edge carries ``pix_in_*``, ``wr_*``, ``seq_*``, test, ``clk`` and
-``rst_n``, 162 pins. The east edge carries ``pix_out_*``, 357 pins. All pins
-lie within the logic band on Metal3 and Metal5, and none go on the north or
-south edges. On the east edge, 357 pins over two layers in about 398 um is one
-pin every 2.2 um on each layer, about 5 tracks of 0.42 um. ``clk`` sits at the
-middle of the band, about 401 um above the lane's south edge, so that the top's
-trunk reaches the four lanes alike.
+``rst_n``, 162 pins. The east edge carries ``pix_out_*``, 357 pins. None go on
+the north or south edges. Of the 519 pins, 340 are on Metal3 and 179 on
+Metal5. ``clk`` sits at y = 370.4 um, near the middle of the logic band, so
+that the top's tree reaches the four lanes alike.
 
 Lane signals use Metal1 to Metal5. The SRAMs block Metal1 to Metal4 over their
 area, so over the row only Metal5 is free.
@@ -450,44 +462,39 @@ area, so over the row only Metal5 is free.
 Top
 ~~~
 
-The top is planned at 1,970 x 2,720 um. The lanes stand in one column, north
-to south, all R0, with 30 um channels between them.
+The top is 1,927.2 x 2,458.48 um. The lanes stand in one column, north to
+south, all R0, with 30.24 um channels between them (run 005).
 
 ============= ============= ========================================================================
 part          size (um)     contents
 ============= ============= ========================================================================
-west strip    60 wide       pixel-in stations, write spine and hops, sequencer hops, clock trunk,
-                            ``clk`` and ``rst_n`` at mid-height
-lanes         1,830 x 610   four, at x = 60 and y = 1,980, 1,340, 700 and 60 (lane 0 to lane 3)
-channels      30 high       repeaters only, the middle one also a clock branch
-east strip    80 wide       1,428 pixel-out station flops, configuration and status buses
-north strip   130 high      fetch port, arbiter above the spine, sequencer
-south strip   60 high       ring node, the core's copy of the configuration, ring and test pins
+west strip    60 wide       pixel-in stations, write spine hops, sequencer hops, ``clk`` and
+                            ``rst_n`` pins
+lanes         1,787.04 x    four, at x = 60 and y = 1,784.16, 1,209.6, 635.04 and 60.48 (lane 0
+              544.32        to lane 3)
+channels      30.24 high    repeaters and buffers, 8 rows     
+east strip    80.16 wide    1,428 pixel-out station flops, status
+north strip   130 high      fetch port, arbiter, sequencer, ring node
+south strip   60.48 high    ring and test pins
 ============= ============= ========================================================================
 
-The sums are 60 + 1,830 + 80 = 1,970 um wide and 60 + 4 x 610 + 3 x 30 + 130 =
-2,720 um high. The lanes cover 4 x 1,116,300 = 4.47 mm\ :sup:`2` of the top's
-5.36 mm\ :sup:`2`, 83%. The specification allows channels of at most 40 um, and
-30 um leaves 10 um of that unused while holding seven rows for repeaters. No
-top signal crosses a lane (the lanes keep Metal1 to Metal5 and their
-TopMetal1 grid), so every top net runs in the strips and channels.
+The sums are 60 + 1,787.04 + 80.16 = 1,927.2 um wide and
+60.48 + 4 x 544.32 + 3 x 30.24 + 130 = 2,458.48 um high. The lanes cover
+4 x 972,722 = 3.89 mm\ :sup:`2` of the top's 4.74 mm\ :sup:`2`, 82%. The
+specification allows channels of at most 40 um. No top signal crosses a lane
+(the lanes keep Metal1 to Metal5 and their TopMetal1 grid), so every top net
+runs in the strips and channels. The placed top fills 89.0% of its core with
+the lanes counted as macros (run 005).
 
 The east strip is the densest. Its 1,428 station flops (4 taps x 357) cover
-about 90,700 um\ :sup:`2` as ``sg13g2_sdfrbpq_1``, which is 45% of the strip's
-80 x 2,530 um beside the lanes before clock gates and buffers (estimate). The
-west strip's 404 pixel-in flops and 4 x 46 spine hops are about 25% of its
-60 x 2,530 um (estimate).
+about 90,700 um\ :sup:`2` as ``sg13g2_sdfrbpq_1``, half of the strip's
+80.16 x 2,268 um beside the lanes before clock gates and buffers (estimate).
+At a placement density of 0.40 the stations spilled into the corners and
+global routing failed. At 0.65 they stay beside their lanes and the top routes
+with no overflow (run 005).
 
-The strips also carry the nets that run north to south. The west strip has
-about 276 vertical tracks (125 on Metal2, 125 on Metal4 and 26 on TopMetal1,
-at 0.48 um and 2.28 um pitch), and Metal2 is partly taken by the cells' pins.
-The spine, the sequencer hops, the lanes' status and the clock and reset use
-about 80 of them. The configuration copy would add 272 more, so it stays in
-the south strip, and only a 32-bit base with its select, the tag, the swath
-count and the status levels (about 70 wires) climb the block, in the east
-strip (estimate, until the placed top's congestion report).
-
-The top's pins, and the order that a neighbour must follow, are these:
+The top's pins, and the order that a neighbour must follow, are these
+(``make pin-orders``):
 
 ====== ============================================================================== ======
 edge   ports, in order                                                                pins
@@ -499,9 +506,6 @@ north  ``fetch_*``, request channel west of the response channel                
 south  ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``scan_*``, ``test_mode``              46
 ====== ============================================================================== ======
 
-On the east edge each tap's 357 pins lie within its lane's 610 um, one every
-3.4 um on each of two layers.
-
 Power grid
 ----------
 
@@ -509,79 +513,99 @@ The static IR drop limit of 3% per rail is shared between the levels, since
 their drops add: 1.5% in the lane and 1.5% in the top. That is 18 mV of the
 1.2 V nominal supply on each level, or 16.2 mV at the slow corner's 1.08 V.
 
-The lane's grid has Metal1 rails in every row, TopMetal1 straps that run north
-to south over the whole lane and are the lane's supply pins, and Metal5 straps
-west to east over the SRAM row. The SRAMs bring their supply up on upright
-Metal4 stripes, VDD and VSS alternating every 11.24 um across each macro, and
-the Metal5 straps cross every one of them. Because the supply pins run the
-full height of the lane, any top strap that crosses the lane meets all of them,
-and the lanes need no alignment to the top's grid.
+The lane's grid has Metal1 rails in every row and TopMetal1 straps 2.2 um wide
+at a 75.6 um pitch that run north to south over the whole lane and are the
+lane's supply pins. Metal5 straps 2 um wide at a 15 um pitch run west to east
+over each SRAM. The SRAMs bring their supply up on upright Metal4 stripes, VDD
+and VSS alternating every 11.24 um across each macro, and the Metal5 straps
+cross every one of them. Because the supply pins run the full height of the
+lane, any top strap that crosses the lane meets all of them, and the lanes
+need no alignment to the top's grid.
 
-The top's grid is TopMetal2, west to east over everything, joined to the lanes'
-TopMetal1 by TopVia2 wherever they cross. The top's own rows in the strips and
-channels get a local grid below it. The supply enters on the TopMetal2 straps
-at the west and east edges, where the chip grid continues them, and sign-off
-feeds it there. TopMetal2 lines wider than 5 um keep 5 um from a neighbour
-that runs beside them for more than 50 um (the kit's TM2.bR), power straps
-included. The project measures that spacing itself on the final layout.
+The top's grid is TopMetal2, 4.8 um wide at a 50.4 um pitch, west to east over
+everything, joined to the lanes' TopMetal1 by TopVia2 wherever they cross. The
+top's own rows in the strips and channels get Metal1 rails and TopMetal1
+straps below it. The supply enters on the TopMetal2 straps at the west and
+east edges, where the chip grid continues them. The kit's TM2.bR rule (5 um
+between lines wider than 5 um that run side by side for over 50 um) does not
+apply to straps of 4.8 um. The project's own spacing check (``make
+tm2-spacing``) found no violation on the top's GDS (run 005).
 
 For the top's share, a strap fed at both ends with its load spread along it
-drops I x R / 8 at the middle, where R is its end-to-end resistance. A
-TopMetal2 strap (14.5 mOhm per square) 10 um wide, for example, and 1,970 um long has
-R = 0.0145 x 1,970 / 10 = 2.86 Ohm, so it may carry 0.018 x 8 / 2.86 = 50 mA
-for 18 mV. At a 100 um pitch per net there are 27 straps on each rail, which
-would carry 1.35 A, and the straps of the two rails stay 40 um apart, far
-more than the 5 um that TM2.bR asks. The block's current is not known yet. It comes from a
-power run on the sustained workload's activity (pending), and the strap width
-and pitch are set from it. The lane's share is checked in the lane's own IR
-run (pending).
+drops I x R / 8 at the middle, where R is its end-to-end resistance. One
+TopMetal2 strap (14.5 mOhm per square) of 4.8 x 1,927.2 um has
+R = 0.0145 x 1,927.2 / 4.8 = 5.82 Ohm, so it may carry
+0.018 x 8 / 5.82 = 25 mA for 18 mV. With about 48 straps of each rail that is
+about 1.2 A (estimate). The block's current is not known yet, and neither
+level's static IR drop has been measured, since the sign-off runs so far have
+not produced a power or IR figure.
 
 Clock tree
 ----------
 
-``clk`` enters at the west edge at mid-height (y = 1,360 um). The lanes'
-clock pins lie at about y = 460.7, 1,100.7, 1,740.7 and 2,380.7 um, symmetric
-about 1,420.7 um. The trunk runs 61 um north from the pin to that point along
-the west strip and then splits as an H: 640 um north and south, then 320 um
-each way to the lane pins. Every lane pin is thus 960 um from the split, and
-the common 61 um adds no skew. The trunk also feeds the west stations on its
-way.
+``clk`` enters at the west edge at mid-height. The plan had a hand-built H
+trunk from that pin to the four lane pins. The tree was instead built by the
+clock-tree step at each level, in clusters of eight sinks (the library's
+fanout limit binds clock nets too) and balanced to the lanes' insertion delay
+as their timing views give it:
 
-A branch runs east along the middle channel (y = 1,310 to 1,340 um) and along
-the north and south strips to reach the east strip, which is fed from these
-three points, so no east station is more than about 665 um along the strip
-from a feed. Inside a lane, the tree runs 1,830 um from the west pin to the
-output registers, and the east stations are reached after a similar 1,830 um
-run, so the two ends of each lane port are about equally far from the root.
-The top tree is balanced to the lanes' insertion delay as their timing views
-give it. The insertion delays and the skew at the port registers are pending
-the first clock-tree run.
+====== ======================== ============ ========== ==========
+level  distance between buffers latency      skew       run
+====== ======================== ============ ========== ==========
+lane   160 um                   1.80 ns      0.114 ns   004
+top    200 um                   3.40 ns      0.140 ns   005
+====== ======================== ============ ========== ==========
+
+At 160 um between buffers the top's tree was 4 ns long, and the path from
+``scan_en`` to the ``ring_clk`` flops missed by 0.63 ns. At 200 um it meets
+(run 005). The constraints are read again behind the tree, so that the port
+budgets count from the tree's mean arrival.
+
+The top's tree is balanced at the slow corner. At the fast corner the
+stations are clocked late against the lanes' own trees, so hold repair added
+3,152 buffers, mostly between the lanes' outputs and the east stations and
+between the pins and the west stations (run 005). Flat timing over both
+levels (``make flat-timing``, run 005) gives +0.750 ns of setup at the slow
+corner and +0.029 ns of hold at the fast corner, the thinnest margin of the
+design.
 
 Clock gates (``cae_clock_gate``, wrapping ``sg13g2_slgcp_1`` with its test
 enable on ``test_mode``) sit on the FIFO entries, on the pipeline stages by
-valid and on the configuration registers. ``ring_clk`` enters on the south
-edge and serves the ring node alone.
+valid and on the configuration registers, 59 in each lane (run 002).
+``ring_clk`` enters on the south edge and serves the ring node alone.
 
 Test
 ----
 
 The design has full scan with muxed-D scan flops, swapped in after the
-floorplan and stitched by location after global placement. Each lane has two
-chains. The top has twelve: chains 0 to 7 are the lanes' (lane k has 2k and
-2k + 1), 8 to 10 hold the top's ``clk`` flops by region, and 11 holds the
-``ring_clk`` flops. No chain crosses a domain or ends on a synchronizer's first
-stage. ``test_mode`` holds the clock gates open and makes each synchronized
-reset follow its pin. With about 1,940 flops per lane, a lane chain is about
-970 flops, which takes about 39 us to load at 25 MHz (estimate). ``scan_en``
-gets its own buffer tree.
+floorplan and stitched by location after global placement. No chain crosses a
+domain or ends on a synchronizer's first stage. ``test_mode`` holds the clock
+gates open and makes each synchronized reset follow its pin. ``scan_en`` gets
+its own buffer tree.
+
+======== =============================== ==================
+chains   contents                        flops per chain
+======== =============================== ==================
+0 to 7   the lanes, lane k has 2k, 2k+1  1,298
+8 to 10  the top's ``clk`` flops         848, 851, 848
+11       the top's ``ring_clk`` flops    625
+======== =============================== ==================
+
+The longest chain takes 1,298 x 40 ns = 52 us to load at 25 MHz. ``make
+scan-shift`` traces and shifts every chain of the final netlists of both
+levels.
 
 Sizing and verification
 -----------------------
 
-After trial synthesis ``LOOKAHEAD_DEPTH`` is set within 16 to 48, and within
-the range that the model's depth check shows free of stalls, so that the
-block comes nearest 75,000 cells. If the count is still off at the end of the
-range, the planned size is corrected and nothing is padded or cut.
+``LOOKAHEAD_DEPTH`` was to be set within 16 to 48, within the range that the
+depth check shows free of stalls, so that the block comes nearest the planned
+75,000 cells. At depth 32 the lane synthesized to 4,834 cells and the top to
+4,426 with the lanes as black boxes (run 001). At 48 the lane is 5,727 cells
+(5,346 without buffers, 2,596 flops, 59 clock gates) and all levels count
+27,334 (run 002). Depth 48 is the largest that the check accepts and comes
+nearest, so the planned size is corrected to the synthesized one, and nothing
+is padded.
 
 The reference model and the testbench are written from the interface
 specification. The sustained workload run prints ``FIGURE pixels_per_cycle``,
@@ -589,20 +613,42 @@ and every run prints ``FIGURE latency_cycles`` (the largest seen on any tap)
 and ``FIGURE latency_spread_cycles`` (largest less smallest over all taps and
 beats). They are held to 32, 6 and 0.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 3bd96a4, with these outlines:
+
+=========== ======================== ==================================================
+level       outline                  set from
+=========== ======================== ==================================================
+lane        1,787.04 x 544.32 um     its placed cell area at 53% utilization
+top         1,927.2 x 2,458.48 um    its floorplan
+=========== ======================== ==================================================
+
+From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test.
+
 Figures and their sources
 -------------------------
 
-================================== ================== ==================================================
-figure                             value              source
-================================== ================== ==================================================
-SRAM sizes                         see `Memories`_    the kit's LEF
-SRAM access times                  6.46 ns, 5.22 ns   the kit's slow-corner Liberty (estimate)
-lane core, SRAM row, band, pocket  see `Lane`_        arithmetic on the planned outline
-cells per lane that fit            20.5 um2 per cell  arithmetic (estimate until trial synthesis)
-strip densities and tracks         see `Top`_         arithmetic (estimate until placement)
-fill time                          3,090 + 8 L_m      arithmetic (estimate until a testbench run)
-swap timing                        see above          planned register depths (estimate until the RTL)
-FIFO depth range                   16 to 48           hand count above, model's depth check pending
-IR drop and strap sizing           1.5% + 1.5%        the limits, block current pending a power run
-insertion delay, skew              none yet           pending the first clock-tree run
-================================== ================== ==================================================
+=================================== ========================= ==================================================
+figure                              value                     source
+=================================== ========================= ==================================================
+SRAM sizes and access times         see `Memories`_           the kit's LEF and slow-corner Liberty
+SRAM read paths                     +0.914 ns placed          run 003, +1.036 ns after sign-off extraction in
+                                                              run 004
+cell counts                         27,334 at depth 48        runs 001 and 002
+FIFO depth range, lowest fill       16 to 48, 10 to 14        depth check, run 002
+prime                               5 cycles                  depth check, run 002
+lane outline, utilization           see `Lane`_               runs 003 and 004
+lane timing                         +0.997 ns, +0.065 ns      run 004
+top outline, utilization            see `Top`_                run 005
+top timing                          +0.604 ns, +0.077 ns      run 005
+flat timing                         +0.750 ns, +0.029 ns      ``make flat-timing``, run 005
+lane port budgets                   see `Lane ports`_         ``make lane-budgets``, after run 005
+insertion delay and skew            see `Clock tree`_         runs 004 and 005
+swap and fill timing                see `Swath sequencing`_   a short simulation of the RTL, no run record
+fill time                           3,090 + 8 L_m cycles      arithmetic (estimate)
+east strip density                  about half                arithmetic (estimate)
+IR drop and strap sizing            1.5% + 1.5%               the limits, block current not yet measured
+=================================== ========================= ==================================================
