@@ -6,10 +6,10 @@ four sensor taps' pixels on its west edge and gives every pixel back on its
 east edge, six cycles later, with its region ID and threshold pair. It fetches
 the care-area maps from the frame-memory controller on its north edge, and the
 host configures it over the register ring on its south edge. The block is one
-hard macro with four lane partitions inside, planned at about
-1,970 x 2,720 um. Its ports, registers and map format are specified in
-"Contagem-CAE interface specification". How it is built is in "Contagem-CAE
-design plan". These notes give what the chip around it must do.
+hard macro of 1,927.2 x 2,458.48 um with four lane partitions inside. Its
+ports, registers and map format are specified in "Contagem-CAE interface
+specification". How it is built is in "Contagem-CAE design plan". These notes
+give what the chip around it must do.
 
 Pin sides and tap order
 -----------------------
@@ -22,14 +22,15 @@ west   ``pix_in_*``, taps in order north to south (tap 0 northmost), and       4
 east   ``pix_out_*``, taps in the same order                                   1,428
 north  ``fetch_*``                                                             109
 south  ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``,            46
-       ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode``
+       ``scan_in[11:0]``, ``scan_out[11:0]``, ``scan_en``, ``test_mode``
 ====== ====================================================================== ======
 
 The tap order follows the sensor board's routing, and each tap's pins lie
 beside its own lane. The front end abuts the west edge and the detector sits
 across the die from the east edge. The block uses every layer up to TopMetal1
-for signals and TopMetal2 for power, so chip nets go around it. The pin order
-for each neighbour is one of the hand-off views.
+for signals and TopMetal2 for power, so chip nets go around it. The exact pin
+positions and the order for each neighbour are hand-off views (see
+`Hand-off views`_).
 
 Clocks and resets
 -----------------
@@ -38,8 +39,9 @@ Clocks and resets
 relation between them. In scan shift both run at 25 MHz with ``test_mode`` and
 ``scan_en`` at 1. The block's port budgets (input 3.4 ns for the pixels,
 output 4.2 ns, 3.8 ns each way on the fetch port and 12.5 ns on the ring)
-count from the mean arrival of the clock at its registers, so the chip's clock
-must be balanced to the block's insertion delay as its timing views give it.
+count from the mean arrival of the clock at its registers. The chip's clock
+must therefore be balanced to the block's insertion delay, which the routed
+top puts at 3.40 ns for ``clk`` (run 005).
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring node. Each is active
 low, asserted asynchronously and released through the block's own
@@ -73,9 +75,9 @@ must keep to these rules, on which the block's throughput and labels depend:
   tap.
 - Between the last beat of a swath and the first beat of the next there are at
   least 64 cycles without a valid beat.
-- After every core reset the first swath waits until ``READY`` is 1. ``READY``
-  is read by the host from the ring's STATUS register, so the host tells the
-  front end.
+- The first swath after a core reset, and the next swath after a missed one,
+  start only once ``READY`` is 1. ``READY`` is read by the host from the
+  ring's STATUS register, so the host tells the front end.
 - The recipe gives runs of at least 16 pixels in every care-area map.
 
 A beat that breaks one of these rules is passed on unmapped and sets a lane
@@ -84,7 +86,8 @@ error flag, as the interface specification gives under "Pixel path".
 The host
 --------
 
-The host configures each swath over the ring before the swath starts:
+The host configures each swath over the ring while the swath before it runs,
+one swath ahead:
 
 1. Write every lane's RUN_BASE and THR_BASE, and the swath's number to
    SWATH_TAG.
@@ -93,55 +96,116 @@ The host configures each swath over the ring before the swath starts:
    again, because a commit while it is 1 is dropped and sets ``OVERRUN``.
 3. Commit early enough for the fill to end before the previous swath does. A
    fill takes about 3,090 cycles plus eight memory latencies, 26 us plus the
-   latencies at 8.47 ns (an estimate from "Contagem-CAE design plan",
-   section "Swath sequencing").
+   latencies at 8.47 ns. That is an estimate from "Contagem-CAE design plan",
+   section "Swath sequencing", since no run has timed a whole fill.
 
 After ``CORE_RESET`` is set the host clears it, commits again with the number
 of the next swath to run, and tells the front end once ``READY`` is 1. The
 first commit after a core reset sets the block's swath count from its tag.
+
 When a lane flags a swath as missed (bit 3 of its LANE_ERR nibble), that
-swath's fill was passed and never used. The host then commits for a later
-swath. ``OVERRUN``, ``FETCH_ERROR`` and the lane flags stay set until the host
-writes 1 to them.
+swath's fill was passed and never used. The block then waits for ``READY``
+again, as after a core reset. The host commits for a later swath, and the
+front end holds the next swath until ``READY`` is 1. A commit whose tag has
+already gone by (in 16-bit serial order) is passed as well, so the host must
+always tag a swath that is still to come. ``OVERRUN``, ``FETCH_ERROR`` and the
+lane flags stay set until the host writes 1 to them.
 
 The maps must not hold a repeat of count 0 right after another repeat. Such a
 code plays nothing but costs the decoder a cycle, and a chain of them can
-starve the expander ("Contagem-CAE design plan", section "FIFO depth and why
-it does not stall").
+starve the expander at any FIFO depth. The interface specification's
+throughput guarantee excludes such maps ("Care-area maps").
 
 Power
 -----
 
-The supply enters on the block's TopMetal2 straps at its west and east edges,
-where the chip grid continues them. The block keeps its static IR drop within
-3% per rail counted from those edges, 1.5% in the lanes and 1.5% in the top.
-The chip's own drop up to the edges is not part of that.
+The supply enters on the block's TopMetal2 straps (4.8 um wide at a 50.4 um
+pitch) at its west and east edges, where the chip grid continues them. The
+block keeps its static IR drop within 3% per rail counted from those edges,
+1.5% in the lanes and 1.5% in the top. The chip's own drop up to the edges is
+not part of that. Neither share has been measured yet.
+
+Lane port budgets
+-----------------
+
+The lane is hardened once and placed four times, and it must close against
+these budgets on the top's side of each port, counted from the mean clock
+arrival.
+They come from flat timing of the routed top (``make lane-budgets``). The
+lane's side is 8.47 - 0.25 ns less the budget.
+
+=================================================== ======= ===================
+ports                                               budget  lane side
+=================================================== ======= ===================
+``pix_in_*``                                        2.8 ns  5.42 ns
+``wr_*``                                            2.1 ns  6.12 ns
+``seq_swap``, ``seq_clear``                         2.2 ns  6.02 ns
+``rst_n``                                           5.4 ns  2.82 ns
+``scan_en``                                         3.9 ns  4.32 ns
+``scan_in*``, ``scan_out*``                         4.7 ns  3.52 ns
+``pix_out_*``                                       1.7 ns  6.52 ns
+``seq_idle``                                        1.8 ns  6.42 ns
+``seq_full*``                                       1.4 ns  6.82 ns
+``seq_error*``                                      1.2 ns  7.02 ns
+=================================================== ======= ===================
+
+A change to the top's placement must be checked against these with ``make
+lane-budgets`` again. Flat timing over both levels (``make flat-timing``)
+gives +0.750 ns of setup at the slow corner but only +0.029 ns of hold at the
+fast corner (run 005). That hold margin is thin, and any change to the clock
+at the block's edge or to the top's tree should be followed by flat timing
+again.
 
 Hand-off views
 --------------
 
-The Makefile will build these views from a clean checkout:
+The Makefile builds these views from a clean checkout. Results of the layout
+flow go under build/cae_lane/flow/ and build/cae_top/flow/, in
+``results/ihp-sg13g2/<level>/base``.
 
-=================== =================================================================
-view                contents
-=================== =================================================================
-GDS                 the top with its four lane instances, merged
-LEF                 the top's abstract, pins and blockages
-Liberty             timing view of the top at each corner (slow and fast), each mode
-netlist             the routed top and lane netlists, with scan
-SPEF                parasitics of the top and the lane at each corner
-SDC                 the top's constraints for the ``func`` and ``shift`` modes
-budgets             the lane port budgets derived from the placed top
-pin orders          one for each neighbour (front end, detector, frame memory, ring)
-=================== =================================================================
+=================== ======================================================== ==============================
+view                contents                                                 make target, place
+=================== ======================================================== ==============================
+GDS                 the top with its four lane instances merged              ``make top-final``,
+                                                                             ``6_final.gds`` of the top
+lane LEF            the lane's abstract, 519 pins                            ``make lane-views``,
+                                                                             ``cae_lane.lef``
+lane Liberty        the lane at the slow, typical and fast corners, each     ``make lane-views``,
+                    corner written in a session of its own                   ``cae_lane_<corner>.lib``
+lane netlist        the routed lane with its scan chains                     ``make lane-views``,
+                                                                             ``cae_lane_timing.v``
+lane SPEF           the lane's parasitics for each corner                    ``make lane-views``,
+                                                                             ``cae_lane_<corner>.spef``
+top netlist, SPEF   the routed top, parasitics for each corner               ``make flat-timing`` builds
+                                                                             them, ``cae_top_timing.v``,
+                                                                             ``cae_top_<corner>.spef``
+SDC                 the constraints of each level, ``func`` and ``shift``    constraints/ in the checkout
+lane budgets        the top side of each lane port                           ``make lane-budgets``,
+                                                                             build/flat/lane_budgets.txt
+pin assignment,     both levels' pins, and the top's pin order for each      ``make pin-orders``,
+pin orders          neighbour                                                build/handoff/pins/
+=================== ======================================================== ==============================
+
+The pin orders list 406 pins for the west neighbour (front end), 1,428 for
+the east (detector), 109 for the north (frame memory) and 46 for the south
+(ring and test). The lane's pin assignment holds its 519 pins.
 
 What is not done yet
 --------------------
 
-None of the views above exists yet, and the Makefile has no target for them.
-The block has not been synthesized, placed or routed, so there is no measured
-figure for timing, area, power, IR drop or the clock's insertion delay. The
-outlines (1,830 x 610 um for a lane, 1,970 x 2,720 um for the top) and the pin
-positions are planned, not fixed, and are fixed at RTL freeze. The lane port
-budgets are starting values. The RTL, the reference model and the testbench
-are being written and have not yet passed a run. The block is not signed off.
+The design is not signed off. Both levels have been taken to GDS and through
+one trial sign-off each (runs 004 and 005). Every layout, timing, DRC and LVS
+check passed there. Both runs failed on the checks that need the testbench
+and on the record of the run, and the top also because the lane had not
+passed. Sign-off's power and IR drop checks have not produced a figure yet,
+so the block's current and its static IR drop are unknown. The stricter
+antenna deck for partitions was not run on the top's GDS.
+
+No run in runs/ records the testbench's throughput and latency figures yet.
+The file signoff/pending lists one open testbench failure: in a core reset with beats
+in flight, the east data outputs take the next beat while ``pix_out_valid``
+is 0, against the interface specification's "Pixel path" section.
+
+The Makefile writes the lane's abstract and timing views but none yet for the
+top as one macro, so the chip has no LEF or Liberty of the whole block from
+make.

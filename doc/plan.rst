@@ -472,7 +472,7 @@ west strip    60 wide       pixel-in stations, write spine hops, sequencer hops,
                             ``rst_n`` pins
 lanes         1,787.04 x    four, at x = 60 and y = 1,784.16, 1,209.6, 635.04 and 60.48 (lane 0
               544.32        to lane 3)
-channels      30.24 high    repeaters and buffers, 8 rows     
+channels      30.24 high    repeaters and buffers, 8 rows
 east strip    80.16 wide    1,428 pixel-out station flops, status
 north strip   130 high      fetch port, arbiter, sequencer, ring node
 south strip   60.48 high    ring and test pins
