@@ -21,7 +21,7 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "bench": {
     "top": "cae_top_tb",
@@ -67,7 +67,12 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": null,
+  "flow": {
+    "config": "flow/cae_lane/config.mk",
+    "sdc": [
+      "constraints/cae_lane.func.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_pixels_per_cycle",
     "claimed": null

@@ -79,7 +79,12 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": null,
+  "flow": {
+    "config": "flow/cae_top/config.mk",
+    "sdc": [
+      "constraints/cae_top.func.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_pixels_per_cycle",
     "claimed": null

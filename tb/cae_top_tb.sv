@@ -558,7 +558,10 @@ module cae_top_tb;
   bit number_valid = 1'b0;
   int next_number = 0;
   bit swath_since_reset = 1'b0;
+  // the sequencer waits for the first swath after a core reset or a missed one
+  bit seq_waiting = 1'b1;
   longint last_end_cycle = 0;
+  realtime last_end_time = 0;
   longint last_start_cycle = 0;
   bit in_swath = 1'b0;
   int cur_swath = -1;
@@ -621,6 +624,8 @@ module cae_top_tb;
 
   function automatic void resolve_swath(int id, bit mapped);
     sw_mode[id] = mapped ? MODE_MAPPED : MODE_MISSED;
+    if (id == swaths - 1)
+      seq_waiting = !mapped;
     if (fill_state == FILL_EITHER && fill_set == sw_set[id])
       fill_state = mapped ? FILL_SWAPPED : FILL_PASSED;
     count_swath(id);
@@ -637,7 +642,7 @@ module cae_top_tb;
     end
     if (!(number_valid && fill_tag == next_number))
       fail($sformatf("%s: the fill of tag %0d was swapped in for swath %0d", cause, fill_tag, next_number));
-    else if (swath_since_reset && fill_full_cycle >= last_end_cycle + 40)
+    else if (!seq_waiting && fill_full_cycle >= last_end_cycle + 40)
       fail($sformatf("%s: a fill complete %0d cycles after the swath end was swapped in", cause,
                      fill_full_cycle - last_end_cycle));
     swap_known = 1'b1;
@@ -654,8 +659,9 @@ module cae_top_tb;
     if (swap_known && !nested) begin
       mode = MODE_MAPPED;
     end else if (fill_state == FILL_FULL && number_valid && fill_tag == next_number && !nested) begin
-      if (!swath_since_reset)
-        mode = (cycle >= fill_full_cycle + 40) ? MODE_MAPPED : MODE_EITHER;
+      if (seq_waiting)
+        mode = (cycle >= fill_full_cycle + 40 && (!swath_since_reset || cycle >= last_end_cycle + 40)) ?
+               MODE_MAPPED : MODE_EITHER;
       else if (fill_full_cycle <= last_end_cycle + 8)
         mode = MODE_MAPPED;
       else if (fill_full_cycle >= last_end_cycle + 40)
@@ -697,6 +703,7 @@ module cae_top_tb;
     if (number_valid)
       next_number = (next_number + 1) % 65536;
     swath_since_reset = 1'b1;
+    seq_waiting = (mode == MODE_MISSED);
     in_swath = 1'b1;
     cur_swath = id;
     last_start_cycle = cycle;
@@ -709,6 +716,7 @@ module cae_top_tb;
     id = cur_swath;
     in_swath = 1'b0;
     last_end_cycle = cycle;
+    last_end_time = $realtime;
     if (sw_mode[id] != MODE_MISSED)
       for (int lane = 0; lane < 4; lane++) begin
         // the decoder reads ahead, so a code error a little past the swath may show
@@ -1149,7 +1157,21 @@ module cae_top_tb;
     end
   endfunction
 
+  // A core reset clears pix_out_valid at once. A beat that was due on the pins
+  // then is the last valid beat, so we check its pixels and hold its data.
+  function automatic void take_cut_beat();
+    if (!(core_up >= 3 && expq.size() > 0 && expq[0].cycle + LATENCY == core_cycle))
+      return;
+    if (pix_out_pixel !== expq[0].pixel)
+      fail($sformatf("pixels of the beat of cycle %0d, cut by the core reset, differ", expq[0].cycle));
+    held_pixel = pix_out_pixel;
+    held_region = pix_out_region;
+    held_threshold = pix_out_threshold;
+    held_seen = 4'hF;
+  endfunction
+
   always @(negedge rst_n) begin
+    take_cut_beat();
     mem_clear();
     fetch_req_ready = 1'b0;
     fetch_rsp_valid = 1'b0;
@@ -1160,6 +1182,7 @@ module cae_top_tb;
     number_valid = 1'b0;
     swap_known = 1'b0;
     swath_since_reset = 1'b0;
+    seq_waiting = 1'b1;
     in_swath = 1'b0;
     level_must = '0;
     level_may = '0;
@@ -1386,8 +1409,9 @@ module cae_top_tb;
         break;
       end
       // after a swath start the 32-cycle window decides, and READY may never come
-      if (!swath_since_reset && (fill_state == FILL_FULL || fill_state == FILL_SWAPPED) && fills_completed > 0 &&
-          ring_read_time > fill_full_time + 40.0 * period_ns + 5.0 * ring_period_ns) begin
+      if (seq_waiting && !in_swath && (fill_state == FILL_FULL || fill_state == FILL_SWAPPED) && fills_completed > 0 &&
+          ring_read_time > ((swath_since_reset && last_end_time > fill_full_time) ? last_end_time : fill_full_time) +
+                           40.0 * period_ns + 5.0 * ring_period_ns) begin
         fail($sformatf("READY is 0 at %0t ns, %0t ns after the fill's last beat", ring_read_time,
                        ring_read_time - fill_full_time));
         break;

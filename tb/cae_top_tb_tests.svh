@@ -243,14 +243,12 @@
       fail($sformatf("a write cut after byte 2 did not take effect: reads %h", outs[7]));
     expect_read(8'h05, stage[5], 8'hFF, "a write cut after byte 1 changes nothing");
 
-    // a swath before READY is missed on every lane; a core reset follows, because
-    // a fill that completes long after a swath end is never swapped in
+    // a swath before READY is missed on every lane, and the sequencer waits again:
+    // the first fill completes long after that swath's end and is still swapped in
     short_missed_swaths(1);
     drain();
     check_lane_flags("swath before READY");
-    pulse_resets(1'b1, 1'b0, 250.0);
-    wait_core_cycles(4);
-    clear_flags(8'h02);
+    wait_core_cycles(100);
 
     // commit, FILL_BUSY and READY
     host_configure(0, tag, 1'b1);
@@ -260,6 +258,8 @@
     if (!status[3])
       fail("FILL_BUSY is 0 during the fill");
     wait_ready(60);
+    if (fill_full_cycle < last_end_cycle + 1000 || sw_mode[0] != MODE_MISSED)
+      fail("the swath before READY was not followed by a late fill");
     read_status(status);
     if (status[1] || status[3])
       fail($sformatf("STATUS %h after the fill", status));
@@ -283,8 +283,8 @@
 
     // swath count
     snapshot_count(count);
-    if (count != 1)
-      fail($sformatf("SWATH_CNT %0d after one swath since the core reset", count));
+    if (count != 2)
+      fail($sformatf("SWATH_CNT %0d after two swaths since the core reset", count));
 
     // a commit taken at once, then one that waits, then one that overruns
     mem_valid_pct = 70;
@@ -367,7 +367,7 @@
       bit [7:0] high;
       ring_read(REG_SWATH_CNT, low);
       ring_read(8'(REG_SWATH_CNT + 1), high);
-      if ({high, low} != 16'd4 && {high, low} != 16'd0)
+      if ({high, low} != 16'd5 && {high, low} != 16'd0)
         fail($sformatf("SWATH_CNT %0d from a snapshot across a core reset", {high, low}));
     end
     clear_flags(8'h03);
@@ -519,13 +519,16 @@
     start_clean(250.0);
     clear_flags(8'h02);
     bring_up(0, tag);
-    // last beat of each fill, in cycles after the end of the swath before it
-    delays = '{0, 60, 8, 40, 24, 0};
+    // last beat of each fill, in cycles after the end of the swath before it; after
+    // the missed swath 3 the sequencer waits, so the fill 150 cycles late is swapped in
+    delays = '{0, 60, 8, 40, 150, 0};
     fork
       begin
         for (int set = 0; set < 5; set++) begin
           send_swath(set, 3800);
           idle(69);
+          if (sw_mode[set] != MODE_MAPPED)
+            wait_ready(60);
         end
         send_swath(5, 100);
         idle(63);
@@ -553,6 +556,8 @@
       fail("a fill 40 or more cycles late was swapped in");
     if (sw_mode[2] != MODE_MAPPED)
       fail("a fill 8 cycles after the swath end was not swapped in");
+    if (sw_mode[4] != MODE_MAPPED || sw_set[4] != 4)
+      fail("a fill 150 cycles after a missed swath was not swapped in");
   endtask
 
   // ---------------------------------------------------------------------

@@ -1,0 +1,1 @@
+# Testbench entries of the lane partition: coverage exclusions, kept modules and extra benches
