@@ -212,8 +212,8 @@ check-faults: $(LANE_RESULTS)/3_place.odb
 	! cmp -s $(LANE_RESULTS)/3_place.def $(FAULTS)/sram_facing_south.def
 	! scripts/check_floorplan $(FAULTS)/sram_facing_south.def flow/cae_lane/config.mk > $(FAULTS)/floorplan.txt
 	grep 'u_run_bank1.u_macro is R0, pins not facing north' $(FAULTS)/floorplan.txt
-	cp constraints/cae_lane.func.sdc $(FAULTS)/cae_lane.func.sdc
-	patch -s $(FAULTS)/cae_lane.func.sdc tests/faults/sdc_unmatched_port.patch
+	sed -f tests/faults/sdc_unmatched_port.sed constraints/cae_lane.func.sdc > $(FAULTS)/cae_lane.func.sdc
+	! cmp -s constraints/cae_lane.func.sdc $(FAULTS)/cae_lane.func.sdc
 	$(call flow,$(LANE_CONFIG),$(FAULT_FLOW),$(FAULT_RESULTS),$(LANE_SYNTH)/cae_lane.v,$(FAULTS)/cae_lane.func.sdc,place)
 	! scripts/check_flow_reports $(FAULT_FLOW)/reports/ihp-sg13g2/cae_lane/base \
 	    $(FAULT_FLOW)/logs/ihp-sg13g2/cae_lane/base > $(FAULTS)/reports.txt
