@@ -520,8 +520,8 @@
     clear_flags(8'h02);
     bring_up(0, tag);
     // last beat of each fill, in cycles after the end of the swath before it; after
-    // the missed swath 3 the sequencer waits, so the fill 150 cycles late is swapped in
-    delays = '{0, 60, 8, 40, 150, 0};
+    // the missed swath 2 the sequencer waits, so the fill 150 cycles late is swapped in
+    delays = '{0, 8, 40, 150, 24, 0};
     fork
       begin
         for (int set = 0; set < 5; set++) begin
@@ -552,11 +552,11 @@
     join
     drain();
     check_lane_flags("at the end");
-    if (sw_mode[1] != MODE_MISSED || sw_mode[3] != MODE_MISSED)
-      fail("a fill 40 or more cycles late was swapped in");
-    if (sw_mode[2] != MODE_MAPPED)
-      fail("a fill 8 cycles after the swath end was not swapped in");
-    if (sw_mode[4] != MODE_MAPPED || sw_set[4] != 4)
+    if (sw_mode[2] != MODE_MISSED)
+      fail("a fill 40 cycles late was swapped in");
+    if (sw_mode[1] != MODE_MAPPED || sw_mode[5] != MODE_MAPPED)
+      fail("a fill 8 cycles or less after the swath end was not swapped in");
+    if (sw_mode[3] != MODE_MAPPED || sw_set[3] != 3)
       fail("a fill 150 cycles after a missed swath was not swapped in");
   endtask
 
