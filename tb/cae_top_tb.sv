@@ -1412,7 +1412,7 @@ module cae_top_tb;
       if (seq_waiting && !in_swath && (fill_state == FILL_FULL || fill_state == FILL_SWAPPED) && fills_completed > 0 &&
           ring_read_time > ((swath_since_reset && last_end_time > fill_full_time) ? last_end_time : fill_full_time) +
                            40.0 * period_ns + 5.0 * ring_period_ns) begin
-        fail($sformatf("READY is 0 at %0t ns, %0t ns after the fill's last beat", ring_read_time,
+        fail($sformatf("READY is 0 at %0.1f ns, %0.1f ns after the fill's last beat", ring_read_time,
                        ring_read_time - fill_full_time));
         break;
       end
