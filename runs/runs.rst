@@ -13,6 +13,8 @@ run   RTL       level     stage reached         WNS       TNS      hold         
 003   33af60c   cae_lane  detailed placement    +0.914    0.000    -0.483 (a)    0          n/a       51.1% of the core
 004   8a71998   cae_lane  GDS, sign-off         +0.997    0.000    +0.065        0          0         52.3%, 9,075 placed
 005   8a71998   cae_top   GDS, sign-off         +0.604    0.000    +0.077        0          0         89.0% (b), 14,287 placed
+006   3bd96a4   cae_lane  SIGNOFF PASS          +0.997    0.000    +0.065        0          0         52.3%, 9,075 placed
+006   3bd96a4   cae_top   SIGNOFF PASS          +0.483    0.000    +0.104        0          0         89.2% (b), 15,588 placed
 ===== ========= ========= ===================== ========= ======== ============= ========== ========= ===========================
 
 (a) Before the clock tree and hold repair. The misses are into the SRAMs'
@@ -22,4 +24,5 @@ run   RTL       level     stage reached         WNS       TNS      hold         
 Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
 `003, trial placement of the lane <003-lane-placement.rst>`_,
 `004, the lane to GDS <004-lane-final.rst>`_,
-`005, the top to GDS <005-top-final.rst>`_.
+`005, the top to GDS <005-top-final.rst>`_,
+`006, sign-off of both levels <006-signoff-pass.rst>`_.
