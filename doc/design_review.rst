@@ -118,8 +118,9 @@ later, by the testbench, and was reviewed the same way.
        the west pins, or at any time before the first swath after a core
        reset. The hops and the prime then fit in the 64 idle cycles, and a
        later fill is passed.
-     - ``+test=late_fill``, fills whose last beat comes 8, 24, 40 and 60
-       cycles after a swath end: swapped at 8, never at 40 or 60.
+     - ``+test=late_fill``, fills whose last beat comes 0, 8, 24 and 40
+       cycles after a mapped swath's end: swapped at 0 and 8, either at 24,
+       never at 40; and the model's case ``missed`` in ``+test=cases``.
    * - S3
      - After a core reset in mid-swath, the swath tags and the sequencer's count
        disagree, so fills wait for ever or are passed.
@@ -144,5 +145,7 @@ later, by the testbench, and was reviewed the same way.
      - A missed swath puts the sequencer back to waiting, as after a core
        reset: the next fill swaps as soon as no swath is running, and the front
        end waits for ``READY`` before the next swath after a missed one.
-     - A swath started before ``READY``, then a fill that completes over 40
-       cycles after its end, swapped and mapped, in the testbench.
+     - ``+test=registers``, a swath started before ``READY``, then a fill that
+       completes over 1,000 cycles after its end, swapped and mapped, and
+       ``+test=late_fill``, a fill 150 cycles after a missed swath's end.
+       Both checks fail on the sequencer as it was before the fix.

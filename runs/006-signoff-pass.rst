@@ -50,8 +50,11 @@ not shown by a proof), are: bit 24 of the spine's hop register stuck at 1
 ``held_valid`` of lane 3's decoder never reset (a swap clears it before it is
 read); in the lane, ``u_join.swath_end_q`` never reset (refilled in the first
 cycle of a 200 ns reset and masked by valid at the outputs) and
-``u_decoder.resume_die`` stuck at 0, which no run shows yet and which
-needs a better test.
+``u_decoder.resume_die`` stuck at 0 (it only sets the decoder's "line in
+this die" flag at the start of a die after a repeat with the die-end bit, and
+every die starts at address 0 with the same codes as the first die after the
+swap, where that flag is 0, so an orphan repeat would already have stopped
+the decoder in the first die).
 The figures of both runs are in runs/signoff.csv, written by the sign-off
 command's ``--record``. The testbench changed after these runs (its
 ``late_fill`` run, ecaf2aa and later); CI reruns the bench, coverage and
