@@ -1,3 +1,3 @@
 # Sign-off of the lane partition
-include = ["signoff/cae_lane.limits.toml", "signoff/cae_lane.impl.toml", "signoff/cae_lane.bench.toml"]
+include = ["signoff/cae_lane.limits.toml", "signoff/cae_lane.impl.toml"]
 design = "designs/cae_lane.json"

@@ -1,1 +1,0 @@
-# Testbench entries of the lane partition: coverage exclusions, kept modules and extra benches

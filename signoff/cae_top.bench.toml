@@ -1,1 +1,0 @@
-# Testbench entries of the top level: coverage exclusions, kept modules and extra benches
