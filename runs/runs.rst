@@ -15,6 +15,7 @@ run   RTL       level     stage reached         WNS       TNS      hold         
 005   8a71998   cae_top   GDS, sign-off         +0.604    0.000    +0.077        0          0         89.0% (b), 14,287 placed
 006   3bd96a4   cae_lane  SIGNOFF PASS          +0.997    0.000    +0.065        0          0         52.3%, 9,075 placed
 006   3bd96a4   cae_top   SIGNOFF PASS          +0.483    0.000    +0.104        0          0         89.2% (b), 15,588 placed
+007   3bd96a4   both      make signoff, PASS    as 006    0.000    as 006        0          0         as 006, from a clean clone
 ===== ========= ========= ===================== ========= ======== ============= ========== ========= ===========================
 
 (a) Before the clock tree and hold repair. The misses are into the SRAMs'
@@ -25,4 +26,5 @@ Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
 `003, trial placement of the lane <003-lane-placement.rst>`_,
 `004, the lane to GDS <004-lane-final.rst>`_,
 `005, the top to GDS <005-top-final.rst>`_,
-`006, sign-off of both levels <006-signoff-pass.rst>`_.
+`006, sign-off of both levels <006-signoff-pass.rst>`_,
+`007, make signoff from a clean checkout <007-make-signoff.rst>`_.
