@@ -26,3 +26,10 @@ name = "clk"
 modes = ["func"]
 period_ns = 8.47
 uncertainty_ns = [0.05, 0.25]
+
+# Outline fixed at RTL freeze: 1,787.04 x 544.32 um, from the lane's placed
+# cell area at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 972000
+max = 972800

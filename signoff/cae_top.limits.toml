@@ -104,3 +104,10 @@ max = 0
 figure = "latency_drift_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 1,927.2 x 2,458.48 um, four lanes in one column
+# with 30.24 um channels and the strips around them
+[[goal]]
+figure = "die_area_um2"
+min = 4737000
+max = 4739000
