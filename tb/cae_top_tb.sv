@@ -855,6 +855,7 @@ module cae_top_tb;
   int swaths_at_case = 0;
 
   function automatic void check_outputs();
+    check_cut_beat();
     if (!rst_n || core_up < 2) begin
       if (pix_out_valid !== 4'h0)
         fail($sformatf("pix_out_valid is not 0 in core reset (rst_n %b, %0d edges since it rose)", rst_n, core_up));
@@ -1158,12 +1159,27 @@ module cae_top_tb;
   endfunction
 
   // A core reset clears pix_out_valid at once. A beat that was due on the pins
-  // then is the last valid beat, so we check its pixels and hold its data.
-  function automatic void take_cut_beat();
+  // then is the last valid beat, and the data outputs must keep it. We note the
+  // beat here and compare it at the next mid-cycle sample, because the design's
+  // registers have not reacted to the reset yet in this time step.
+  bit cut_pending = 1'b0;
+  longint cut_cycle = 0;
+  logic [383:0] cut_pixel;
+
+  function automatic void note_cut_beat();
     if (!(core_up >= 3 && expq.size() > 0 && expq[0].cycle + LATENCY == core_cycle))
       return;
-    if (pix_out_pixel !== expq[0].pixel)
-      fail($sformatf("pixels of the beat of cycle %0d, cut by the core reset, differ", expq[0].cycle));
+    cut_pending = 1'b1;
+    cut_cycle = expq[0].cycle;
+    cut_pixel = expq[0].pixel;
+  endfunction
+
+  function automatic void check_cut_beat();
+    if (!cut_pending)
+      return;
+    cut_pending = 1'b0;
+    if (pix_out_pixel !== cut_pixel)
+      fail($sformatf("pixels of the beat of cycle %0d, cut by the core reset, differ", cut_cycle));
     held_pixel = pix_out_pixel;
     held_region = pix_out_region;
     held_threshold = pix_out_threshold;
@@ -1171,7 +1187,7 @@ module cae_top_tb;
   endfunction
 
   always @(negedge rst_n) begin
-    take_cut_beat();
+    note_cut_beat();
     mem_clear();
     fetch_req_ready = 1'b0;
     fetch_rsp_valid = 1'b0;
