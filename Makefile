@@ -18,10 +18,12 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 all: ci-lane-place
 
+include tests/verify.mk
+
 # Continuous integration: the reference model, the testbench at both levels, the lane's flow
 # through placement and its checks, the equivalence proof of its placed netlist, the fault inputs
 # of the flow's checks, the early sign-off of both levels and the four-state check of the RTL
-ci: ci-model ci-function ci-lane-place ci-lane-equiv check-faults early-lane early-top four-state-rtl
+ci: ci-model ci-function ci-lane-place ci-lane-equiv check-faults early-lane early-top four-state-rtl bench-fault-cut-beat
 
 # Reference model: unit tests and the lookahead depth check over the accepted range
 ci-model:
