@@ -251,3 +251,5 @@ signoff: lane-views top-final
 	$(MAKE) --no-print-directory flat-timing || touch $(BUILD)/signoff.failed
 	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory $(OWN_CHECKS) || touch $(BUILD)/signoff.failed)
 	! test -e $(BUILD)/signoff.failed
+
+include scripts/handoff.mk
