@@ -3,10 +3,10 @@
 HANDOFF        := $(BUILD)/handoff
 HANDOFF_WORK   := $(CURDIR)/$(BUILD)/handoff-work
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
-HANDOFF_TOP      := $(HANDOFF_WORK)/cae_top
-HANDOFF_LANE     := $(HANDOFF_WORK)/cae_lane
+HANDOFF_TOP    := $(HANDOFF_WORK)/cae_top
+HANDOFF_LANE   := $(HANDOFF_WORK)/cae_lane
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-views check-handoff-fault
 
 # Views that the layout rules write into the levels' results
 ROUTED_VIEWS := $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS) $(LANE_SPEF) $(LANE_RESULTS)/cae_lane_timing.v \
@@ -154,3 +154,20 @@ HANDOFF_NOTES := $(HANDOFF_GDS_CHECK) $(addsuffix .note,$(HANDOFF_SDCS))
 handoff-views: $(HANDOFF_SOURCES) scripts/handoff_gather
 	$(file >$(HANDOFF_WORK)/views.txt,$(HANDOFF_VIEWS))
 	scripts/handoff_gather $(HANDOFF_WORK)/views.txt $(HANDOFF) $(HANDOFF_NOTES)
+
+# The gathering must fail, naming the view, when one view is missing: here the whole block's
+# abstract, taken out of a copy of the block's views
+HANDOFF_FAULT := $(HANDOFF_WORK)/fault
+
+check-handoff-fault: handoff
+	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)
+	cp -r $(HANDOFF_TOP)/views $(HANDOFF_FAULT)/views
+	rm $(HANDOFF_FAULT)/views/cae_top.lef
+	sed 's|$(HANDOFF_TOP)/views/|$(HANDOFF_FAULT)/views/|' $(HANDOFF_WORK)/views.txt > $(HANDOFF_FAULT)/views.txt
+	! cmp -s $(HANDOFF_WORK)/views.txt $(HANDOFF_FAULT)/views.txt
+	! scripts/handoff_gather $(HANDOFF_FAULT)/views.txt $(HANDOFF_FAULT)/handoff $(HANDOFF_NOTES) \
+	    > $(HANDOFF_FAULT)/gather.log 2>&1
+	cat $(HANDOFF_FAULT)/gather.log
+	grep -q '^handoff: view lef/cae_top.lef is missing: no file $(HANDOFF_FAULT)/views/cae_top.lef$$' $(HANDOFF_FAULT)/gather.log
+	test ! -e $(HANDOFF_FAULT)/handoff
+	@echo "check-handoff-fault: the gathering failed on the missing abstract, as it must"
