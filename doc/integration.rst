@@ -159,36 +159,80 @@ again.
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout. Results of the layout
-flow go under build/cae_lane/flow/ and build/cae_top/flow/, in
-``results/ihp-sg13g2/<level>/base``.
+``make handoff`` gathers every view that the chip needs into build/handoff/,
+with MANIFEST.txt naming the checkout, the routed results that each file was
+taken from and the script that wrote it. On a clean checkout it routes both
+levels first. Where routed results already lie in build/ and the checkout is
+younger than them, ``make handoff HANDOFF_ROUTED=keep`` takes them as they are,
+and then it takes about two minutes. The target fails when a view is missing,
+empty or older than the routed database it comes from, and ``make
+check-handoff-fault`` shows it failing on a missing abstract.
 
-=================== ======================================================== ==============================
-view                contents                                                 make target, place
-=================== ======================================================== ==============================
-GDS                 the top with its four lane instances merged              ``make top-final``,
-                                                                             ``6_final.gds`` of the top
-lane LEF            the lane's abstract, 519 pins                            ``make lane-views``,
-                                                                             ``cae_lane.lef``
-lane Liberty        the lane at the slow, typical and fast corners, each     ``make lane-views``,
-                    corner written in a session of its own                   ``cae_lane_<corner>.lib``
-lane netlist        the routed lane with its scan chains                     ``make lane-views``,
-                                                                             ``cae_lane_timing.v``
-lane SPEF           the lane's parasitics for each corner                    ``make lane-views``,
-                                                                             ``cae_lane_<corner>.spef``
-top netlist, SPEF   the routed top, parasitics for each corner               ``make flat-timing`` builds
-                                                                             them, ``cae_top_timing.v``,
-                                                                             ``cae_top_<corner>.spef``
-SDC                 the constraints of each level, ``func`` and ``shift``    constraints/ in the checkout
-lane budgets        the top side of each lane port                           ``make lane-budgets``,
-                                                                             build/flat/lane_budgets.txt
-pin assignment,     both levels' pins, and the top's pin order for each      ``make pin-orders``,
-pin orders          neighbour                                                build/handoff/pins/
-=================== ======================================================== ==============================
+============ ====================================== ============================================
+folder       files                                  contents
+============ ====================================== ============================================
+gds/         ``cae_top.gds``, ``cae_lane.gds``      the block with its four lanes and 16 SRAMs
+                                                    merged under the one top cell ``cae_top``,
+                                                    and the lane alone
+lef/         ``cae_top.lef``, ``cae_lane.lef``      abstracts with every signal pin, the supply
+                                                    pins (TopMetal2 straps of the block,
+                                                    TopMetal1 of the lane) and each used layer
+                                                    blocked over the outline
+lib/         ``cae_top_<corner>.lib``,              the block and the lane each as one macro,
+             ``cae_lane_<corner>.lib``              at the slow, typ and fast corners
+netlist/     ``cae_top.v``, ``cae_top_pg.v``,       both levels as routed, without and with
+             ``cae_lane.v``, ``cae_lane_pg.v``      ``VDD`` and ``VSS``, antenna diodes kept
+spef/        ``<level>_slow.spef``,                 parasitics of each level
+             ``<level>_fast.spef``
+sdc/         ``<level>.<mode>.<corner>.sdc``        constraints of each level in ``func`` and
+                                                    ``shift`` mode, for the slow and the fast
+                                                    corner
+budgets/     ``lane_budgets.txt``                   the top's side of each lane port group
+timing/      ``flat_summary_<corner>.txt``,         flat timing across both levels, with the
+             ``flat_setup_<corner>.rpt``,           worst paths into and out of each lane
+             ``flat_hold_<corner>.rpt``,
+             ``flat_lanes_<corner>.rpt``
+pins/        ``cae_top_pins.csv``,                  each pin's name, direction, edge, layer
+             ``cae_lane_pins.csv``,                 and centre, and the order of the pins on
+             ``cae_top_<edge>_<neighbour>.order``   each edge of the block
+============ ====================================== ============================================
+
+Each timing view is written in a session with only its own corner loaded,
+because with several corners the fast view takes the slow corner's delays. The
+block's views carry no path exception that ends on a clock (the crossings
+between ``clk`` and ``ring_clk``), since the layout program leaves those out of
+a timing model. They are internal to the block and reach no port. The slow and
+fast SPEF are one nominal extraction with the wire capacitance scaled by 1.12
+and 0.88, with the same resistance in both.
+
+Our own constraints count the port budgets from the mean clock arrival at the
+level's registers, through a helper of the sign-off tools that another team's
+timer does not have. The hand-off SDC has that arrival resolved into plain
+numbers. The helper is evaluated on the routed level with one corner's SPEF,
+and the clock arrival at the register that it chooses as reference is added to
+every input delay and taken off every output delay, the late arrival for
+``-max`` and the early one for ``-min``. Each file therefore holds for its own
+corner and this layout only. For example, on the routed top whose
+6_final.odb has the sha256 7ae7c5a84029d08a (the hand-off of checkout
+ecd63ea), the reference register for ``clk`` had an arrival of 3.498 ns early
+and 3.866 ns late at the slow corner, so the pixel inputs' budget of 3.4 ns
+became ``-max 7.266`` and ``-min 3.498``. That hand-off read each file alone in
+``sta`` on the routed netlist with no warning or error. Timed once in ``sta``
+against the project's SDC on that layout, the top's plain SDC gave port slacks
+within 4 ps at both corners, the difference being the reference register that
+each tool picks. The lane's plain SDC was not compared in this way.
 
 The pin orders list 406 pins for the west neighbour (front end), 1,428 for
 the east (detector), 109 for the north (frame memory) and 46 for the south
-(ring and test). The lane's pin assignment holds its 519 pins.
+(ring and test), read from the routed DEF. The lane's pin assignment holds its
+519 pins. Note that ``make pin-orders`` on its own writes into
+build/handoff/pins/ from the placed DEF, so ``make handoff`` should be run
+again after it.
+
+The block's rows start at its outline, so its drawn shapes reach past it: the
+TopMetal1 grid by up to 0.63 um on the south edge and the wells by 0.24 um on
+the west and east edges. The abstract blocks the south overhang. The chip must
+keep that margin clear of other shapes.
 
 What is not done yet
 --------------------
