@@ -103,7 +103,7 @@ $(addprefix $(HANDOFF_WORK)/pins/,$(HANDOFF_PIN_FILES)) &: $(LANE_RESULTS)/6_fin
 # One top cell in each GDS, with the lanes and SRAMs placed in it
 HANDOFF_GDS_CHECK := $(HANDOFF_WORK)/gds_check.txt
 
-$(HANDOFF_GDS_CHECK): $(TOP_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds scripts/handoff_gds.py
+$(HANDOFF_GDS_CHECK): $(TOP_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds scripts/handoff_gds.py | $(HANDOFF_WORK)
 	$(HANDOFF_PYTHON) scripts/handoff_gds.py $(TOP_RESULTS)/6_final.gds cae_top cae_lane=4 \
 	    RM_IHPSG13_1P_512x32_c2_bm_bist=8 RM_IHPSG13_1P_256x32_c2_bm_bist=8 > $@.top || { cat $@.top; exit 1; }
 	$(HANDOFF_PYTHON) scripts/handoff_gds.py $(LANE_RESULTS)/6_final.gds cae_lane \
@@ -151,8 +151,12 @@ HANDOFF_SOURCES := $(ROUTED_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_NETLISTS) $(HA
 HANDOFF_NOTES := $(HANDOFF_GDS_CHECK) $(addsuffix .note,$(HANDOFF_SDCS))
 
 # Gathering
-handoff-views: $(HANDOFF_SOURCES) scripts/handoff_gather
-	$(file >$(HANDOFF_WORK)/views.txt,$(HANDOFF_VIEWS))
+$(HANDOFF_WORK):
+	mkdir -p $@
+
+# make expands a recipe before it runs it, so under make -n the folder may not exist yet
+handoff-views: $(HANDOFF_SOURCES) scripts/handoff_gather | $(HANDOFF_WORK)
+	$(if $(wildcard $(HANDOFF_WORK)),$(file >$(HANDOFF_WORK)/views.txt,$(HANDOFF_VIEWS)))
 	scripts/handoff_gather $(HANDOFF_WORK)/views.txt $(HANDOFF) $(HANDOFF_NOTES)
 
 # The gathering must fail, naming the view, when one view is missing: here the whole block's
