@@ -93,7 +93,7 @@ $(HANDOFF_WORK)/budgets/lane_budgets.txt: $(LANE_SPEF) $(TOP_SPEF) $(LANE_RESULT
 	$(MAKE) --no-print-directory $(HANDOFF_KEEP) lane-budgets FLAT=$(HANDOFF_WORK)/budgets
 
 HANDOFF_PIN_FILES := cae_lane_pins.csv cae_top_pins.csv cae_top_west_sensor_front_end.order cae_top_east_detector.order \
-             cae_top_north_frame_memory_controller.order cae_top_south_ring_and_test.order
+                     cae_top_north_frame_memory_controller.order cae_top_south_ring_and_test.order
 
 $(addprefix $(HANDOFF_WORK)/pins/,$(HANDOFF_PIN_FILES)) &: $(LANE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds \
         $(LANE_VIEWS) scripts/pin_order scripts/pin_order.tcl
@@ -130,7 +130,7 @@ HANDOFF_VIEWS := \
         $(call handoff_view,netlist/$(level).v,$(HANDOFF_WORK)/netlist/$(level).v,$(level) as routed without supply pins (fill left out and antenna diodes kept),flow/write_block_netlists.tcl from 6_final.odb) \
         $(call handoff_view,netlist/$(level)_pg.v,$(HANDOFF_WORK)/netlist/$(level)_pg.v,$(level) as routed with VDD and VSS on every cell and lane,flow/write_block_netlists.tcl from 6_final.odb)) \
     $(foreach level,cae_top cae_lane,$(foreach corner,slow fast, \
-        $(call handoff_view,spef/$(level)_$(corner).spef,$($(if $(filter cae_top,$(level)),TOP,LANE)_RESULTS)/$(level)_$(corner).spef,parasitics of $(level) at the $(corner) corner,flow/write_spef.tcl (extraction with the wire capacitance scaled for the corner)))) \
+        $(call handoff_view,spef/$(level)_$(corner).spef,$($(if $(filter cae_top,$(level)),TOP,LANE)_RESULTS)/$(level)_$(corner).spef,parasitics of $(level) at the $(corner) corner$(if $(filter cae_top,$(level)), (the top's own nets: the lane's file applies under each lane instance)),flow/write_spef.tcl (one nominal extraction with the wire capacitance scaled by 1.12 at slow and 0.88 at fast)))) \
     $(foreach level,cae_top cae_lane,$(foreach mode,func shift,$(foreach corner,slow fast, \
         $(call handoff_view,sdc/$(level).$(mode).$(corner).sdc,$(HANDOFF_WORK)/sdc/$(level).$(mode).$(corner).sdc,constraints/$(level).$(mode).sdc with plain port delays for the $(corner) corner,flow/write_plain_sdc.tcl: the helper evaluated on the routed $(level) with its $(corner) SPEF in a layout session with one corner loaded and the clock arrival at its reference register added into each port delay (late for -max and early for -min))))) \
     $(call handoff_view,budgets/lane_budgets.txt,$(HANDOFF_WORK)/budgets/lane_budgets.txt,the top's side of each lane port group from the mean clock arrival (ns),make lane-budgets (scripts/lane_budgets.tcl) in flat timing of the routed top at the slow corner) \
@@ -139,8 +139,8 @@ HANDOFF_VIEWS := \
         $(call handoff_view,timing/flat_setup_$(corner).rpt,$(HANDOFF_FLAT)/setup_$(corner).rpt,ten worst setup paths of each path group at the $(corner) corner,scripts/handoff_flat_timing.tcl) \
         $(call handoff_view,timing/flat_hold_$(corner).rpt,$(HANDOFF_FLAT)/hold_$(corner).rpt,ten worst hold paths of each path group at the $(corner) corner,scripts/handoff_flat_timing.tcl) \
         $(call handoff_view,timing/flat_lanes_$(corner).rpt,$(HANDOFF_FLAT)/lanes_$(corner).rpt,three worst setup and hold paths of each path group into and out of each lane at the $(corner) corner,scripts/handoff_flat_timing.tcl)) \
-    $(call handoff_view,pins/cae_lane_pins.csv,$(HANDOFF_WORK)/pins/cae_lane_pins.csv,every signal pin of the lane: name and direction and edge and layer and centre,make pin-orders (scripts/pin_order.tcl) on the lane's 6_final.def) \
-    $(call handoff_view,pins/cae_top_pins.csv,$(HANDOFF_WORK)/pins/cae_top_pins.csv,every signal pin of the block: name and direction and edge and layer and centre,make pin-orders (scripts/pin_order.tcl) on the top's 6_final.def) \
+    $(call handoff_view,pins/cae_lane_pins.csv,$(HANDOFF_WORK)/pins/cae_lane_pins.csv,every signal pin of the lane with its direction$(comma) edge$(comma) layer and centre,make pin-orders (scripts/pin_order.tcl) on the lane's 6_final.def) \
+    $(call handoff_view,pins/cae_top_pins.csv,$(HANDOFF_WORK)/pins/cae_top_pins.csv,every signal pin of the block with its direction$(comma) edge$(comma) layer and centre,make pin-orders (scripts/pin_order.tcl) on the top's 6_final.def) \
     $(call handoff_view,pins/cae_top_west_sensor_front_end.order,$(HANDOFF_WORK)/pins/cae_top_west_sensor_front_end.order,pin order on the west edge for the sensor front end (north to south),make pin-orders) \
     $(call handoff_view,pins/cae_top_east_detector.order,$(HANDOFF_WORK)/pins/cae_top_east_detector.order,pin order on the east edge for the detector (north to south),make pin-orders) \
     $(call handoff_view,pins/cae_top_north_frame_memory_controller.order,$(HANDOFF_WORK)/pins/cae_top_north_frame_memory_controller.order,pin order on the north edge for the frame-memory controller (west to east),make pin-orders) \
