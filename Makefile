@@ -23,7 +23,7 @@ include tests/verify.mk
 # Continuous integration: the reference model, the testbench at both levels, the lane's flow
 # through placement and its checks, the equivalence proof of its placed netlist, the fault inputs
 # of the flow's checks, the early sign-off of both levels and the four-state check of the RTL
-ci: ci-model ci-function ci-lane-place ci-lane-equiv check-faults early-lane early-top four-state-rtl bench-fault-cut-beat
+ci: ci-model ci-function ci-lane-place ci-lane-equiv check-faults early-lane early-top four-state-rtl bench-fault-cut-beat prove-mutants
 
 # Reference model: unit tests and the lookahead depth check over the accepted range
 ci-model:

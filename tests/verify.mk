@@ -1,10 +1,12 @@
-# Testbench fault runs
+# Testbench fault runs and proofs of the mutants that no testbench run can catch
 
 include tools/verify.mk
 
 BENCH_FAULTS ?= $(BUILD)/bench_faults
+PROOFS       ?= $(BUILD)/mutant_proofs
 
-.PHONY: bench-fault-cut-beat
+.PHONY: bench-fault-cut-beat prove-mutants prove-hop-bit24 prove-held-valid prove-swath-end \
+        check-proof-fault
 
 # Testbench fault inputs
 BENCH_SRAM_MODELS := $(foreach sram,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
@@ -30,3 +32,51 @@ bench-fault-cut-beat:
 	grep '^BENCH FAIL' $(BENCH_FAULTS)/cut_beat/run.log
 
 check-own-faults: bench-fault-cut-beat
+
+# Mutant proofs
+# Each proof compares the mutant's netlist with the original RTL, and then that netlist with the
+# mutant's own RTL, so that synthesis is shown to have kept the mutant. ENV_PATCHES go into both
+# copies. A lane is proved behind the top's core reset synchronizer, as it is placed.
+LANE_PROOF_FILES = tests/mutants/lane_in_top.v $(addprefix $(1)/rtl/,cae_reset_sync.v $(notdir $(LANE_RTL)))
+TOP_PROOF_FILES  = $(addprefix $(1)/rtl/,$(notdir $(sort $(TOP_RTL) $(LANE_RTL))))
+
+# $(call prove_mutant,NAME,LEVEL,ENV_PATCHES,MUTANT_PATCHES,MODE,EXPECT)
+define prove_mutant
+	$(call rtl_copy,$(PROOFS)/$(1)/original,$(3))
+	$(call rtl_copy,$(PROOFS)/$(1)/mutant,$(3) $(4))
+	$(call proof_reference,$($(2)_PROOF_TOP),$(PROOFS)/$(1)/claim/in/golden.v,$(call $(2)_PROOF_FILES,$(PROOFS)/$(1)/original))
+	$(call proof_netlist,$($(2)_PROOF_TOP),$(PROOFS)/$(1)/claim/in/netlist.v,$(call $(2)_PROOF_FILES,$(PROOFS)/$(1)/mutant))
+	$(call proof_compare,$(PROOFS)/$(1)/claim,$($(2)_PROOF_TOP),$(5),$($(2)_PROOF_CLOCKS),$($(2)_PROOF_RESETS),$(6))
+	$(call proof_reference,$($(2)_PROOF_TOP),$(PROOFS)/$(1)/netlist/in/golden.v,$(call $(2)_PROOF_FILES,$(PROOFS)/$(1)/mutant))
+	cp $(PROOFS)/$(1)/claim/in/netlist.v $(PROOFS)/$(1)/netlist/in/netlist.v
+	$(call proof_compare,$(PROOFS)/$(1)/netlist,$($(2)_PROOF_TOP),$(5),$($(2)_PROOF_CLOCKS),$($(2)_PROOF_RESETS),0)
+endef
+
+LANE_PROOF_TOP    := lane_in_top
+LANE_PROOF_CLOCKS := clk
+LANE_PROOF_RESETS := rst_n
+TOP_PROOF_TOP     := cae_top
+TOP_PROOF_CLOCKS  := clk ring_clk
+TOP_PROOF_RESETS  := rst_n ring_rst_n
+
+prove-mutants: prove-hop-bit24 prove-held-valid prove-swath-end check-proof-fault
+
+# Bit 24 of the spine's hop register stuck at 1 reaches only bit 24 of lane 0's SRAM words, and
+# the lane never uses that bit as read back. The first proof cuts the bit from the SRAMs' inputs
+# and finds the mutant changes nothing else; the second finds the lane's ports and SRAM inputs
+# unchanged when every SRAM reads the bit as 0. The kit's SRAM model keeps each bit of a word
+# apart, so together they show the mutant is invisible at the ports.
+prove-hop-bit24:
+	$(call prove_mutant,hop_bit24_spine,TOP,tests/mutants/sram_bit24_unwritten.patch,tests/mutants/hop0_bit24_stuck1.patch,replace,0)
+	$(call prove_mutant,hop_bit24_read,LANE,,tests/mutants/sram_bit24_unread.patch,reset,0)
+
+prove-held-valid:
+	$(call prove_mutant,held_valid,LANE,,tests/mutants/held_valid_no_reset.patch,reset,0)
+
+prove-swath-end:
+	$(call prove_mutant,swath_end,LANE,,tests/mutants/swath_end_no_reset.patch,reset,0)
+
+# The proof must find a visible mutant different: the same register stuck at 1
+check-proof-fault:
+	$(call prove_mutant,swath_end_stuck,LANE,,tests/mutants/swath_end_stuck1.patch,reset,1)
+	grep -q 'pix_out_swath_end' $(PROOFS)/swath_end_stuck/claim/report.json
