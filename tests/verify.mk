@@ -6,7 +6,7 @@ BENCH_FAULTS ?= $(BUILD)/bench_faults
 PROOFS       ?= $(BUILD)/mutant_proofs
 
 .PHONY: bench-fault-cut-beat prove-mutants prove-hop-bit24 prove-held-valid prove-swath-end \
-        check-proof-fault
+        prove-resume-die check-proof-fault check-decoder-proof-fault
 
 # Testbench fault inputs
 BENCH_SRAM_MODELS := $(foreach sram,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
@@ -59,7 +59,7 @@ TOP_PROOF_TOP     := cae_top
 TOP_PROOF_CLOCKS  := clk ring_clk
 TOP_PROOF_RESETS  := rst_n ring_rst_n
 
-prove-mutants: prove-hop-bit24 prove-held-valid prove-swath-end check-proof-fault
+prove-mutants: prove-hop-bit24 prove-held-valid prove-swath-end prove-resume-die check-proof-fault
 
 # Bit 24 of the spine's hop register stuck at 1 reaches only bit 24 of lane 0's SRAM words, and
 # the lane never uses that bit as read back. The first proof cuts the bit from the SRAMs' inputs
@@ -80,3 +80,45 @@ prove-swath-end:
 check-proof-fault:
 	$(call prove_mutant,swath_end_stuck,LANE,,tests/mutants/swath_end_stuck1.patch,reset,1)
 	grep -q 'pix_out_swath_end' $(PROOFS)/swath_end_stuck/claim/report.json
+
+# The decoder's resume_die stuck at 0 is invisible only because the active run-code bank holds
+# still for a whole swath, so every die starts with the codes of the first one. The equivalence
+# checker takes the SRAMs as boxes with free outputs, so it can't use that and reports a
+# difference. This proof runs by k-induction on the decoder, its mutant and a model of both
+# banks (tests/mutants/decoder_pair.sv). A result other than PASS fails the target.
+DECODER_PROOF_DEPTH ?= 8
+DECODER_PROOF_WALL_S ?= 900
+
+# $(call decoder_proof,NAME,MUTANT_PATCH,MODE)
+define decoder_proof
+	rm -rf $(PROOFS)/$(1) && mkdir -p $(PROOFS)/$(1)
+	cp rtl/cae_run_decoder.v $(PROOFS)/$(1)/mutant_decoder.v
+	sed 's#^\(---\|+++\) [ab]/rtl/cae_run_decoder.v#\1 mutant_decoder.v#' $(2) | patch -s -d $(PROOFS)/$(1) -p0
+	sed -i 's/^module cae_run_decoder /module cae_run_decoder_mutant /' $(PROOFS)/$(1)/mutant_decoder.v
+	grep -q '^module cae_run_decoder_mutant ' $(PROOFS)/$(1)/mutant_decoder.v
+	printf '%s\n' "[options]" "mode $(3)" "depth $(DECODER_PROOF_DEPTH)" "multiclock on" \
+	    "timeout $(DECODER_PROOF_WALL_S)" "" "[engines]" "smtbmc yices" "" "[script]" \
+	    "read_slang --top decoder_pair cae_run_decoder.v mutant_decoder.v cae_clock_gate.v clock_gate_cells.v decoder_pair.sv" \
+	    "read_verilog -formal decoder_clock.v" "prep -top decoder_proof" "" "[files]" \
+	    $(abspath rtl/cae_run_decoder.v $(PROOFS)/$(1)/mutant_decoder.v rtl/cae_clock_gate.v \
+	    tb/scan/clock_gate_cells.v tests/mutants/decoder_pair.sv tests/mutants/decoder_clock.v) \
+	    > $(PROOFS)/$(1)/decoder.sby
+	cd $(PROOFS)/$(1) && { sby -f decoder.sby > sby.log 2>&1; status=$$?; \
+	    grep -E 'summary: (engine|  failed)|DONE' sby.log; exit $$status; }
+endef
+
+prove-resume-die:
+	$(call decoder_proof,resume_die,tests/mutants/resume_die_stuck0.patch,prove)
+
+# The proof must not pass on a visible mutant: resume_die stuck at 1. It takes several minutes,
+# so it stays out of CI.
+check-decoder-proof-fault:
+	mkdir -p $(PROOFS)
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) prove-resume-die-stuck1 \
+	    > $(PROOFS)/resume_die_stuck1.log 2>&1
+	cat $(PROOFS)/resume_die_stuck1.log | grep -E 'summary|DONE'
+	grep -E 'DONE \((FAIL|UNKNOWN)' $(PROOFS)/resume_die_stuck1.log
+
+.PHONY: prove-resume-die-stuck1
+prove-resume-die-stuck1:
+	$(call decoder_proof,resume_die_stuck1,tests/mutants/resume_die_stuck1.patch,prove)
