@@ -13,7 +13,7 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: all ci ci-model ci-function synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views top-floorplan top-place top-cts top-grt top-route top-final top-picture flat-timing lane-budgets signoff \
+.PHONY: all ci ci-model ci-function synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views clock-report top-floorplan top-place top-cts top-grt top-route top-final top-picture flat-timing lane-budgets signoff \
         check-floorplan check-faults ci-lane-place ci-lane-equiv early-lane early-top clean-lane
 
 all: ci-lane-place
@@ -77,7 +77,8 @@ lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-place: $(LANE_RESULTS)/3_place.odb
 
 # Lane layout from the clock tree to GDS, each stage saved
-$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb flow/cts_repair.tcl
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb flow/cts_repair.tcl flow/cae_lane/post_cts.tcl \
+    flow/cae_lane/sram_hold.tcl
 	$(call flow,$(LANE_CONFIG),$(LANE_FLOW),$(LANE_RESULTS),$(LANE_SYNTH)/cae_lane.v,constraints/cae_lane.func.sdc,cts)
 
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb flow/antenna_repair.tcl flow/fastroute.tcl
@@ -156,7 +157,8 @@ top-place: $(TOP_RESULTS)/3_place.odb
 	    $(TOP_FLOW)/logs/ihp-sg13g2/cae_top/base constraints/cae_top.func.sdc
 
 # Top layout from the clock tree to GDS, the lanes' GDS merged in
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/cts_repair.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/cts_repair.tcl flow/cae_top/clock_trunk.tcl \
+    flow/cae_top/clock_balance.tcl flow/cae_top/post_cts.tcl
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_RESULTS),$(TOP_SYNTH)/cae_top.v,constraints/cae_top.func.sdc,cts)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/cae_top/lane_antennas.tcl flow/antenna_repair.tcl flow/fastroute.tcl
@@ -189,6 +191,23 @@ flat-timing: $(LANE_SPEF) $(TOP_SPEF) $(LANE_RESULTS)/cae_lane_timing.v $(TOP_RE
 	    status=$$?; grep '^FLAT' $(FLAT)/$$corner.log; \
 	    if [ $$status -ne 0 ] || ! grep -q '^FLAT '$$corner' setup' $(FLAT)/$$corner.log; then exit 1; fi; \
 	done
+
+# Clock arrival by group at both levels and corners, with the clock path of the earliest and
+# latest register of each group
+CLOCK_REPORTS := $(BUILD)/clock
+
+clock-report: $(LANE_SPEF) $(TOP_SPEF) $(LANE_RESULTS)/cae_lane_timing.v $(TOP_RESULTS)/cae_top_timing.v
+	mkdir -p $(CLOCK_REPORTS)
+	for corner in slow fast; do \
+	    FLAT_CORNER=$$corner CLOCK_LEVEL=lane CLOCK_OUT=$(CLOCK_REPORTS) CLOCK_SDC=constraints/cae_lane.func.sdc \
+	    LANE_RESULTS=$(LANE_RESULTS) sta -no_splash -exit scripts/clock_report.tcl \
+	    > $(CLOCK_REPORTS)/lane_$$corner.log 2>&1 || exit 1; \
+	    FLAT_CORNER=$$corner CLOCK_LEVEL=top CLOCK_OUT=$(CLOCK_REPORTS) FLAT_SDC=constraints/cae_top.func.sdc \
+	    LANE_RESULTS=$(LANE_RESULTS) TOP_RESULTS=$(TOP_RESULTS) sta -no_splash -exit scripts/clock_report.tcl \
+	    > $(CLOCK_REPORTS)/top_$$corner.log 2>&1 || exit 1; \
+	    grep -q '^CLOCK top '$$corner $(CLOCK_REPORTS)/top_$$corner.log || exit 1; \
+	done
+	head -30 $(CLOCK_REPORTS)/clock_top_slow.txt
 
 # The top's side of each lane port, for the lane's port budgets
 lane-budgets: $(LANE_SPEF) $(TOP_SPEF) $(LANE_RESULTS)/cae_lane_timing.v $(TOP_RESULTS)/cae_top_timing.v

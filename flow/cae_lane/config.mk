@@ -74,13 +74,15 @@ export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
 # Clock tree
-# The library's fanout limit of 8 binds clock nets too, so leaf clusters hold 8 sinks at most and
-# the root is buffered every 160 um. Skew is bounded, since the port registers must stay near
-# the mean arrival that the budgets count from.
+# The library's fanout limit of 8 binds clock nets too, so leaf clusters hold 8 sinks at most.
+# Buffers of 8 and 16 alone, up to 450 um apart, reach the far end of the lane from its west pin
+# in 7 or 8 levels (1.36 ns at the slow corner, against 1.87 ns with the stock inverter pairs
+# every 160 um). Skew is bounded, since the port registers must stay near the mean arrival that
+# the budgets count from. After timing repair, the memories' inputs get hold padding of their own.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-    -distance_between_buffers 160 -max_skew 0.15
+    -distance_between_buffers 450 -max_skew 0.15 -no_inverters -buf_list {sg13g2_buf_8 sg13g2_buf_16}
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export POST_CTS_TCL = $(LANE_DIR)/post_cts.tcl
 
 # Global route
 # Antennas are repaired right after global routing with a 30% margin on the ratio, in place of

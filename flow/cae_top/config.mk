@@ -65,13 +65,17 @@ export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
 # Clock tree
-# Clusters of 8 sinks at most under the library's fanout limit, the root buffered every 200 um;
-# at 160 um the trunks to the east strip took 36 to 53 levels and 4 ns.
-# The lanes' clock pins count with the insertion delay that their timing views give.
+# The trunk (clock_trunk.tcl) is built before the tree step, which then builds only the trees
+# behind the clock gates and below the strip taps: clusters of 8 sinks at most under the
+# library's fanout limit, buffers of 8 and 16 up to 450 um apart, and clock pins no slower than
+# 0.18 ns at the slow corner (about 0.12 ns typical, under the 0.15 ns limit). Each strip tap is
+# then delayed to its lane by clock_balance.tcl before timing repair.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-    -distance_between_buffers 200 -max_skew 0.15
+    -distance_between_buffers 450 -max_skew 0.15 -no_inverters -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+    -max_slew 0.18
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export PRE_CTS_TCL = $(TOP_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 
 # Global route
 # The lanes' abstracts carry no antenna values, so a diode stands beside each lane input and

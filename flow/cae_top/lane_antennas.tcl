@@ -8,11 +8,15 @@ set dbu [$block getDefUnits]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0
 
+# The clock trunk's nets are dont_touch, and take their diodes all the same
 proc add_diode {block master net x y name} {
     set inst [odb::dbInst_create $block $master $name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$inst findITerm A] connect $net
+    $net setDoNotTouch $held
 }
 
 foreach lane [$block getInsts] {
