@@ -13,7 +13,7 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: all ci ci-model ci-function synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views clock-report top-floorplan top-place top-cts top-grt top-route top-final top-picture flat-timing lane-budgets signoff \
+.PHONY: all ci ci-model ci-function synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views clock-report data-paths top-floorplan top-place top-cts top-grt top-route top-final top-picture flat-timing lane-budgets signoff \
         check-floorplan check-faults ci-lane-place ci-lane-equiv early-lane early-top clean-lane
 
 all: ci-lane-place
@@ -208,6 +208,18 @@ clock-report: $(LANE_SPEF) $(TOP_SPEF) $(LANE_RESULTS)/cae_lane_timing.v $(TOP_R
 	    grep -q '^CLOCK top '$$corner $(CLOCK_REPORTS)/top_$$corner.log || exit 1; \
 	done
 	head -30 $(CLOCK_REPORTS)/clock_top_slow.txt
+
+# Span and slow-corner slack of the top's long data paths: the write spine, the commit word and
+# the ring
+data-paths: $(LANE_SPEF) $(TOP_SPEF) $(LANE_RESULTS)/cae_lane_timing.v $(TOP_RESULTS)/cae_top_timing.v
+	mkdir -p $(FLAT)
+	DEF_FILE=$(TOP_RESULTS)/6_final.def LANE_LEF=$(LANE_RESULTS)/cae_lane.lef \
+	    openroad -exit scripts/path_spans.tcl > $(FLAT)/path_spans.log 2>&1 || { tail $(FLAT)/path_spans.log; exit 1; }
+	FLAT_CORNER=slow FLAT_SDC=constraints/cae_top.func.sdc LANE_RESULTS=$(LANE_RESULTS) TOP_RESULTS=$(TOP_RESULTS) \
+	    sta -no_splash -exit scripts/path_slacks.tcl > $(FLAT)/path_slacks.log 2>&1 || { tail $(FLAT)/path_slacks.log; exit 1; }
+	grep '^SPAN' $(FLAT)/path_spans.log
+	grep '^SLACK' $(FLAT)/path_slacks.log
+	test $$(grep -c '^SPAN' $(FLAT)/path_spans.log) -eq 7 && test $$(grep -c '^SLACK' $(FLAT)/path_slacks.log) -eq 7
 
 # The top's side of each lane port, for the lane's port budgets
 lane-budgets: $(LANE_SPEF) $(TOP_SPEF) $(LANE_RESULTS)/cae_lane_timing.v $(TOP_RESULTS)/cae_top_timing.v
