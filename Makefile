@@ -13,7 +13,7 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: all ci ci-model ci-function synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views clock-report data-paths top-floorplan top-place top-cts top-grt top-route top-final top-picture flat-timing lane-budgets signoff \
+.PHONY: all ci ci-model ci-function synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views clock-report data-paths top-floorplan top-place top-cts top-grt top-route top-final top-picture top-clock-picture flat-timing lane-budgets signoff \
         check-floorplan check-faults ci-lane-place ci-lane-equiv early-lane early-top clean-lane
 
 all: ci-lane-place
@@ -150,6 +150,13 @@ top-picture: $(TOP_RESULTS)/6_final.gds
 	DEF_FILE=$(TOP_RESULTS)/6_final.def PNG_FILE=$(BUILD)/cae_top/final.png EXTRA_LEFS=$(LANE_RESULTS)/cae_lane.lef \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) scripts/save_picture.tcl \
 	    > $(BUILD)/cae_top/picture.log 2>&1 || { tail $(BUILD)/cae_top/picture.log; exit 1; }
+
+# The top's clock wiring alone, over the lanes' outlines
+top-clock-picture: $(TOP_RESULTS)/6_final.gds
+	DEF_FILE=$(TOP_RESULTS)/6_final.def PNG_FILE=$(CURDIR)/$(BUILD)/cae_top/clock.png EXTRA_LEFS=$(LANE_RESULTS)/cae_lane.lef \
+	    QT_QPA_PLATFORM=offscreen openroad -exit scripts/save_clock_picture.tcl \
+	    > $(BUILD)/cae_top/clock_picture.log 2>&1 && test -s $(BUILD)/cae_top/clock.png \
+	    || { tail $(BUILD)/cae_top/clock_picture.log; exit 1; }
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
