@@ -11,4 +11,4 @@ set options {}
 foreach control {Nets/Signal Nets/Power Nets/Ground Nets/Reset Nets/Analog Nets/Scan} {
     lappend options -display_option [list $control false]
 }
-save_image -width 700 {*}$options $::env(PNG_FILE)
+save_image -width 480 {*}$options $::env(PNG_FILE)
