@@ -147,6 +147,9 @@ set pins_of [dict create]
 foreach entry $taps {
     lassign $entry tap index
     dict set pins_of $tap [leaf_pins [[[$block findInst $tap] findITerm X] getNet]]
+    lassign [errors $tap [dict get $pins_of $tap] u_lane$index] late early
+    utl::info FLW 955 [format "Clock balance: %s as the tree step left it, early by %.3f ns slow and\
+        %.3f ns fast." $tap $late $early]
 }
 set lane_pins [lmap index {0 1 2 3} { [$block findInst u_lane$index] findITerm clk }]
 set before [get_property [get_pins u_lane0/clk] arrival_max_rise]
@@ -178,6 +181,7 @@ foreach entry [lsort -index 0 $taps] {
     set pins [leaf_pins [[[$block findInst $tap] findITerm X] getNet]]
     if {[llength $pins] == 0} { continue }
     lassign [errors $tap $pins u_lane$index] late early
+    set initial [list $late $early]
 
     # A tap whose registers come late moves up the trunk, one buffer at a time, while that
     # lowers the weighed error
@@ -223,6 +227,7 @@ foreach entry [lsort -index 0 $taps] {
         set added [expr {$best + 1}]
         lassign [errors $tap $pins u_lane$index] late early
     }
-    utl::info FLW 953 [format "Clock balance: %s, %d registers, raised %d, %d delay buffers,\
-        stations early by %.3f ns slow and %.3f ns fast." $tap [llength $pins] $raised $added $late $early]
+    utl::info FLW 953 [format "Clock balance: %s, %d registers, early by %.3f ns slow and %.3f ns fast;\
+        raised %d, %d delay buffers; early by %.3f ns slow and %.3f ns fast." $tap [llength $pins] \
+        {*}$initial $raised $added $late $early]
 }
