@@ -137,7 +137,7 @@ ci-lane-place: $(LANE_RESULTS)/3_place.odb
 TOP_CONFIG  := $(CURDIR)/flow/cae_top/config.mk
 TOP_FLOW    := $(CURDIR)/$(BUILD)/cae_top/flow
 TOP_RESULTS := $(TOP_FLOW)/results/ihp-sg13g2/cae_top/base
-TOP_FLOW_FILES := $(addprefix flow/cae_top/,config.mk macros.tcl pdn.tcl pins.tcl) $(PLACE_SCRIPTS) constraints/cae_top.func.sdc
+TOP_FLOW_FILES := $(addprefix flow/cae_top/,config.mk macros.tcl pdn.tcl pins.tcl post_place.tcl scan_enable_tree.tcl) $(PLACE_SCRIPTS) constraints/cae_top.func.sdc
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_SYNTH)/cae_top.v $(LANE_VIEWS) $(TOP_FLOW_FILES)
 	rm -rf $(TOP_FLOW)

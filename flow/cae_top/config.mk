@@ -58,7 +58,7 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/resize.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
 
 # Repair
 export HOLD_SLACK_MARGIN = 0.1
