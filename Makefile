@@ -2,6 +2,7 @@ include tools/flow.mk
 
 BUILD := build
 
+
 LANE_RTL := rtl/cae_lane.v rtl/cae_run_decoder.v rtl/cae_lookahead_fifo.v rtl/cae_expander.v \
             rtl/cae_threshold_join.v rtl/cae_sram_512x32.v rtl/cae_sram_256x32.v rtl/cae_clock_gate.v
 TOP_RTL  := rtl/cae_top.v rtl/cae_fetch.v rtl/cae_prefetch_arbiter.v rtl/cae_swath_sequencer.v \
@@ -17,6 +18,24 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
         check-floorplan check-faults ci-lane-place ci-lane-equiv early-lane early-top clean-lane
 
 all: ci-lane-place
+
+# Content stamps
+# A stage is redone when the content of its sources changes, not their dates, so that a new
+# checkout beside a kept build folder redoes nothing. Each stamp holds the sources' checksums and
+# is written again only when they change. A missing stamp is written new, so its stage is redone.
+STAMPS := $(BUILD)/stamps
+
+.PHONY: FORCE
+FORCE:
+
+# $(call content,NAME,FILES)
+content = $(STAMPS)/$(1).sha256$(eval $(call content_rule,$(1),$(2)))
+define content_rule
+$(STAMPS)/$(1).sha256: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
 
 include tests/verify.mk
 
@@ -42,10 +61,10 @@ ci-function:
 LANE_SYNTH := $(BUILD)/cae_lane/synth
 TOP_SYNTH  := $(BUILD)/cae_top/synth
 
-$(LANE_SYNTH)/cae_lane.v: $(LANE_RTL) constraints/cae_lane.func.sdc tools/synth.tcl
+$(LANE_SYNTH)/cae_lane.v: $(call content,lane_synth,$(LANE_RTL) constraints/cae_lane.func.sdc tools/synth.tcl)
 	$(call synthesize,cae_lane,$(LANE_SYNTH),constraints/cae_lane.func.sdc,$(LANE_RTL))
 
-$(TOP_SYNTH)/cae_top.v: $(TOP_RTL) rtl/cae_lane.v constraints/cae_top.func.sdc tools/synth.tcl
+$(TOP_SYNTH)/cae_top.v: $(call content,top_synth,$(TOP_RTL) rtl/cae_lane.v constraints/cae_top.func.sdc tools/synth.tcl)
 	$(call synthesize,cae_top,$(TOP_SYNTH),constraints/cae_top.func.sdc,$(TOP_RTL) rtl/cae_lane.v,cae_lane)
 
 synth-lane: $(LANE_SYNTH)/cae_lane.v
@@ -66,7 +85,7 @@ PLACE_SCRIPTS := $(addprefix flow/,make_tracks.tcl fastroute.tcl scan_swap.tcl s
                  place_repair.tcl stage_reports.tcl)
 LANE_FLOW_FILES := $(wildcard flow/cae_lane/*) $(PLACE_SCRIPTS) constraints/cae_lane.func.sdc
 
-$(LANE_RESULTS)/2_floorplan.odb: $(LANE_SYNTH)/cae_lane.v $(LANE_FLOW_FILES)
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_SYNTH)/cae_lane.v $(call content,lane_flow,$(LANE_FLOW_FILES))
 	rm -rf $(LANE_FLOW)
 	$(call flow,$(LANE_CONFIG),$(LANE_FLOW),$(LANE_RESULTS),$(LANE_SYNTH)/cae_lane.v,constraints/cae_lane.func.sdc,floorplan)
 
@@ -77,11 +96,11 @@ lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-place: $(LANE_RESULTS)/3_place.odb
 
 # Lane layout from the clock tree to GDS, each stage saved
-$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb flow/cts_repair.tcl flow/cae_lane/post_cts.tcl \
-    flow/cae_lane/sram_hold.tcl
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb \
+    $(call content,lane_cts,flow/cts_repair.tcl flow/cae_lane/post_cts.tcl flow/cae_lane/sram_hold.tcl)
 	$(call flow,$(LANE_CONFIG),$(LANE_FLOW),$(LANE_RESULTS),$(LANE_SYNTH)/cae_lane.v,constraints/cae_lane.func.sdc,cts)
 
-$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb flow/antenna_repair.tcl flow/fastroute.tcl
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(call content,lane_grt,flow/antenna_repair.tcl flow/fastroute.tcl)
 	$(call flow,$(LANE_CONFIG),$(LANE_FLOW),$(LANE_RESULTS),$(LANE_SYNTH)/cae_lane.v,constraints/cae_lane.func.sdc,grt)
 
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
@@ -112,15 +131,15 @@ lane-picture: $(LANE_RESULTS)/6_final.gds
 LANE_SPEF  := $(foreach corner,slow typ fast,$(LANE_RESULTS)/cae_lane_$(corner).spef)
 LANE_VIEWS := $(LANE_RESULTS)/cae_lane.lef $(foreach corner,slow typ fast,$(LANE_RESULTS)/cae_lane_$(corner).lib)
 
-$(LANE_SPEF) &: $(LANE_RESULTS)/6_final.gds flow/write_spef.tcl
+$(LANE_SPEF) &: $(LANE_RESULTS)/6_final.gds $(call content,lane_spef,flow/write_spef.tcl)
 	$(call flow_script,$(LANE_CONFIG),$(LANE_FLOW),$(CURDIR)/flow/write_spef.tcl,spef)
 
-$(LANE_VIEWS) &: $(LANE_SPEF) flow/write_views.tcl
+$(LANE_VIEWS) &: $(LANE_SPEF) $(call content,lane_views,flow/write_views.tcl)
 	$(call flow_script,$(LANE_CONFIG),$(LANE_FLOW),$(CURDIR)/flow/write_views.tcl,views_slow CORNERS=slow VIEW_STAGE=6_final)
 	$(call flow_script,$(LANE_CONFIG),$(LANE_FLOW),$(CURDIR)/flow/write_views.tcl,views_typ CORNERS=typ VIEW_STAGE=6_final)
 	$(call flow_script,$(LANE_CONFIG),$(LANE_FLOW),$(CURDIR)/flow/write_views.tcl,views_fast CORNERS=fast VIEW_STAGE=6_final)
 
-$(LANE_RESULTS)/cae_lane_timing.v: $(LANE_RESULTS)/6_final.gds flow/write_netlist.tcl
+$(LANE_RESULTS)/cae_lane_timing.v: $(LANE_RESULTS)/6_final.gds $(call content,lane_netlist,flow/write_netlist.tcl)
 	$(call flow_script,$(LANE_CONFIG),$(LANE_FLOW),$(CURDIR)/flow/write_netlist.tcl,netlist)
 
 lane-views: $(LANE_VIEWS) $(LANE_SPEF) $(LANE_RESULTS)/cae_lane_timing.v
@@ -139,7 +158,7 @@ TOP_FLOW    := $(CURDIR)/$(BUILD)/cae_top/flow
 TOP_RESULTS := $(TOP_FLOW)/results/ihp-sg13g2/cae_top/base
 TOP_FLOW_FILES := $(addprefix flow/cae_top/,config.mk macros.tcl pdn.tcl pins.tcl post_place.tcl scan_enable_tree.tcl) $(PLACE_SCRIPTS) constraints/cae_top.func.sdc
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_SYNTH)/cae_top.v $(LANE_VIEWS) $(TOP_FLOW_FILES)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_SYNTH)/cae_top.v $(LANE_VIEWS) $(call content,top_flow,$(TOP_FLOW_FILES))
 	rm -rf $(TOP_FLOW)
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_RESULTS),$(TOP_SYNTH)/cae_top.v,constraints/cae_top.func.sdc,floorplan)
 
@@ -164,11 +183,12 @@ top-place: $(TOP_RESULTS)/3_place.odb
 	    $(TOP_FLOW)/logs/ihp-sg13g2/cae_top/base constraints/cae_top.func.sdc
 
 # Top layout from the clock tree to GDS, the lanes' GDS merged in
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/cts_repair.tcl flow/cae_top/clock_trunk.tcl \
-    flow/cae_top/clock_balance.tcl flow/cae_top/post_cts.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call content,top_cts,flow/cts_repair.tcl \
+    flow/cae_top/clock_trunk.tcl flow/cae_top/clock_balance.tcl flow/cae_top/post_cts.tcl)
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_RESULTS),$(TOP_SYNTH)/cae_top.v,constraints/cae_top.func.sdc,cts)
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/cae_top/lane_antennas.tcl flow/antenna_repair.tcl flow/fastroute.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb \
+    $(call content,top_grt,flow/cae_top/lane_antennas.tcl flow/antenna_repair.tcl flow/fastroute.tcl)
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_RESULTS),$(TOP_SYNTH)/cae_top.v,constraints/cae_top.func.sdc,grt)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
@@ -180,10 +200,10 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(LANE_RESULTS)/6_final.g
 # Parasitics of the routed top for each corner, and its netlist for flat timing
 TOP_SPEF := $(foreach corner,slow typ fast,$(TOP_RESULTS)/cae_top_$(corner).spef)
 
-$(TOP_SPEF) &: $(TOP_RESULTS)/6_final.gds flow/write_spef.tcl
+$(TOP_SPEF) &: $(TOP_RESULTS)/6_final.gds $(call content,top_spef,flow/write_spef.tcl)
 	$(call flow_script,$(TOP_CONFIG),$(TOP_FLOW),$(CURDIR)/flow/write_spef.tcl,spef)
 
-$(TOP_RESULTS)/cae_top_timing.v: $(TOP_RESULTS)/6_final.gds flow/write_netlist.tcl
+$(TOP_RESULTS)/cae_top_timing.v: $(TOP_RESULTS)/6_final.gds $(call content,top_netlist,flow/write_netlist.tcl)
 	$(call flow_script,$(TOP_CONFIG),$(TOP_FLOW),$(CURDIR)/flow/write_netlist.tcl,netlist)
 
 # Flat timing across both levels at the slow and fast corners; fails on a negative slack or a

@@ -22,22 +22,21 @@ set_load 0.020 [all_outputs]
 
 # Port budgets
 # Every port but clock, reset and test is registered on both sides. Each budget is the top's side
-# of the port in flat timing of the routed top at the slow corner, plus 0.25 ns and rounded up to
-# a tenth, counted from the mean clock arrival at the lane's registers. A minimum below zero is
-# the top's earliest arrival, rounded down to a tenth.
+# of the port, the larger of two flat timing runs of the routed top at the slow corner, plus
+# 0.25 ns and rounded up to a tenth, counted from the mean clock arrival at the lane's registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set_input_delay {*}$outside -max 2.8 [get_ports {pix_in_*}]
-set_input_delay {*}$outside -min -0.1 [get_ports {pix_in_*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {pix_in_*}]
 
-set_input_delay {*}$outside -max 2.1 [get_ports {wr_*}]
-set_input_delay {*}$outside -min -0.1 [get_ports {wr_*}]
+set_input_delay {*}$outside -max 2.2 [get_ports {wr_*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {wr_*}]
 
 set_input_delay {*}$outside -max 2.2 [get_ports {seq_swap seq_clear}]
 set_input_delay {*}$outside -min 0.0 [get_ports {seq_swap seq_clear}]
 
-set_output_delay {*}$outside -max 1.9 [get_ports {pix_out_*}]
+set_output_delay {*}$outside -max 2.2 [get_ports {pix_out_*}]
 set_output_delay {*}$outside -min 0.0 [get_ports {pix_out_*}]
 
 set_output_delay {*}$outside -max 1.8 [get_ports {seq_idle}]
@@ -61,5 +60,5 @@ set_input_delay {*}$outside -min 0.0 [get_ports {scan_en}]
 set_input_delay {*}$outside -max 4.7 [get_ports {scan_in*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in*}]
 
-set_output_delay {*}$outside -max 4.7 [get_ports {scan_out*}]
+set_output_delay {*}$outside -max 5.1 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out*}]

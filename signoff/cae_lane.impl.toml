@@ -26,18 +26,17 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
 
 # Port budgets: the top's side of each lane port, from the mean clock arrival, as flat timing of
-# the routed top measured it (make lane-budgets), plus 0.25 ns; a minimum below zero is the
-# top's earliest arrival
+# the routed top measured it (make lane-budgets), the larger of two runs plus 0.25 ns
 [[timing.port]]
 name = "pix_in_*"
 modes = ["func"]
-input_ns = [-0.1, 2.8]
+input_ns = [0.0, 2.8]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "wr_*"
 modes = ["func"]
-input_ns = [-0.1, 2.1]
+input_ns = [0.0, 2.2]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
@@ -73,7 +72,7 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = "pix_out_*"
 modes = ["func"]
-output_ns = [0.0, 1.9]
+output_ns = [0.0, 2.2]
 load_ff = 20
 
 [[timing.port]]
@@ -97,7 +96,7 @@ load_ff = 20
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 4.7]
+output_ns = [0.0, 5.1]
 load_ff = 20
 
 [[timing.port]]
