@@ -369,28 +369,38 @@ as a synchronous input. The lane's first runs used a starting budget of
 3.0 ns on the top side of every port.
 
 The final budgets come from flat timing of the routed top (``make
-lane-budgets``, after run 005). For each port group we take the top side as
-measured from the mean clock arrival, the larger of two builds of the top,
-add 0.25 ns and round up to 0.1 ns. Taking the larger of two builds keeps the
-margin when the top is placed again. The lane side is what is left,
-8.47 - 0.25 ns less the budget.
+lane-budgets``). For each port group we take the latest top side as measured
+from the mean clock arrival in two builds of the top, add 0.25 ns and round
+up to 0.1 ns. The lane side is what is left, 8.47 - 0.25 ns less the budget.
+The budgets were first set after run 005. The clock trunk moved the top's
+registers against the lanes', and the top sides of run 008 and of the build
+after it (on budgets raised once) took ``wr_*``, ``scan_en``, ``pix_out_*``
+and ``scan_out*`` past their budgets less the margin, so those were raised.
+Run 009 is within every budget less its margin:
 
-=================== ====== ===== ================== ============= ==========
-ports               dir    pins  measured top side  budget        lane side
-=================== ====== ===== ================== ============= ==========
-``pix_in_*``        in     101   2.35 to 2.52 ns    2.8 ns        5.42 ns
-``wr_*``            in     44    1.45 to 1.78 ns    2.1 ns        6.12 ns
-``seq_swap``,       in     2     1.81 to 1.94 ns    2.2 ns        6.02 ns
+=================== ====== ===== ============== ============== ============= ==========
+ports               dir    pins  top side, 008  top side, 009  budget        lane side
+=================== ====== ===== ============== ============== ============= ==========
+``pix_in_*``        in     101   2.08 ns        2.28 ns        2.8 ns        5.42 ns
+``wr_*``            in     44    1.53 ns        1.16 ns        2.2 ns        6.02 ns
+``seq_swap``,       in     2     0.79 ns        0.78 ns        2.2 ns        6.02 ns
 ``seq_clear``
-``rst_n``           in     1     3.20 to 5.31 ns    5.4 ns        2.82 ns
-``scan_en``         in     1                        3.9 ns        4.32 ns
-``scan_in*``        in     2                        4.7 ns        3.52 ns
-``pix_out_*``       out    357   1.36 to 1.54 ns    1.7 ns        6.52 ns
-``seq_idle``        out    1                        1.8 ns        6.42 ns
-``seq_full*``       out    2                        1.4 ns        6.82 ns
-``seq_error*``      out    4                        1.2 ns        7.02 ns
-``scan_out*``       out    2                        4.7 ns        3.52 ns
-=================== ====== ===== ================== ============= ==========
+``rst_n``           in     1     3.84 ns        2.21 ns        5.4 ns        2.82 ns
+``scan_en``         in     1     4.59 ns        4.43 ns        4.9 ns        3.32 ns
+``scan_in*``        in     2     4.39 ns        4.16 ns        4.7 ns        3.52 ns
+``pix_out_*``       out    357   1.62 ns        1.76 ns        2.2 ns        6.02 ns
+``seq_idle``        out    1     0.97 ns        0.99 ns        1.8 ns        6.42 ns
+``seq_full*``       out    2     0.69 ns        0.71 ns        1.4 ns        6.82 ns
+``seq_error*``      out    4     0.75 ns        0.79 ns        1.2 ns        7.02 ns
+``scan_out*``       out    2     4.42 ns        4.37 ns        5.1 ns        3.12 ns
+=================== ====== ===== ============== ============== ============= ==========
+
+The minimum budgets stay at 0 ns. The top's earliest arrival was below that
+on ``pix_in_*`` and ``wr_*`` in run 008 (by 0.05 and 0.06 ns) and on
+``wr_*`` and ``seq_swap`` in run 009 (by 0.01 and 0.04 ns). A lane built to
+-0.1 ns missed hold from ``pix_in`` by 0.007 ns in its own sign-off, so these
+few hundredths are left to flat timing, which checks the paths across the
+boundary as they are.
 
 The lane must close against these budgets in all four placed contexts, and
 the lane's constraints carry them. The lane of run 004 was built before they
@@ -493,6 +503,37 @@ At a placement density of 0.40 the stations spilled into the corners and
 global routing failed. At 0.65 they stay beside their lanes and the top routes
 with no overflow (run 005).
 
+Two units sit away from where the first plan put them, and both are kept
+after measuring the paths they serve (``make data-paths``, run 009, centre of
+the launching registers to centre of the capturing ones, and the setup slack
+at the slow corner in flat timing):
+
+=================================== ============ ===========
+path                                span         slack
+=================================== ============ ===========
+write spine, arbiter to hop 0       284 um       +5.760 ns
+write spine, arbiter to hop 1       946 um       +4.261 ns
+write spine, arbiter to hop 2       1,460 um     +2.952 ns
+write spine, arbiter to hop 3       1,917 um     +4.147 ns
+commit word, ring node to sequencer 293 um       +7.039 ns
+ring input pins to the ring node    2,365 um     +2.795 ns
+ring node to the ring output pins   817 um       +10.398 ns
+=================================== ============ ===========
+
+The ring node stands in the north strip, not in the south strip beside its
+pins. Unit regions for it failed at placement, and the placer put it next to
+the sequencer and the fetch port that it talks to. That is the better place:
+the ring is 9 bits each way at 40 MHz, while the commit word that the node
+hands to the sequencer is 272 bits at the core clock. The narrow ring now
+crosses the die and the wide word stays within 300 um, and the ring's input
+path still has 2.8 ns to spare.
+
+The write spine is one register stage in the arbiter feeding one hop per
+lane, at each lane's west edge, instead of segments under 700 um. The longest
+run, 1,917 um to lane 3's hop, is buffered by repair and leaves 4.15 ns
+of its 8.47 ns period, so a second stage would add a cycle of fill latency
+and 44 registers for nothing.
+
 The top's pins, and the order that a neighbour must follow, are these
 (``make pin-orders``):
 
@@ -543,36 +584,142 @@ not produced a power or IR figure.
 Clock tree
 ----------
 
-``clk`` enters at the west edge at mid-height. The plan had a hand-built H
-trunk from that pin to the four lane pins. The tree was instead built by the
-clock-tree step at each level, in clusters of eight sinks (the library's
-fanout limit binds clock nets too) and balanced to the lanes' insertion delay
-as their timing views give it:
+``clk`` enters at the west edge at mid-height, in the channel between lanes 1
+and 2. Every lane has its own tree below its clock pin, and the top has a
+trunk that reaches the four lane pins alike and strip taps that feed the top's
+registers. ``ring_clk`` enters on the south edge and serves the ring node
+alone, through a tree that the clock-tree step builds.
 
-====== ======================== ============ ========== ==========
-level  distance between buffers latency      skew       run
-====== ======================== ============ ========== ==========
-lane   160 um                   1.80 ns      0.114 ns   004
-top    200 um                   3.40 ns      0.140 ns   005
-====== ======================== ============ ========== ==========
+Lane
+~~~~
 
-At 160 um between buffers the top's tree was 4 ns long, and the path from
-``scan_en`` to the ``ring_clk`` flops missed by 0.63 ns. At 200 um it meets
-(run 005). The constraints are read again behind the tree, so that the port
-budgets count from the tree's mean arrival.
+The lane's pin sits on its west edge at y = 370.4 um, so its tree must reach
+1,787 um to the east. The library's fanout limit of 8 binds clock nets too, so
+the leaf clusters hold 8 sinks at most. With the stock settings (inverter
+pairs of every size, a buffer every 160 um) the tree had 17 to 20 levels and
+delayed the registers by 1.87 ns at the slow corner. We build it from buffers
+of size 8 and 16 alone, up to 450 um apart, which reach the far end in 8 or 9
+levels. ``make clock-report`` gives, over the lane's registers:
 
-The top's tree is balanced at the slow corner. At the fast corner the
-stations are clocked late against the lanes' own trees, so hold repair added
-3,152 buffers, mostly between the lanes' outputs and the east stations and
-between the pins and the west stations (run 005). Flat timing over both
-levels (``make flat-timing``, run 005) gives +0.750 ns of setup at the slow
-corner and +0.029 ns of hold at the fast corner, the thinnest margin of the
-design.
+========== ======== =================== =================== ==================
+tree       levels   insertion, slow     insertion, fast     spread, slow/fast
+========== ======== =================== =================== ==================
+stock      17 to 20 1.85 to 1.87 ns     0.75 to 0.76 ns     0.28 / 0.12 ns
+as built   8 to 9   1.53 to 1.57 ns     0.61 to 0.63 ns     0.25 / 0.10 ns
+========== ======== =================== =================== ==================
+
+Insertion is the mean late arrival of a group (decoder, FIFO, expander, join,
+the lane's own registers), and the spread runs from the earliest early to the
+latest late arrival of all registers, OCV derates included (stock: run 007,
+as built: run 009). The SRAMs are clocked about 0.1 ns before the registers.
+The lane's timing views give its insertion as 1.33 ns at the slow corner and
+0.54 ns at the fast one (the mean of their earliest and latest register,
+without derates), a ratio of 0.40.
+
+Top trunk
+~~~~~~~~~
+
+``flow/cae_top/clock_trunk.tcl`` builds the trunk before the clock-tree step,
+finding the lanes, their clock pins and the strips by query. It is an H of
+``sg13g2_buf_16`` in the west strip at x = 40 um: a root at the middle of the
+four lane pins, one buffer for each pair, and one tap beside each lane's pin,
+so that each lane pin is three equal buffers from ``clk`` (and the five delay
+buffers of the balancing step below). Every top register and clock gate
+belongs to the band of the lane beside it (the channels split at their
+middle, the north strip joins lane 0 and the south strip lane 3) and hangs on
+one of that band's strip taps:
+
+* the west tap, beside the lane tap, for the west strip (pixel-in stations,
+  write hops, sequencer, fetch and arbiter in the north-west corner),
+* the east tap, at the end of a branch that drops from the lane tap to the
+  channel under the lane and runs east in it with a repeater every 450 um at
+  most (four repeaters and the tap over about 2,230 um), for the east strip,
+* a tap of its own for every clock gate with more than 64 registers behind it
+  (the stations' data gates, the sequencer's configuration gate and the
+  fetch port's beat gate), beside the strip tap of its side, so that a deep
+  gated tree neither waits for nor holds back the rest of its strip.
+
+A lane and the stations that trade data with it thus share the trunk down to
+their lane tap. The clock-tree step then builds only the trees behind the
+clock gates (first) and below the strip taps (second), so that the second
+pass counts the time behind each gate. ``ring_clk`` gets its tree in the
+second pass.
+
+Balance point
+~~~~~~~~~~~~~
+
+The lanes' registers are clocked at their pin plus the insertion delay of
+their view. The top's registers must meet them at both corners, because the
+top's stations launch into the lanes and capture from them, and because the
+port budgets count from the mean arrival, which the lanes' 10,400 registers
+dominate in flat timing. ``flow/cae_top/clock_balance.tcl`` reads the arrival
+of every strip tap's registers with both corners loaded and compares it with
+its lane's pin plus the view's insertion. As the tree step left them (run
+009), most taps were early, by 0.42 to 0.70 ns at the slow corner and 0.04 to
+0.24 ns at the fast one. The east stations' data gates and the sequencer's
+gate were late, by 0.15 to 0.77 ns slow and 0.17 to 0.42 ns fast.
+
+The two kinds scale differently between the corners. A chain of buffers
+delays by 0.41 times as much at the fast corner as at the slow one, the same
+ratio as the lane's own tree, which is cells too. The east gates were late by
+0.55 to 1.1 times as much at the fast corner as at the slow one: their branch
+is 2,230 um of wire with five buffers, and wire delay barely changes between
+the corners. A tap that is balanced at the slow corner is then still late at
+the fast one, where hold is decided.
+
+So the balance is struck at the fast corner. The error weighed for each tap
+is the larger of the fast corner's error and a fifth of the slow corner's. A
+fifth, because flat timing has 0.85 ns of setup slack at the slow corner
+(run 009), while every 0.1 ns of hold missed at the fast corner costs a delay
+cell on each bit of a station. The step then:
+
+#. delays the four lane pins alike by the chain of ``sg13g2_buf_8`` that
+   leaves the fewest registers late at the fast corner, counted by how late,
+   within 0.6 ns at the slow corner: five buffers, 0.536 ns slow,
+#. moves a tap that is still late up the trunk, one buffer at a time, while
+   that lowers its weighed error (the sequencer's gate by one buffer, east
+   station 1's by two),
+#. puts a chain of delay buffers ahead of each tap that is early, as long as
+   lowers its weighed error (0 to 11 buffers).
+
+After it, every tap is within 0.04 ns of its lane at the fast corner but east
+station 1's gate, which is 0.15 ns late, and within -0.04 to +0.23 ns at the
+slow corner. In flat timing the top's registers arrive at 2.30 to 2.60 ns
+(slow) and 0.97 to 1.11 ns (fast), the lanes' at 2.31 to 2.39 ns and 0.94 to
+0.98 ns (run 009). The lane pins' chain is what takes the top's insertion over
+2 ns: it trades 0.54 ns of insertion at the slow corner for the east
+stations' hold.
+
+========================= ====================== ======================
+figure                    run 007                run 009
+========================= ====================== ======================
+insertion, slow           3.63 to 3.91 ns        2.28 to 2.60 ns
+insertion, fast           1.50 to 1.61 ns        0.92 to 1.11 ns
+hold buffers at the top   3,700 (at the limit)   2,142
+flat hold, fast           +0.069 ns              +0.088 ns
+========================= ====================== ======================
+
+The hold buffers that remain are mostly one delay cell for each bit of a port
+or station: the port budgets' minimum delay is 0 ns against the mean arrival,
+so each pixel-in and pixel-out bit and each station bit needs about 0.15 ns
+(the 0.05 ns hold uncertainty and the 0.1 ns repair margin) beyond its own
+clock-to-output delay. About 1,900 of the top's flops sit on such paths.
+Flat hold at the fast corner stays 0.012 ns short of the 0.10 ns aimed at:
+its worst paths run from the east stations to ``pix_out_*``, whose budget
+counts from the mean arrival, and that mean moves by a few tens of ps between
+the top's own timing (the lanes as macros) and flat timing (the lanes'
+registers counted). Raising the top's hold margin to 0.12 ns to cover it ran
+hold repair into its buffer limit in a trial build.
+
+``scan_en`` reaches about 3,100 scan flops of the top. Repair buffered it as
+one chain, up to 55 buffers and 6.7 ns deep, which missed its budget by up to
+1.34 ns in flat timing depending on placement.
+``flow/cae_top/scan_enable_tree.tcl`` takes that chain out after detailed
+placement and has the tree builder put a tree of about 500 buffers on it.
 
 Clock gates (``cae_clock_gate``, wrapping ``sg13g2_slgcp_1`` with its test
 enable on ``test_mode``) sit on the FIFO entries, on the pipeline stages by
 valid and on the configuration registers, 59 in each lane (run 002).
-``ring_clk`` enters on the south edge and serves the ring node alone.
 
 Test
 ----
