@@ -61,7 +61,10 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
 
 # Repair
+# Slew is repaired to 80% of the limits, since a few long nets of the ring node left placement and
+# global route under the limit and came out of extraction 8% over it.
 export HOLD_SLACK_MARGIN = 0.1
+export SLEW_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # Clock tree
