@@ -188,7 +188,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call content,top_cts,flow
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_RESULTS),$(TOP_SYNTH)/cae_top.v,constraints/cae_top.func.sdc,cts)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb \
-    $(call content,top_grt,flow/cae_top/lane_antennas.tcl flow/antenna_repair.tcl flow/fastroute.tcl)
+    $(call content,top_grt,flow/cae_top/lane_antennas.tcl flow/cae_top/post_grt.tcl \
+    flow/cae_top/lane_outputs.tcl flow/antenna_repair.tcl flow/fastroute.tcl)
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_RESULTS),$(TOP_SYNTH)/cae_top.v,constraints/cae_top.func.sdc,grt)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb

@@ -61,10 +61,7 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
 
 # Repair
-# Slew is repaired to 80% of the limits, since a few long nets of the ring node left placement and
-# global route under the limit and came out of extraction 8% over it.
 export HOLD_SLACK_MARGIN = 0.1
-export SLEW_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # Clock tree
@@ -85,7 +82,7 @@ export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 # each gate that a lane drives before the nets are routed.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/lane_antennas.tcl
 export SKIP_ANTENNA_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_grt.tcl
 
 # Fill cells alone: the kit's decaps break Metal1 spacing (M1.b)
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
