@@ -39,9 +39,24 @@ Clocks and resets
 relation between them. In scan shift both run at 25 MHz with ``test_mode`` and
 ``scan_en`` at 1. The block's port budgets (input 3.4 ns for the pixels,
 output 4.2 ns, 3.8 ns each way on the fetch port and 12.5 ns on the ring)
-count from the mean arrival of the clock at its registers. The chip's clock
-must therefore be balanced to the block's insertion delay, which the routed
-top puts at 3.40 ns for ``clk`` (run 005).
+count from the mean arrival of the clock at its registers, so the chip's
+clock must be balanced to the block's insertion delay. The sign-off command
+measured these mean arrivals at the top level of the block (run 009):
+
+============== ============ ============ ============
+clock          slow corner  typical      fast corner
+============== ============ ============ ============
+``clk``        2.39 ns      1.54 ns      1.06 ns
+``ring_clk``   2.36 ns      1.51 ns      1.04 ns
+============== ============ ============ ============
+
+The registers of ``clk`` lie within 0.49 ns of each other (the sign-off's
+skew figure, run 009). Inside the block the clock runs from the pin through a
+trunk of equal buffers to each lane and to taps in the strips around the
+lanes ("Contagem-CAE design plan", section "Clock tree"), so the chip sees
+one clock pin with one insertion delay at each corner. The hand-off's Liberty
+view of the block carries that insertion, and its plain SDC files give the
+port delays with the arrival already added (see `Hand-off views`_).
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring node. Each is active
 low, asserted asynchronously and released through the block's own
@@ -123,38 +138,59 @@ The supply enters on the block's TopMetal2 straps (4.8 um wide at a 50.4 um
 pitch) at its west and east edges, where the chip grid continues them. The
 block keeps its static IR drop within 3% per rail counted from those edges,
 1.5% in the lanes and 1.5% in the top. The chip's own drop up to the edges is
-not part of that. Neither share has been measured yet.
+not part of that. On the sign-off's workload (the testbench's sustained run,
+at the typical corner) the block draws 78.5 mW, of which each lane
+takes 13.2 mW, and the static drop is 0.275% in the top and
+0.063% in a lane (run 009). At 1.2 V that is about 65 mA.
+
+The block is not filled. Metal fill and the kit's density rules are left to
+chip finishing, which fills the whole die at once; the sign-off runs the
+kit's decks without the density rules.
 
 Lane port budgets
 -----------------
 
 The lane is hardened once and placed four times, and it must close against
 these budgets on the top's side of each port, counted from the mean clock
-arrival.
-They come from flat timing of the routed top (``make lane-budgets``). The
-lane's side is 8.47 - 0.25 ns less the budget.
+arrival. They come from flat timing of the routed top (``make lane-budgets``),
+the larger of two builds plus 0.25 ns. The lane's side is 8.47 - 0.25 ns less
+the budget.
 
 =================================================== ======= ===================
 ports                                               budget  lane side
 =================================================== ======= ===================
 ``pix_in_*``                                        2.8 ns  5.42 ns
-``wr_*``                                            2.1 ns  6.12 ns
+``wr_*``                                            2.2 ns  6.02 ns
 ``seq_swap``, ``seq_clear``                         2.2 ns  6.02 ns
 ``rst_n``                                           5.4 ns  2.82 ns
-``scan_en``                                         3.9 ns  4.32 ns
-``scan_in*``, ``scan_out*``                         4.7 ns  3.52 ns
-``pix_out_*``                                       1.7 ns  6.52 ns
+``scan_en``                                         4.9 ns  3.32 ns
+``scan_in*``                                        4.7 ns  3.52 ns
+``pix_out_*``                                       2.2 ns  6.02 ns
 ``seq_idle``                                        1.8 ns  6.42 ns
 ``seq_full*``                                       1.4 ns  6.82 ns
 ``seq_error*``                                      1.2 ns  7.02 ns
+``scan_out*``                                       5.1 ns  3.12 ns
 =================================================== ======= ===================
 
 A change to the top's placement must be checked against these with ``make
-lane-budgets`` again. Flat timing over both levels (``make flat-timing``)
-gives +0.750 ns of setup at the slow corner but only +0.029 ns of hold at the
-fast corner (run 005). That hold margin is thin, and any change to the clock
-at the block's edge or to the top's tree should be followed by flat timing
-again.
+lane-budgets`` again, and with flat timing over both levels (``make
+flat-timing``), which is the check that counts. In run 009 it gave +0.851
+ns of setup and +0.238 ns of hold at the slow corner, and +3.242 ns and
++0.090 ns at the fast one.
+
+Scan and test
+-------------
+
+``test_mode`` at 1 holds every clock gate open and makes each synchronized
+reset follow its pin. With ``scan_en`` at 1 as well, ``scan_in[i]`` shifts
+through chain i to ``scan_out[i]`` at 25 MHz. Chains 0 to 7 are the lanes'
+(lane k holds chains 2k and 2k + 1, 1,298 flops each), chains 8 to 10 hold
+the top's ``clk`` flops (848 to 851 each) and chain 11 the 625 ``ring_clk``
+flops, so a full load takes 1,298 shifts, 52 us. No chain crosses a clock or
+ends on a synchronizer's first stage. ``make scan-shift`` traces and shifts
+every chain of the routed netlists of both levels. In functional mode
+``test_mode`` must be 0, and ``scan_en`` is timed as an input at the core
+period so that the shift paths get hold repair.
 
 Hand-off views
 --------------
@@ -212,15 +248,14 @@ numbers. The helper is evaluated on the routed level with one corner's SPEF,
 and the clock arrival at the register that it chooses as reference is added to
 every input delay and taken off every output delay, the late arrival for
 ``-max`` and the early one for ``-min``. Each file therefore holds for its own
-corner and this layout only. For example, on the routed top whose
-6_final.odb has the sha256 7ae7c5a84029d08a (the hand-off of checkout
-ecd63ea), the reference register for ``clk`` had an arrival of 3.498 ns early
-and 3.866 ns late at the slow corner, so the pixel inputs' budget of 3.4 ns
-became ``-max 7.266`` and ``-min 3.498``. That hand-off read each file alone in
-``sta`` on the routed netlist with no warning or error. Timed once in ``sta``
-against the project's SDC on that layout, the top's plain SDC gave port slacks
-within 4 ps at both corners, the difference being the reference register that
-each tool picks. The lane's plain SDC was not compared in this way.
+corner and this layout only. For example, where the reference register for
+``clk`` arrives at 2.2 ns early and 2.6 ns late, the pixel inputs' budget of
+3.4 ns becomes ``-max 6.0`` and ``-min 2.2``. Each file is read alone in
+``sta`` on the routed netlist, and the gathering fails on any warning or
+error there. In one comparison on an earlier layout, the top's plain SDC gave
+port slacks within 4 ps of the project's SDC at both corners, the difference
+being the reference register that each tool picks. The lane's plain SDC was
+not compared in this way.
 
 The pin orders list 406 pins for the west neighbour (front end), 1,428 for
 the east (detector), 109 for the north (frame memory) and 46 for the south
@@ -234,22 +269,30 @@ TopMetal1 grid by up to 0.63 um on the south edge and the wells by 0.24 um on
 the west and east edges. The abstract blocks the south overhang. The chip must
 keep that margin clear of other shapes.
 
-What is not done yet
---------------------
+What is signed off and what is open
+-----------------------------------
 
-The design is not signed off. Both levels have been taken to GDS and through
-one trial sign-off each (runs 004 and 005). Every layout, timing, DRC and LVS
-check passed there. Both runs failed on the checks that need the testbench
-and on the record of the run, and the top also because the lane had not
-passed. Sign-off's power and IR drop checks have not produced a figure yet,
-so the block's current and its static IR drop are unknown. The stricter
-antenna deck for partitions was not run on the top's GDS.
+Both levels passed the sign-off command (SIGNOFF PASS) in run 009, with flat
+timing and every check of our own passing. What is open:
 
-No run in runs/ records the testbench's throughput and latency figures yet.
-The file signoff/pending lists one open testbench failure: in a core reset with beats
-in flight, the east data outputs take the next beat while ``pix_out_valid``
-is 0, against the interface specification's "Pixel path" section.
-
-The Makefile writes the lane's abstract and timing views but none yet for the
-top as one macro, so the chip has no LEF or Liberty of the whole block from
-make.
+- Flat hold at the fast corner is +0.090 ns, short of the 0.10 ns aimed
+  at. Its worst paths run from the east stations to ``pix_out_*``, against
+  the mean arrival, which in flat timing the lanes' 10,400 registers set and
+  which the top's own repair does not see.
+- The top's hold repair added 2,142 buffers, against an aim of under
+  1,000. Most are one delay cell for a bit of a port or station whose minimum
+  budget is 0 ns ("Contagem-CAE design plan", section "Clock tree").
+- The top's insertion delay at the slow corner is over 2 ns, because the four
+  lane pins are delayed by 0.53 ns to meet the east stations at the fast
+  corner.
+- Four mutants survive the sign-off's mutant check (bit 24 of the write
+  spine's hop register, ``held_valid`` of lane 3's decoder, the join's
+  ``swath_end_q`` and the decoder's ``resume_die``). Each is proved invisible
+  at the ports by a proof that make runs (``make prove-mutants``,
+  tests/mutants/README.rst). The sign-off command reads no proof, so it still
+  lists them.
+- The stricter antenna deck for partitions (the kit's antenna deck with a
+  diode counted only where one of over 0.16 um2 is on the net itself) found no
+  violation on the top's GDS of runs 008 and 009. It was run by hand in
+  KLayout, outside make.
+- Fill and the kit's density rules are left to chip finishing.

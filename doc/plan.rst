@@ -381,23 +381,23 @@ Run 009 is within every budget less its margin:
 =================== ====== ===== ============== ============== ============= ==========
 ports               dir    pins  top side, 008  top side, 009  budget        lane side
 =================== ====== ===== ============== ============== ============= ==========
-``pix_in_*``        in     101   2.08 ns        2.28 ns        2.8 ns        5.42 ns
-``wr_*``            in     44    1.53 ns        1.16 ns        2.2 ns        6.02 ns
-``seq_swap``,       in     2     0.79 ns        0.78 ns        2.2 ns        6.02 ns
+``pix_in_*``        in     101   2.08 ns        2.20 ns        2.8 ns        5.42 ns
+``wr_*``            in     44    1.53 ns        1.21 ns        2.2 ns        6.02 ns
+``seq_swap``,       in     2     0.79 ns        0.79 ns        2.2 ns        6.02 ns
 ``seq_clear``
-``rst_n``           in     1     3.84 ns        2.21 ns        5.4 ns        2.82 ns
-``scan_en``         in     1     4.59 ns        4.43 ns        4.9 ns        3.32 ns
-``scan_in*``        in     2     4.39 ns        4.16 ns        4.7 ns        3.52 ns
-``pix_out_*``       out    357   1.62 ns        1.76 ns        2.2 ns        6.02 ns
+``rst_n``           in     1     3.84 ns        2.22 ns        5.4 ns        2.82 ns
+``scan_en``         in     1     4.59 ns        4.55 ns        4.9 ns        3.32 ns
+``scan_in*``        in     2     4.39 ns        4.10 ns        4.7 ns        3.52 ns
+``pix_out_*``       out    357   1.62 ns        1.86 ns        2.2 ns        6.02 ns
 ``seq_idle``        out    1     0.97 ns        0.99 ns        1.8 ns        6.42 ns
-``seq_full*``       out    2     0.69 ns        0.71 ns        1.4 ns        6.82 ns
-``seq_error*``      out    4     0.75 ns        0.79 ns        1.2 ns        7.02 ns
+``seq_full*``       out    2     0.69 ns        0.70 ns        1.4 ns        6.82 ns
+``seq_error*``      out    4     0.75 ns        0.80 ns        1.2 ns        7.02 ns
 ``scan_out*``       out    2     4.42 ns        4.37 ns        5.1 ns        3.12 ns
 =================== ====== ===== ============== ============== ============= ==========
 
 The minimum budgets stay at 0 ns. The top's earliest arrival was below that
 on ``pix_in_*`` and ``wr_*`` in run 008 (by 0.05 and 0.06 ns) and on
-``wr_*`` and ``seq_swap`` in run 009 (by 0.01 and 0.04 ns). A lane built to
+``wr_*`` and ``seq_swap`` in run 009 (by 0.004 and 0.04 ns). A lane built to
 -0.1 ns missed hold from ``pix_in`` by 0.007 ns in its own sign-off, so these
 few hundredths are left to flat timing, which checks the paths across the
 boundary as they are.
@@ -511,13 +511,13 @@ at the slow corner in flat timing):
 =================================== ============ ===========
 path                                span         slack
 =================================== ============ ===========
-write spine, arbiter to hop 0       284 um       +5.760 ns
-write spine, arbiter to hop 1       946 um       +4.261 ns
-write spine, arbiter to hop 2       1,460 um     +2.952 ns
-write spine, arbiter to hop 3       1,917 um     +4.147 ns
-commit word, ring node to sequencer 293 um       +7.039 ns
-ring input pins to the ring node    2,365 um     +2.795 ns
-ring node to the ring output pins   817 um       +10.398 ns
+write spine, arbiter to hop 0       284 um       +5.802 ns
+write spine, arbiter to hop 1       946 um       +4.118 ns
+write spine, arbiter to hop 2       1,460 um     +3.229 ns
+write spine, arbiter to hop 3       1,917 um     +3.992 ns
+commit word, ring node to sequencer 293 um       +6.971 ns
+ring input pins to the ring node    2,365 um     +2.980 ns
+ring node to the ring output pins   817 um       +10.320 ns
 =================================== ============ ===========
 
 The ring node stands in the north strip, not in the south strip beside its
@@ -526,11 +526,11 @@ the sequencer and the fetch port that it talks to. That is the better place:
 the ring is 9 bits each way at 40 MHz, while the commit word that the node
 hands to the sequencer is 272 bits at the core clock. The narrow ring now
 crosses the die and the wide word stays within 300 um, and the ring's input
-path still has 2.8 ns to spare.
+path still has 3.0 ns to spare.
 
 The write spine is one register stage in the arbiter feeding one hop per
 lane, at each lane's west edge, instead of segments under 700 um. The longest
-run, 1,917 um to lane 3's hop, is buffered by repair and leaves 4.15 ns
+run, 1,917 um to lane 3's hop, is buffered by repair and leaves 3.99 ns
 of its 8.47 ns period, so a second stage would add a cycle of fill latency
 and 44 registers for nothing.
 
@@ -577,9 +577,9 @@ drops I x R / 8 at the middle, where R is its end-to-end resistance. One
 TopMetal2 strap (14.5 mOhm per square) of 4.8 x 1,927.2 um has
 R = 0.0145 x 1,927.2 / 4.8 = 5.82 Ohm, so it may carry
 0.018 x 8 / 5.82 = 25 mA for 18 mV. With about 48 straps of each rail that is
-about 1.2 A (estimate). The block's current is not known yet, and neither
-level's static IR drop has been measured, since the sign-off runs so far have
-not produced a power or IR figure.
+about 1.2 A (estimate). The block draws 78.5 mW on the sign-off's workload,
+about 65 mA at 1.2 V, far below that, and the sign-off measured a static drop
+of 0.275% in the top and 0.063% in a lane (run 009).
 
 Clock tree
 ----------
@@ -590,8 +590,8 @@ trunk that reaches the four lane pins alike and strip taps that feed the top's
 registers. ``ring_clk`` enters on the south edge and serves the ring node
 alone, through a tree that the clock-tree step builds.
 
-Lane
-~~~~
+Lane tree
+~~~~~~~~~
 
 The lane's pin sits on its west edge at y = 370.4 um, so its tree must reach
 1,787 um to the east. The library's fanout limit of 8 binds clock nets too, so
@@ -684,19 +684,19 @@ cell on each bit of a station. The step then:
 
 After it, every tap is within 0.04 ns of its lane at the fast corner but east
 station 1's gate, which is 0.15 ns late, and within -0.04 to +0.23 ns at the
-slow corner. In flat timing the top's registers arrive at 2.30 to 2.60 ns
-(slow) and 0.97 to 1.11 ns (fast), the lanes' at 2.31 to 2.39 ns and 0.94 to
-0.98 ns (run 009). The lane pins' chain is what takes the top's insertion over
+slow corner. In flat timing the top's registers arrive at 2.30 to 2.59 ns
+(slow) and 0.97 to 1.10 ns (fast), the lanes' at 2.30 to 2.38 ns and 0.94 to
+0.97 ns (run 009). The lane pins' chain is what takes the top's insertion over
 2 ns: it trades 0.54 ns of insertion at the slow corner for the east
 stations' hold.
 
 ========================= ====================== ======================
 figure                    run 007                run 009
 ========================= ====================== ======================
-insertion, slow           3.63 to 3.91 ns        2.28 to 2.60 ns
-insertion, fast           1.50 to 1.61 ns        0.92 to 1.11 ns
+insertion, slow           3.63 to 3.91 ns        2.28 to 2.59 ns
+insertion, fast           1.50 to 1.61 ns        0.92 to 1.10 ns
 hold buffers at the top   3,700 (at the limit)   2,142
-flat hold, fast           +0.069 ns              +0.088 ns
+flat hold, fast           +0.069 ns              +0.090 ns
 ========================= ====================== ======================
 
 The hold buffers that remain are mostly one delay cell for each bit of a port
@@ -704,7 +704,7 @@ or station: the port budgets' minimum delay is 0 ns against the mean arrival,
 so each pixel-in and pixel-out bit and each station bit needs about 0.15 ns
 (the 0.05 ns hold uncertainty and the 0.1 ns repair margin) beyond its own
 clock-to-output delay. About 1,900 of the top's flops sit on such paths.
-Flat hold at the fast corner stays 0.012 ns short of the 0.10 ns aimed at:
+Flat hold at the fast corner stays 0.010 ns short of the 0.10 ns aimed at:
 its worst paths run from the east stations to ``pix_out_*``, whose budget
 counts from the mean arrival, and that mean moves by a few tens of ps between
 the top's own timing (the lanes as macros) and flat timing (the lanes'
@@ -788,14 +788,14 @@ cell counts                         27,334 at depth 48        runs 001 and 002
 FIFO depth range, lowest fill       16 to 48, 10 to 14        depth check, run 002
 prime                               5 cycles                  depth check, run 002
 lane outline, utilization           see `Lane`_               runs 003 and 004
-lane timing                         +0.997 ns, +0.065 ns      run 004
+lane timing                         +0.903 ns, +0.063 ns      run 009
 top outline, utilization            see `Top`_                run 005
-top timing                          +0.604 ns, +0.077 ns      run 005
-flat timing                         +0.750 ns, +0.029 ns      ``make flat-timing``, run 005
-lane port budgets                   see `Lane ports`_         ``make lane-budgets``, after run 005
-insertion delay and skew            see `Clock tree`_         runs 004 and 005
+top timing                          +0.932 ns, +0.063 ns      run 009
+flat timing                         +0.851 ns, +0.090 ns      ``make flat-timing``, run 009
+lane port budgets                   see `Lane ports`_         ``make lane-budgets``, runs 008 and 009
+insertion delay and skew            see `Clock tree`_         ``make clock-report``, runs 007 and 009
 swap and fill timing                see `Swath sequencing`_   a short simulation of the RTL, no run record
 fill time                           3,090 + 8 L_m cycles      arithmetic (estimate)
 east strip density                  about half                arithmetic (estimate)
-IR drop and strap sizing            1.5% + 1.5%               the limits, block current not yet measured
+IR drop and strap sizing            0.275% + 0.063%           sign-off, run 009, against 1.5% + 1.5%
 =================================== ========================= ==================================================

@@ -16,6 +16,9 @@ run   RTL       level     stage reached         WNS       TNS      hold         
 006   3bd96a4   cae_lane  SIGNOFF PASS          +0.997    0.000    +0.065        0          0         52.3%, 9,075 placed
 006   3bd96a4   cae_top   SIGNOFF PASS          +0.483    0.000    +0.104        0          0         89.2% (b), 15,588 placed
 007   3bd96a4   both      make signoff, PASS    as 006    0.000    as 006        0          0         as 006, from a clean clone
+008   3bd96a4   both      make signoff, FAIL    +0.140    0.000    +0.052        0          0         top figures; record only failed
+009   3bd96a4   cae_lane  SIGNOFF PASS          +0.903    0.000    +0.063        0          0         52.9%, 9,067 placed
+009   3bd96a4   cae_top   SIGNOFF PASS          +0.932    0.000    +0.063        0          0         88.6% (b), 13,089 placed
 ===== ========= ========= ===================== ========= ======== ============= ========== ========= ===========================
 
 (a) Before the clock tree and hold repair. The misses are into the SRAMs'
@@ -27,4 +30,5 @@ Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
 `004, the lane to GDS <004-lane-final.rst>`_,
 `005, the top to GDS <005-top-final.rst>`_,
 `006, sign-off of both levels <006-signoff-pass.rst>`_,
-`007, make signoff from a clean checkout <007-make-signoff.rst>`_.
+`007, make signoff from a clean checkout <007-make-signoff.rst>`_,
+`008 and 009, the clock trunk and sign-off <008-clock-trunk.rst>`_.

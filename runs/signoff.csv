@@ -2,32 +2,32 @@ name,figure,value
 cae_lane,bench_latency_cycles,6
 cae_lane,bench_latency_spread_cycles,0
 cae_lane,bench_pixels_per_cycle,32
-cae_lane,cell_area_um2,223997
+cae_lane,cell_area_um2,229513
 cae_lane,core_area_um2,921675
 cae_lane,die_area_um2,972722
 cae_lane,excepted_endpoints,0
 cae_lane,exceptions,3
-cae_lane,hold_slack_ns,0.065169
+cae_lane,hold_slack_ns,0.062856
 cae_lane,period_ns,8.47
-cae_lane,power_mw,12.6564
-cae_lane,setup_slack_ns,0.997113
+cae_lane,power_mw,13.2386
+cae_lane,setup_slack_ns,0.903195
 cae_lane,synth_cells,5735
 cae_lane,timed_endpoints,14488
-cae_lane,wire_length_um,731403
+cae_lane,wire_length_um,734645
 cae_top,bench_latency_cycles,6
 cae_top,bench_latency_spread_cycles,0
 cae_top,bench_pixels_per_cycle,32
-cae_top,cell_area_um2,331966
+cae_top,cell_area_um2,306354
 cae_top,core_area_um2,4.73513e+06
 cae_top,die_area_um2,4.73798e+06
 cae_top,excepted_endpoints,4054
 cae_top,exceptions,15
-cae_top,hold_slack_ns,0.103758
+cae_top,hold_slack_ns,0.063009
 cae_top,latency_drift_cycles,0
 cae_top,max_delays_ns,8.47
 cae_top,period_ns,8.47
-cae_top,power_mw,74.5489
-cae_top,setup_slack_ns,0.482742
+cae_top,power_mw,78.4668
+cae_top,setup_slack_ns,0.931895
 cae_top,synth_cells,4410
 cae_top,timed_endpoints,21619
-cae_top,wire_length_um,1.23782e+06
+cae_top,wire_length_um,1.17697e+06
