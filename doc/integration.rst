@@ -198,9 +198,10 @@ Hand-off views
 ``make handoff`` gathers every view that the chip needs into build/handoff/,
 with MANIFEST.txt naming the checkout, the routed results that each file was
 taken from and the script that wrote it. On a clean checkout it routes both
-levels first. Where routed results already lie in build/ and the checkout is
-younger than them, ``make handoff HANDOFF_ROUTED=keep`` takes them as they are,
-and then it takes about two minutes. The target fails when a view is missing,
+levels first. Synthesis and layout are redone only when the content of their
+sources changes, so with routed results already in build/ it takes about two
+minutes. ``make handoff HANDOFF_ROUTED=keep`` takes the routed results as they
+are, without looking at their sources. The target fails when a view is missing,
 empty or older than the routed database it comes from, and ``make
 check-handoff-fault`` shows it failing on a missing abstract.
 
@@ -273,7 +274,8 @@ What is signed off and what is open
 -----------------------------------
 
 Both levels passed the sign-off command (SIGNOFF PASS) in run 009, with flat
-timing and every check of our own passing. What is open:
+timing and every check of our own passing, and again in the release run 010
+from a clean checkout of ``v1.0``, with ``--release``. What is open:
 
 - Flat hold at the fast corner is +0.090 ns, short of the 0.10 ns aimed
   at. Its worst paths run from the east stations to ``pix_out_*``, against
@@ -295,4 +297,7 @@ timing and every check of our own passing. What is open:
   diode counted only where one of over 0.16 um2 is on the net itself) found no
   violation on the top's GDS of runs 008 and 009. It was run by hand in
   KLayout, outside make.
-- Fill and the kit's density rules are left to chip finishing.
+- Fill and the kit's density rules are left to chip finishing; the sign-off
+  reports "density was not checked" at both levels.
+- The kit's extra DRC rules were not run at the top in the release run: the
+  sign-off command leaves them out of a release of over 10,000 cells.

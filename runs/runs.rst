@@ -19,6 +19,7 @@ run   RTL       level     stage reached         WNS       TNS      hold         
 008   3bd96a4   both      make signoff, FAIL    +0.140    0.000    +0.052        0          0         top figures; record only failed
 009   3bd96a4   cae_lane  SIGNOFF PASS          +0.903    0.000    +0.063        0          0         52.9%, 9,067 placed
 009   3bd96a4   cae_top   SIGNOFF PASS          +0.932    0.000    +0.063        0          0         88.6% (b), 13,089 placed
+010   3bd96a4   both      release, PASS         as 009    0.000    as 009        0          0         as 009, tag v1.0 from a clean clone
 ===== ========= ========= ===================== ========= ======== ============= ========== ========= ===========================
 
 (a) Before the clock tree and hold repair. The misses are into the SRAMs'
@@ -31,4 +32,5 @@ Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
 `005, the top to GDS <005-top-final.rst>`_,
 `006, sign-off of both levels <006-signoff-pass.rst>`_,
 `007, make signoff from a clean checkout <007-make-signoff.rst>`_,
-`008 and 009, the clock trunk and sign-off <008-clock-trunk.rst>`_.
+`008 and 009, the clock trunk and sign-off <008-clock-trunk.rst>`_,
+`010, release 1.0 <010-release.rst>`_.
