@@ -14,7 +14,7 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: all ci ci-model ci-function synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views clock-report data-paths top-floorplan top-place top-cts top-grt top-route top-final top-picture top-clock-picture flat-timing lane-budgets signoff \
+.PHONY: eco-sources all ci ci-model ci-function synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views clock-report data-paths top-floorplan top-place top-cts top-grt top-route top-final top-picture top-clock-picture flat-timing lane-budgets signoff \
         check-floorplan check-faults ci-lane-place ci-lane-equiv early-lane early-top clean-lane
 
 all: ci-lane-place
@@ -38,6 +38,20 @@ $(STAMPS)/$(1).sha256: FORCE
 endef
 
 include tests/verify.mk
+
+# Release 1.1: the patched RTL and testbench
+# Release 1.0's RTL and testbench stay as they are. The patches in eco/ are applied to a copy,
+# from which the ECO on release 1.0's routed top is derived and signed off.
+ECO_SRC     := $(BUILD)/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+$(ECO_SRC)/applied: $(call content,eco_src,rtl/*.v tb/*.sv tb/*.svh $(ECO_PATCHES))
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+	echo $(ECO_PATCHES) > $@
+
+eco-sources: $(ECO_SRC)/applied
 
 # Continuous integration: the reference model, the testbench at both levels, the lane's flow
 # through placement and its checks, the equivalence proof of its placed netlist, the fault inputs

@@ -341,7 +341,13 @@ address              name       access  content
 ``0x28``             LANE_ERR0  R/W1C   lane 0 flags in bits 3:0, lane 1 in bits 7:4
 ``0x29``             LANE_ERR1  R/W1C   lane 2 flags in bits 3:0, lane 3 in bits 7:4
 ``0x2A``             ID         R       ``0xCA``
+``0x2B``             REV        R       ``0x11``, the release (1.1); from release 1.1
+``0x2C``             LANE_MASK  RW      bit k masks lane k's flags (bits 3:0); bits 7:4 read 0; from release 1.1
 ==================== ========== ======= ===========================================================
+
+Release 1.0 ends its map at ID (``0x2A``), so there a frame to ``0x2B`` or
+``0x2C`` gets the outside-the-map bit. From release 1.1 the map ends at
+LANE_MASK: ``0x2D`` and above are outside it.
 
 Addresses 0x00 to 0x21 are staging registers, reset to 0, and reads return
 what was written. A write to COMMIT while no commit is pending copies them
@@ -365,6 +371,17 @@ set from synchronized core levels, in every ring cycle in which the level is
 1, so a bit cleared while its level is still 1 is set again. READY and FILL_BUSY are synchronized core
 levels. ``FILL_BUSY`` is 1 from the core taking a commit until its fill has
 written every word.
+
+LANE_MASK (from release 1.1) holds one bit for each lane, and the ring reset
+clears it; a core reset leaves it as it is. While bit k is 1, lane k's four
+levels set nothing in LANE_ERR0 and LANE_ERR1, and the other lanes' flags work
+as before. Bits that are already set stay set until they are written with 1,
+and a write of 1 while the lane is masked clears them for as long as the mask
+stays. The mask acts in every ring cycle after the edge that writes it: the
+levels sampled at that edge itself still meet the old mask. So when bit k
+returns to 0 while lane k's level is still 1, the flag is set again at the
+next ring edge, one cycle after the write. Bits 7:4 of a write are dropped,
+and a write to REV changes nothing.
 
 Write spine and sequencer (lane ports)
 --------------------------------------
