@@ -14,7 +14,7 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: eco-sources all ci ci-model ci-function synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views clock-report data-paths top-floorplan top-place top-cts top-grt top-route top-final top-picture top-clock-picture flat-timing lane-budgets signoff \
+.PHONY: eco-sources eco-difference eco-layout eco-final all ci ci-model ci-function synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views clock-report data-paths top-floorplan top-place top-cts top-grt top-route top-final top-picture top-clock-picture flat-timing lane-budgets signoff \
         check-floorplan check-faults ci-lane-place ci-lane-equiv early-lane early-top clean-lane
 
 all: ci-lane-place
@@ -52,6 +52,26 @@ $(ECO_SRC)/applied: $(call content,eco_src,rtl/*.v tb/*.sv tb/*.svh $(ECO_PATCHE
 	echo $(ECO_PATCHES) > $@
 
 eco-sources: $(ECO_SRC)/applied
+
+# The patched top, synthesized as release 1.0 was: the reference of the ECO's equivalence proof
+ECO_SYNTH   := $(BUILD)/eco/synth
+ECO_TOP_RTL  = $(addprefix $(ECO_SRC)/,$(TOP_RTL) rtl/cae_lane.v)
+
+$(ECO_SYNTH)/cae_top.v: $(ECO_SRC)/applied $(call content,eco_synth,constraints/cae_top.func.sdc tools/synth.tcl)
+	$(call synthesize,cae_top,$(ECO_SYNTH),constraints/cae_top.func.sdc,$(ECO_TOP_RTL),cae_lane)
+
+# The logic difference: the ring node of each release synthesized alone, and the ECO's own logic
+ECO_DIFFERENCE := $(BUILD)/eco/difference
+ECO_LOGIC      := $(BUILD)/eco/logic/cae_ring_node_eco.v
+
+$(ECO_LOGIC): $(call content,eco_logic,eco/cae_ring_node_eco.v eco/cae_ring_node_eco.sdc tools/synth.tcl)
+	$(call synthesize,cae_ring_node_eco,$(dir $@),eco/cae_ring_node_eco.sdc,eco/cae_ring_node_eco.v)
+
+eco-difference: $(ECO_SRC)/applied $(ECO_LOGIC)
+	$(call synthesize,cae_ring_node,$(ECO_DIFFERENCE)/release_1.0,eco/cae_ring_node_eco.sdc,rtl/cae_ring_node.v rtl/cae_sync.v rtl/cae_clock_gate.v)
+	$(call synthesize,cae_ring_node,$(ECO_DIFFERENCE)/release_1.1,eco/cae_ring_node_eco.sdc,$(addprefix $(ECO_SRC)/rtl/,cae_ring_node.v cae_sync.v cae_clock_gate.v))
+	python3 scripts/count_cells $(ECO_DIFFERENCE)/release_1.0/cae_ring_node.v $(ECO_DIFFERENCE)/release_1.1/cae_ring_node.v \
+	    $(ECO_LOGIC) | tee $(ECO_DIFFERENCE)/counts.txt
 
 # Continuous integration: the reference model, the testbench at both levels, the lane's flow
 # through placement and its checks, the equivalence proof of its placed netlist, the fault inputs
@@ -270,6 +290,29 @@ lane-budgets: $(LANE_SPEF) $(TOP_SPEF) $(LANE_RESULTS)/cae_lane_timing.v $(TOP_R
 	    sta -no_splash -exit scripts/lane_budgets.tcl > $(FLAT)/lane_budgets.log 2>&1 \
 	    || { grep -E '^(BUDGET|FLAT)' $(FLAT)/lane_budgets.log; exit 1; }
 	grep -A13 '^ports' $(FLAT)/lane_budgets.log | tee $(FLAT)/lane_budgets.txt
+
+# Release 1.1: the ECO on release 1.0's routed top, then its report, GDS and views as the top's
+# finishing stage writes them. The flow's own variant folder keeps it apart from release 1.0.
+ECO_FLOW    := $(CURDIR)/$(BUILD)/eco/flow
+ECO_RESULTS := $(ECO_FLOW)/results/ihp-sg13g2/cae_top/eco
+ECO_REPORTS := $(ECO_FLOW)/reports/ihp-sg13g2/cae_top/eco
+
+$(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(ECO_LOGIC) $(ECO_SYNTH)/cae_top.v \
+    $(call content,eco_layout,flow/cae_top/eco.tcl)
+	rm -rf $(ECO_FLOW) && mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_FLOW)/logs/ihp-sg13g2/cae_top/eco
+	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	$(call flow_script,$(TOP_CONFIG),$(ECO_FLOW),$(CURDIR)/flow/cae_top/eco.tcl,eco FLOW_VARIANT=eco \
+	    ECO_LOGIC=$(CURDIR)/$(ECO_LOGIC) ECO_REFERENCE=$(CURDIR)/$(ECO_SYNTH)/cae_top.v)
+	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/6_final.sdc
+	cat $(ECO_REPORTS)/eco.txt | head -5
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(LANE_RESULTS)/6_final.gds
+	$(call flow,$(TOP_CONFIG),$(ECO_FLOW),$(ECO_RESULTS),$(ECO_SYNTH)/cae_top.v,constraints/cae_top.func.sdc,do-6_report do-gds FLOW_VARIANT=eco)
+
+eco-layout: $(ECO_RESULTS)/6_1_fill.odb
+eco-final: $(ECO_RESULTS)/6_final.gds
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
