@@ -14,7 +14,7 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: eco-sources eco-difference eco-layout eco-final all ci ci-model ci-function synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views clock-report data-paths top-floorplan top-place top-cts top-grt top-route top-final top-picture top-clock-picture flat-timing lane-budgets signoff \
+.PHONY: eco-sources eco-difference eco-layout eco-final eco-views eco-flat-timing eco-own-checks all ci ci-model ci-function synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views clock-report data-paths top-floorplan top-place top-cts top-grt top-route top-final top-picture top-clock-picture flat-timing lane-budgets signoff \
         check-floorplan check-faults ci-lane-place ci-lane-equiv early-lane early-top clean-lane
 
 all: ci-lane-place
@@ -245,14 +245,19 @@ $(TOP_RESULTS)/cae_top_timing.v: $(TOP_RESULTS)/6_final.gds $(call content,top_n
 # missing file
 FLAT := $(BUILD)/flat
 
-flat-timing: $(LANE_SPEF) $(TOP_SPEF) $(LANE_RESULTS)/cae_lane_timing.v $(TOP_RESULTS)/cae_top_timing.v
-	mkdir -p $(FLAT)
+# $(call flat_timing,OUT_DIR,TOP_RESULTS)
+define flat_timing
+	mkdir -p $(1)
 	for corner in slow fast; do \
-	    FLAT_CORNER=$$corner FLAT_OUT=$(FLAT) FLAT_SDC=constraints/cae_top.func.sdc LANE_RESULTS=$(LANE_RESULTS) \
-	    TOP_RESULTS=$(TOP_RESULTS) sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$$corner.log 2>&1; \
-	    status=$$?; grep '^FLAT' $(FLAT)/$$corner.log; \
-	    if [ $$status -ne 0 ] || ! grep -q '^FLAT '$$corner' setup' $(FLAT)/$$corner.log; then exit 1; fi; \
+	    FLAT_CORNER=$$corner FLAT_OUT=$(1) FLAT_SDC=constraints/cae_top.func.sdc LANE_RESULTS=$(LANE_RESULTS) \
+	    TOP_RESULTS=$(2) sta -no_splash -exit scripts/flat_timing.tcl > $(1)/$$corner.log 2>&1; \
+	    status=$$?; grep '^FLAT' $(1)/$$corner.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^FLAT '$$corner' setup' $(1)/$$corner.log; then exit 1; fi; \
 	done
+endef
+
+flat-timing: $(LANE_SPEF) $(TOP_SPEF) $(LANE_RESULTS)/cae_lane_timing.v $(TOP_RESULTS)/cae_top_timing.v
+	$(call flat_timing,$(FLAT),$(TOP_RESULTS))
 
 # Clock arrival by group at both levels and corners, with the clock path of the earliest and
 # latest register of each group
@@ -313,6 +318,30 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(LANE_RESULTS)/6_final.
 
 eco-layout: $(ECO_RESULTS)/6_1_fill.odb
 eco-final: $(ECO_RESULTS)/6_final.gds
+
+# Parasitics and timing netlist of the ECO'd top, and flat timing of both levels over it
+ECO_SPEF := $(foreach corner,slow typ fast,$(ECO_RESULTS)/cae_top_$(corner).spef)
+
+$(ECO_SPEF) &: $(ECO_RESULTS)/6_final.gds $(call content,eco_spef,flow/write_spef.tcl)
+	$(call flow_script,$(TOP_CONFIG),$(ECO_FLOW),$(CURDIR)/flow/write_spef.tcl,spef FLOW_VARIANT=eco)
+
+$(ECO_RESULTS)/cae_top_timing.v: $(ECO_RESULTS)/6_final.gds $(call content,eco_netlist,flow/write_netlist.tcl)
+	$(call flow_script,$(TOP_CONFIG),$(ECO_FLOW),$(CURDIR)/flow/write_netlist.tcl,netlist FLOW_VARIANT=eco)
+
+eco-views: $(ECO_SPEF) $(ECO_RESULTS)/cae_top_timing.v
+
+eco-flat-timing: $(LANE_SPEF) $(ECO_SPEF) $(LANE_RESULTS)/cae_lane_timing.v $(ECO_RESULTS)/cae_top_timing.v
+	$(call flat_timing,$(BUILD)/eco/flat,$(ECO_RESULTS))
+
+# Our own checks on the ECO'd layout and the patched RTL. The pins are frozen, so their order
+# comes from release 1.0's placed top.
+ECO_CHECKS := $(BUILD)/eco/checks
+
+eco-own-checks: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory own-checks CHECKS=$(ECO_CHECKS) TOP_RESULTS=$(ECO_RESULTS) \
+	    TOP_PLACED_DEF=$(TOP_RESULTS)/3_place.def TOP_SIGNOFF_REPORT=build/signoff/cae_top_eco/report.json \
+	    CHECK_RTL="$(addprefix $(ECO_SRC)/,$(sort $(LANE_RTL) $(TOP_RTL)))" \
+	    TOP_SYNTH_NETLIST=$(ECO_SYNTH)/cae_top.v PIN_ORDER_DIR=$(ECO_CHECKS)/pins
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb

@@ -23,6 +23,10 @@ set start_names {}
 foreach inst $start_insts {
     dict set start_names [$inst getName] 1
 }
+set start_nets {}
+foreach net [$block getNets] {
+    dict set start_nets [$net getName] 1
+}
 utl::info FLW 960 "ECO start: [llength $start_insts] cells."
 
 proc escaped {name} {
@@ -205,11 +209,20 @@ dict for {output loads} $takeovers {
 }
 
 # Placement
-# Each new cell starts at the middle of the placed cells that it connects to, taken three times so
-# that cells behind other new cells follow them.
+# A cell that drives a taken-over pin sits at that pin's cell, so that release 1.0's path into it
+# gains no wire. Every other new cell starts at the middle of the placed cells that it connects
+# to, taken three times so that cells behind other new cells follow them.
 set targets {}
+set anchored {}
+dict for {output loads} $takeovers {
+    set net [logic_net $output]
+    set driver [[driver_of $net] getInst]
+    dict set targets [$driver getName] [center [[lindex $loads 0] getInst]]
+    dict set anchored [$driver getName] 1
+}
 foreach pass {1 2 3} {
     foreach inst $new_insts {
+        if {[dict exists $anchored [$inst getName]]} continue
         set points {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -243,8 +256,8 @@ foreach net [$block getNets] {
     }
 }
 
-# Each new register goes on the nearest leaf with room, among the registers of that leaf, and
-# takes its reset and scan enable from nets with room near there.
+# Each new register goes on the leaf with room whose buffer is nearest, among the registers of
+# that leaf, and takes its reset and scan enable from the nets with room whose drivers are nearest.
 proc sink_center {net} {
     global start_names
     set points {}
@@ -260,7 +273,7 @@ proc sink_center {net} {
 proc nearest_net {nets location} {
     set best ""
     foreach net $nets {
-        set gap [distance [sink_center $net] $location]
+        set gap [distance [center [[driver_of $net] getInst]] $location]
         if {$best eq "" || $gap < $best_gap} {
             set best $net
             set best_gap $gap
@@ -501,7 +514,15 @@ foreach net [$block getNets] {
     }
 }
 
-repair_design -slew_margin 20 -cap_margin 20
+set masters {}
+foreach inst $new_insts {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# The new wires run up to 2 mm along the west strip, between the ring node in the north strip,
+# the lanes' status registers and the response registers, so they are buffered every 800 um.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
+repair_timing -setup -setup_margin 1.5
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 set repair_insts {}
@@ -516,7 +537,7 @@ foreach inst [$block getInsts] {
 foreach inst $repair_insts {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![dict exists $start_names [$net getName]] && $net ni $new_nets} {
+        if {$net ne "NULL" && ![dict exists $start_nets [$net getName]] && $net ni $new_nets} {
             lappend new_nets $net
         }
     }
@@ -526,8 +547,12 @@ foreach object $held {
     $object setDoNotTouch 0
 }
 
-foreach inst $repair_insts {
-    place_in_fill $inst [center $inst]
+# Resized new cells and the repair's buffers go into free sites again
+foreach inst $new_insts {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        place_in_fill $inst [center $inst]
+    }
 }
 check_placement -verbose
 utl::info FLW 971 "ECO: $fill_removed fill cells taken out, new cells placed up to\
