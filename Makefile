@@ -14,7 +14,7 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: eco-sources eco-difference eco-layout eco-final eco-views eco-flat-timing eco-own-checks all ci ci-model ci-function synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views clock-report data-paths top-floorplan top-place top-cts top-grt top-route top-final top-picture top-clock-picture flat-timing lane-budgets signoff \
+.PHONY: eco-sources eco-difference eco-layout eco-final eco-views eco-flat-timing eco-own-checks eco-extra-rules eco-picture all ci ci-model ci-function synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views clock-report data-paths top-floorplan top-place top-cts top-grt top-route top-final top-picture top-clock-picture flat-timing lane-budgets signoff \
         check-floorplan check-faults ci-lane-place ci-lane-equiv early-lane early-top clean-lane
 
 all: ci-lane-place
@@ -23,6 +23,7 @@ all: ci-lane-place
 # A stage is redone when the content of its sources changes, not their dates, so that a new
 # checkout beside a kept build folder redoes nothing. Each stamp holds the sources' checksums and
 # is written again only when they change. A missing stamp is written new, so its stage is redone.
+# The stamps are refreshed under make -n too, so that a dry run lists only what would be redone.
 STAMPS := $(BUILD)/stamps
 
 .PHONY: FORCE
@@ -32,9 +33,9 @@ FORCE:
 content = $(STAMPS)/$(1).sha256$(eval $(call content_rule,$(1),$(2)))
 define content_rule
 $(STAMPS)/$(1).sha256: FORCE
-	@mkdir -p $(STAMPS)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	+@mkdir -p $(STAMPS)
+	+@sha256sum $(2) > $$@.new
+	+@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
 include tests/verify.mk
@@ -381,20 +382,40 @@ early-top: $(TOP_SYNTH)/cae_top.v
 clean-lane:
 	rm -rf $(BUILD)/cae_lane
 
-# Sign-off: both levels rebuilt to GDS from the checkout, the sign-off command at the lane and
-# then at the top, flat timing and our own checks. Every step runs, and the target fails if any
-# of them failed.
+# Sign-off: both levels of release 1.0 rebuilt to GDS from the checkout and the ECO of release 1.1
+# on its top, the sign-off command at the lane, at release 1.0's top and at the ECO'd top, flat
+# timing and our own checks of both releases. Every step runs, and the target fails if any of them
+# failed.
 ifneq ($(wildcard scripts/checks.mk),)
 include scripts/checks.mk
 OWN_CHECKS := own-checks
 endif
 
-signoff: lane-views top-final
+signoff: lane-views top-final eco-views
 	rm -f $(BUILD)/signoff.failed
 	signoff run signoff/cae_lane.toml || touch $(BUILD)/signoff.failed
 	signoff run signoff/cae_top.toml || touch $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory flat-timing || touch $(BUILD)/signoff.failed
 	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory $(OWN_CHECKS) || touch $(BUILD)/signoff.failed)
+	signoff run signoff/cae_top_eco.toml || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory eco-flat-timing || touch $(BUILD)/signoff.failed
+	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory eco-own-checks || touch $(BUILD)/signoff.failed)
 	! test -e $(BUILD)/signoff.failed
+
+# The north-west corner of the top, where the ring node's logic lies, before and after the ECO,
+# the added cells highlighted
+ECO_PICTURE_AREA := 0 1650 460 2458
+
+eco-picture: $(ECO_RESULTS)/6_final.gds
+	DEF_FILE=$(TOP_RESULTS)/6_final.def PNG_FILE=$(BUILD)/eco/ring_before.png EXTRA_LEFS=$(LANE_RESULTS)/cae_lane.lef \
+	    AREA="$(ECO_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen openroad -gui scripts/save_eco_picture.tcl \
+	    > $(BUILD)/eco/picture_before.log 2>&1 && test -s $(BUILD)/eco/ring_before.png
+	DEF_FILE=$(ECO_RESULTS)/6_final.def PNG_FILE=$(BUILD)/eco/ring_after.png EXTRA_LEFS=$(LANE_RESULTS)/cae_lane.lef \
+	    AREA="$(ECO_PICTURE_AREA)" ECO_RECORD=$(ECO_REPORTS)/eco.txt QT_QPA_PLATFORM=offscreen \
+	    openroad -gui scripts/save_eco_picture.tcl > $(BUILD)/eco/picture_after.log 2>&1 && test -s $(BUILD)/eco/ring_after.png
+
+# The kit's extra DRC rules on the ECO'd top, once, in a run of its own
+eco-extra-rules: $(ECO_RESULTS)/6_final.gds
+	signoff run signoff/cae_top_eco_extra_rules.toml --only drc --out $(BUILD)/signoff-eco-extra-rules
 
 include scripts/handoff.mk

@@ -205,6 +205,19 @@ are, without looking at their sources. The target fails when a view is missing,
 empty or older than the routed database it comes from, and ``make
 check-handoff-fault`` shows it failing on a missing abstract.
 
+Each release is gathered on its own. ``make handoff`` gathers release 1.1
+into build/handoff/, and ``make handoff HANDOFF_RELEASE=1.0`` gathers release
+1.0 into build/handoff-1.0/, each through a work folder of its own
+(build/handoff-work-1.1/ and build/handoff-work-1.0/). For release 1.1 every
+view that depends on the top (GDS, abstract, Liberty, netlists, SPEF, plain
+SDC, flat timing, lane budgets and pin orders) is written from the ECO'd top
+in build/eco/flow/results/ihp-sg13g2/cae_top/eco/, so on a clean checkout the
+ECO is run first. The lane's views are release 1.0's, because the ECO leaves
+the lane as it is. The ECO keeps every pin where it was, so release 1.1's pin
+orders are read from the ECO's DEF and match release 1.0's. MANIFEST.txt names
+the release in its title. Under ``make -n handoff`` a layout stage is listed
+only when its sources have changed.
+
 ============ ====================================== ============================================
 folder       files                                  contents
 ============ ====================================== ============================================

@@ -1,16 +1,39 @@
-# Hand-off views of both routed levels, gathered into build/handoff with a manifest
+# Hand-off views of one release, gathered into its own folder with a manifest
 
-HANDOFF        := $(BUILD)/handoff
-HANDOFF_WORK   := $(CURDIR)/$(BUILD)/handoff-work
+# Release
+# Release 1.1 is release 1.0's routed top with the ECO on it, and release 1.0's lane. Each
+# release writes its views in a work folder of its own.
+HANDOFF_RELEASE ?= 1.1
+
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF                := $(BUILD)/handoff-1.0
+HANDOFF_TOP_RESULTS    := $(TOP_RESULTS)
+HANDOFF_TOP_VARIANT    := base
+HANDOFF_TOP_RUN        := the routed top
+HANDOFF_TOP_GDS_WRITER := the flow's finish stage (make top-final)
+HANDOFF_TOP_PIN_SOURCE := the top's 6_final.def
+else ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF                := $(BUILD)/handoff
+HANDOFF_TOP_RESULTS    := $(ECO_RESULTS)
+HANDOFF_TOP_VARIANT    := eco
+HANDOFF_TOP_RUN        := the ECO'd top
+HANDOFF_TOP_GDS_WRITER := the flow's report and GDS stages on the ECO'd top (make eco-final)
+HANDOFF_TOP_PIN_SOURCE := the ECO's 6_final.def (every pin kept from release 1.0)
+else
+$(error HANDOFF_RELEASE must be 1.0 or 1.1, not $(HANDOFF_RELEASE))
+endif
+
+HANDOFF_WORK   := $(CURDIR)/$(BUILD)/handoff-work-$(HANDOFF_RELEASE)
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_TOP    := $(HANDOFF_WORK)/cae_top
 HANDOFF_LANE   := $(HANDOFF_WORK)/cae_lane
+HANDOFF_TOP_SPEF := $(foreach corner,slow typ fast,$(HANDOFF_TOP_RESULTS)/cae_top_$(corner).spef)
 
 .PHONY: handoff handoff-views check-handoff-fault
 
 # Views that the layout rules write into the levels' results
 ROUTED_VIEWS := $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS) $(LANE_SPEF) $(LANE_RESULTS)/cae_lane_timing.v \
-                $(TOP_RESULTS)/6_final.gds $(TOP_SPEF) $(TOP_RESULTS)/cae_top_timing.v
+                $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF_TOP_SPEF) $(HANDOFF_TOP_RESULTS)/cae_top_timing.v
 
 # make handoff builds the routed levels through their rules first. A checkout younger than the
 # results it sits beside would rebuild them: HANDOFF_ROUTED=keep takes them as they are, by -o on
@@ -29,20 +52,21 @@ HANDOFF_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # Whole block as one macro: its abstract and a timing view for each corner, one session a corner
 HANDOFF_TOP_VIEWS := $(HANDOFF_TOP)/views/cae_top.lef $(foreach corner,slow typ fast,$(HANDOFF_TOP)/views/cae_top_$(corner).lib)
 
-$(HANDOFF_TOP_VIEWS) &: $(TOP_RESULTS)/6_final.gds $(TOP_SPEF) $(LANE_VIEWS) flow/write_block_views.tcl
+$(HANDOFF_TOP_VIEWS) &: $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF_TOP_SPEF) $(LANE_VIEWS) flow/write_block_views.tcl
 	rm -f $(HANDOFF_TOP_VIEWS) && mkdir -p $(HANDOFF_TOP)
-	$(call flow_script,$(TOP_CONFIG),$(HANDOFF_TOP),$(CURDIR)/flow/write_block_views.tcl,views_slow CORNERS=slow ROUTED_DIR=$(TOP_RESULTS) VIEW_DIR=$(HANDOFF_TOP)/views)
-	$(call flow_script,$(TOP_CONFIG),$(HANDOFF_TOP),$(CURDIR)/flow/write_block_views.tcl,views_typ CORNERS=typ ROUTED_DIR=$(TOP_RESULTS) VIEW_DIR=$(HANDOFF_TOP)/views)
-	$(call flow_script,$(TOP_CONFIG),$(HANDOFF_TOP),$(CURDIR)/flow/write_block_views.tcl,views_fast CORNERS=fast ROUTED_DIR=$(TOP_RESULTS) VIEW_DIR=$(HANDOFF_TOP)/views)
+	$(call flow_script,$(TOP_CONFIG),$(HANDOFF_TOP),$(CURDIR)/flow/write_block_views.tcl,views_slow CORNERS=slow FLOW_VARIANT=$(HANDOFF_TOP_VARIANT) ROUTED_DIR=$(HANDOFF_TOP_RESULTS) VIEW_DIR=$(HANDOFF_TOP)/views)
+	$(call flow_script,$(TOP_CONFIG),$(HANDOFF_TOP),$(CURDIR)/flow/write_block_views.tcl,views_typ CORNERS=typ FLOW_VARIANT=$(HANDOFF_TOP_VARIANT) ROUTED_DIR=$(HANDOFF_TOP_RESULTS) VIEW_DIR=$(HANDOFF_TOP)/views)
+	$(call flow_script,$(TOP_CONFIG),$(HANDOFF_TOP),$(CURDIR)/flow/write_block_views.tcl,views_fast CORNERS=fast FLOW_VARIANT=$(HANDOFF_TOP_VARIANT) ROUTED_DIR=$(HANDOFF_TOP_RESULTS) VIEW_DIR=$(HANDOFF_TOP)/views)
 	test -s $(HANDOFF_TOP)/views/cae_top.lef
 	for corner in slow typ fast; do test -s $(HANDOFF_TOP)/views/cae_top_$$corner.lib || exit 1; done
 
 # Netlists of both levels as routed, without and with supply pins
 HANDOFF_NETLISTS := $(foreach level,cae_top cae_lane,$(HANDOFF_WORK)/netlist/$(level).v $(HANDOFF_WORK)/netlist/$(level)_pg.v)
 
-$(HANDOFF_WORK)/netlist/cae_top.v $(HANDOFF_WORK)/netlist/cae_top_pg.v &: $(TOP_RESULTS)/6_final.gds flow/write_block_netlists.tcl
+$(HANDOFF_WORK)/netlist/cae_top.v $(HANDOFF_WORK)/netlist/cae_top_pg.v &: $(HANDOFF_TOP_RESULTS)/6_final.gds flow/write_block_netlists.tcl
 	mkdir -p $(HANDOFF_TOP)
-	$(call flow_script,$(TOP_CONFIG),$(HANDOFF_TOP),$(CURDIR)/flow/write_block_netlists.tcl,netlists ROUTED_DIR=$(TOP_RESULTS) VIEW_DIR=$(HANDOFF_WORK)/netlist)
+	$(call flow_script,$(TOP_CONFIG),$(HANDOFF_TOP),$(CURDIR)/flow/write_block_netlists.tcl,netlists FLOW_VARIANT=$(HANDOFF_TOP_VARIANT) \
+	    ROUTED_DIR=$(HANDOFF_TOP_RESULTS) VIEW_DIR=$(HANDOFF_WORK)/netlist)
 	test -s $(HANDOFF_WORK)/netlist/cae_top.v && test -s $(HANDOFF_WORK)/netlist/cae_top_pg.v
 
 $(HANDOFF_WORK)/netlist/cae_lane.v $(HANDOFF_WORK)/netlist/cae_lane_pg.v &: $(LANE_RESULTS)/6_final.gds flow/write_block_netlists.tcl
@@ -51,12 +75,12 @@ $(HANDOFF_WORK)/netlist/cae_lane.v $(HANDOFF_WORK)/netlist/cae_lane_pg.v &: $(LA
 	test -s $(HANDOFF_WORK)/netlist/cae_lane.v && test -s $(HANDOFF_WORK)/netlist/cae_lane_pg.v
 
 # Plain SDC of each level, mode and corner, then read alone by a bare timer on the routed netlist
-# $(call handoff_sdc,LEVEL,CONFIG,RESULTS,MODE,CORNER,NETLISTS)
+# $(call handoff_sdc,LEVEL,CONFIG,RESULTS,MODE,CORNER,NETLISTS,FLOW_VARIANT)
 define handoff_sdc
 $(HANDOFF_WORK)/sdc/$(1).$(4).$(5).sdc: constraints/$(1).$(4).sdc $(3)/6_final.gds $(3)/$(1)_$(5).spef $(6) \
         flow/write_plain_sdc.tcl scripts/handoff_check_sdc.tcl
 	mkdir -p $(HANDOFF_WORK)/$(1) $(HANDOFF_WORK)/sdc
-	$$(call flow_script,$(2),$(HANDOFF_WORK)/$(1),$(CURDIR)/flow/write_plain_sdc.tcl,sdc_$(4)_$(5) CORNERS=$(5) ROUTED_DIR=$(3) PLAIN_SDC_SOURCE=constraints/$(1).$(4).sdc PLAIN_SDC=$$@)
+	$$(call flow_script,$(2),$(HANDOFF_WORK)/$(1),$(CURDIR)/flow/write_plain_sdc.tcl,sdc_$(4)_$(5) CORNERS=$(5) FLOW_VARIANT=$(7) ROUTED_DIR=$(3) PLAIN_SDC_SOURCE=constraints/$(1).$(4).sdc PLAIN_SDC=$$@)
 	grep -h '^plain_sdc:' $(HANDOFF_WORK)/$(1)/sdc_$(4)_$(5).log > $$@.note
 	CHECK_SDC=$$@ CHECK_TOP=$(1) CHECK_NETLISTS="$(6)" CHECK_LIBERTY="$(HANDOFF_LIBS_$(5))" \
 	    sta -no_splash -exit scripts/handoff_check_sdc.tcl > $$@.check 2>&1 || true
@@ -69,8 +93,8 @@ HANDOFF_LANE_NETLIST := $(HANDOFF_WORK)/netlist/cae_lane.v
 HANDOFF_TOP_NETLISTS := $(HANDOFF_WORK)/netlist/cae_top.v $(HANDOFF_LANE_NETLIST)
 HANDOFF_SDCS :=
 $(foreach mode,func shift,$(foreach corner,slow fast, \
-    $(eval $(call handoff_sdc,cae_lane,$(LANE_CONFIG),$(LANE_RESULTS),$(mode),$(corner),$(HANDOFF_LANE_NETLIST))) \
-    $(eval $(call handoff_sdc,cae_top,$(TOP_CONFIG),$(TOP_RESULTS),$(mode),$(corner),$(HANDOFF_TOP_NETLISTS))) \
+    $(eval $(call handoff_sdc,cae_lane,$(LANE_CONFIG),$(LANE_RESULTS),$(mode),$(corner),$(HANDOFF_LANE_NETLIST),base)) \
+    $(eval $(call handoff_sdc,cae_top,$(TOP_CONFIG),$(HANDOFF_TOP_RESULTS),$(mode),$(corner),$(HANDOFF_TOP_NETLISTS),$(HANDOFF_TOP_VARIANT))) \
     $(eval HANDOFF_SDCS += $(foreach level,cae_top cae_lane,$(HANDOFF_WORK)/sdc/$(level).$(mode).$(corner).sdc))))
 
 # Flat timing at each corner, with the worst paths into and out of each lane
@@ -79,38 +103,46 @@ HANDOFF_FLAT_REPORTS := $(foreach corner,slow fast,$(foreach report,setup_$(corn
                 lanes_$(corner).rpt summary_$(corner).txt,$(HANDOFF_FLAT)/$(report)))
 
 $(HANDOFF_FLAT)/setup_%.rpt $(HANDOFF_FLAT)/hold_%.rpt $(HANDOFF_FLAT)/lanes_%.rpt $(HANDOFF_FLAT)/summary_%.txt: \
-        $(LANE_SPEF) $(TOP_SPEF) $(LANE_RESULTS)/cae_lane_timing.v $(TOP_RESULTS)/cae_top_timing.v \
+        $(LANE_SPEF) $(HANDOFF_TOP_SPEF) $(LANE_RESULTS)/cae_lane_timing.v $(HANDOFF_TOP_RESULTS)/cae_top_timing.v \
         scripts/handoff_flat_timing.tcl scripts/flat_load.tcl constraints/cae_top.func.sdc
 	mkdir -p $(HANDOFF_FLAT)
 	FLAT_CORNER=$* FLAT_OUT=$(HANDOFF_FLAT) FLAT_SDC=constraints/cae_top.func.sdc LANE_RESULTS=$(LANE_RESULTS) \
-	    TOP_RESULTS=$(TOP_RESULTS) sta -no_splash -exit scripts/handoff_flat_timing.tcl > $(HANDOFF_FLAT)/$*.log 2>&1; \
+	    TOP_RESULTS=$(HANDOFF_TOP_RESULTS) sta -no_splash -exit scripts/handoff_flat_timing.tcl > $(HANDOFF_FLAT)/$*.log 2>&1; \
 	    status=$$?; grep '^FLAT' $(HANDOFF_FLAT)/$*.log; \
 	    if [ $$status -ne 0 ] || ! grep -q '^FLAT $* setup' $(HANDOFF_FLAT)/$*.log; then exit 1; fi
 
-# Lane port budgets, and the pin assignment and neighbour pin orders from the routed DEFs
-$(HANDOFF_WORK)/budgets/lane_budgets.txt: $(LANE_SPEF) $(TOP_SPEF) $(LANE_RESULTS)/cae_lane_timing.v \
-        $(TOP_RESULTS)/cae_top_timing.v scripts/lane_budgets.tcl
-	$(MAKE) --no-print-directory $(HANDOFF_KEEP) lane-budgets FLAT=$(HANDOFF_WORK)/budgets
+# Lane port budgets, as make lane-budgets measures them but on this release's top
+HANDOFF_BUDGETS := $(HANDOFF_WORK)/budgets
 
+$(HANDOFF_BUDGETS)/lane_budgets.txt: $(LANE_SPEF) $(HANDOFF_TOP_SPEF) $(LANE_RESULTS)/cae_lane_timing.v \
+        $(HANDOFF_TOP_RESULTS)/cae_top_timing.v scripts/lane_budgets.tcl scripts/flat_load.tcl constraints/cae_top.func.sdc
+	mkdir -p $(HANDOFF_BUDGETS)
+	FLAT_CORNER=slow FLAT_SDC=constraints/cae_top.func.sdc LANE_RESULTS=$(LANE_RESULTS) TOP_RESULTS=$(HANDOFF_TOP_RESULTS) \
+	    sta -no_splash -exit scripts/lane_budgets.tcl > $(HANDOFF_BUDGETS)/lane_budgets.log 2>&1 \
+	    || { grep -E '^(BUDGET|FLAT)' $(HANDOFF_BUDGETS)/lane_budgets.log; exit 1; }
+	grep -A13 '^ports' $(HANDOFF_BUDGETS)/lane_budgets.log > $@ || { rm -f $@; exit 1; }
+	cat $@
+
+# Pin assignment and neighbour pin orders from the routed DEFs
 HANDOFF_PIN_FILES := cae_lane_pins.csv cae_top_pins.csv cae_top_west_sensor_front_end.order cae_top_east_detector.order \
                      cae_top_north_frame_memory_controller.order cae_top_south_ring_and_test.order
 
-$(addprefix $(HANDOFF_WORK)/pins/,$(HANDOFF_PIN_FILES)) &: $(LANE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds \
+$(addprefix $(HANDOFF_WORK)/pins/,$(HANDOFF_PIN_FILES)) &: $(LANE_RESULTS)/6_final.gds $(HANDOFF_TOP_RESULTS)/6_final.gds \
         $(LANE_VIEWS) scripts/pin_order scripts/pin_order.tcl
 	$(MAKE) --no-print-directory $(HANDOFF_KEEP) pin-orders PIN_ORDER_DIR=$(HANDOFF_WORK)/pins LANE_PLACED_DEF=$(LANE_RESULTS)/6_final.def \
-	    TOP_PLACED_DEF=$(TOP_RESULTS)/6_final.def LANE_ABSTRACT=$(LANE_RESULTS)/cae_lane.lef
+	    TOP_PLACED_DEF=$(HANDOFF_TOP_RESULTS)/6_final.def LANE_ABSTRACT=$(LANE_RESULTS)/cae_lane.lef
 
 # One top cell in each GDS, with the lanes and SRAMs placed in it
 HANDOFF_GDS_CHECK := $(HANDOFF_WORK)/gds_check.txt
 
-$(HANDOFF_GDS_CHECK): $(TOP_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds scripts/handoff_gds.py | $(HANDOFF_WORK)
-	$(HANDOFF_PYTHON) scripts/handoff_gds.py $(TOP_RESULTS)/6_final.gds cae_top cae_lane=4 \
+$(HANDOFF_GDS_CHECK): $(HANDOFF_TOP_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds scripts/handoff_gds.py | $(HANDOFF_WORK)
+	$(HANDOFF_PYTHON) scripts/handoff_gds.py $(HANDOFF_TOP_RESULTS)/6_final.gds cae_top cae_lane=4 \
 	    RM_IHPSG13_1P_512x32_c2_bm_bist=8 RM_IHPSG13_1P_256x32_c2_bm_bist=8 > $@.top || { cat $@.top; exit 1; }
 	$(HANDOFF_PYTHON) scripts/handoff_gds.py $(LANE_RESULTS)/6_final.gds cae_lane \
 	    RM_IHPSG13_1P_512x32_c2_bm_bist=2 RM_IHPSG13_1P_256x32_c2_bm_bist=2 > $@.lane || { cat $@.lane; exit 1; }
 	cat $@.top $@.lane > $@
 
-# View list: file in build/handoff | source | what it holds | what wrote it
+# View list: file in the release's folder | source | what it holds | what wrote it
 define handoff_newline
 
 
@@ -119,9 +151,9 @@ handoff_view = $(1) | $(2) | $(3) | $(4)$(handoff_newline)
 handoff_corner = $(if $(filter typ,$(1)),typical,$(1))
 
 HANDOFF_VIEWS := \
-    $(call handoff_view,gds/cae_top.gds,$(TOP_RESULTS)/6_final.gds,the top with its four lanes and their SRAMs merged under one top cell,the flow's finish stage (make top-final)) \
+    $(call handoff_view,gds/cae_top.gds,$(HANDOFF_TOP_RESULTS)/6_final.gds,the top with its four lanes and their SRAMs merged under one top cell,$(HANDOFF_TOP_GDS_WRITER)) \
     $(call handoff_view,gds/cae_lane.gds,$(LANE_RESULTS)/6_final.gds,the lane with its four SRAMs merged,the flow's finish stage (make lane-final)) \
-    $(call handoff_view,lef/cae_top.lef,$(HANDOFF_TOP)/views/cae_top.lef,abstract of the whole block: signal pins and TopMetal2 supply pins with every used layer blocked,flow/write_block_views.tcl in the layout program from the routed top) \
+    $(call handoff_view,lef/cae_top.lef,$(HANDOFF_TOP)/views/cae_top.lef,abstract of the whole block: signal pins and TopMetal2 supply pins with every used layer blocked,flow/write_block_views.tcl in the layout program from $(HANDOFF_TOP_RUN)) \
     $(call handoff_view,lef/cae_lane.lef,$(LANE_RESULTS)/cae_lane.lef,abstract of the lane: signal pins and TopMetal1 supply pins with every used layer blocked,flow/write_views.tcl (make lane-views)) \
     $(foreach corner,slow typ fast, \
         $(call handoff_view,lib/cae_top_$(corner).lib,$(HANDOFF_TOP)/views/cae_top_$(corner).lib,the whole block as one macro at the $(call handoff_corner,$(corner)) corner,flow/write_block_views.tcl in a layout session with only this corner loaded and the top's $(corner) SPEF) \
@@ -130,24 +162,24 @@ HANDOFF_VIEWS := \
         $(call handoff_view,netlist/$(level).v,$(HANDOFF_WORK)/netlist/$(level).v,$(level) as routed without supply pins (fill left out and antenna diodes kept),flow/write_block_netlists.tcl from 6_final.odb) \
         $(call handoff_view,netlist/$(level)_pg.v,$(HANDOFF_WORK)/netlist/$(level)_pg.v,$(level) as routed with VDD and VSS on every cell and lane,flow/write_block_netlists.tcl from 6_final.odb)) \
     $(foreach level,cae_top cae_lane,$(foreach corner,slow fast, \
-        $(call handoff_view,spef/$(level)_$(corner).spef,$($(if $(filter cae_top,$(level)),TOP,LANE)_RESULTS)/$(level)_$(corner).spef,parasitics of $(level) at the $(corner) corner$(if $(filter cae_top,$(level)), (the top's own nets: the lane's file applies under each lane instance)),flow/write_spef.tcl (one nominal extraction with the wire capacitance scaled by 1.12 at slow and 0.88 at fast)))) \
+        $(call handoff_view,spef/$(level)_$(corner).spef,$(if $(filter cae_top,$(level)),$(HANDOFF_TOP_RESULTS),$(LANE_RESULTS))/$(level)_$(corner).spef,parasitics of $(level) at the $(corner) corner$(if $(filter cae_top,$(level)), (the top's own nets: the lane's file applies under each lane instance)),flow/write_spef.tcl (one nominal extraction with the wire capacitance scaled by 1.12 at slow and 0.88 at fast)))) \
     $(foreach level,cae_top cae_lane,$(foreach mode,func shift,$(foreach corner,slow fast, \
         $(call handoff_view,sdc/$(level).$(mode).$(corner).sdc,$(HANDOFF_WORK)/sdc/$(level).$(mode).$(corner).sdc,constraints/$(level).$(mode).sdc with plain port delays for the $(corner) corner,flow/write_plain_sdc.tcl: the helper evaluated on the routed $(level) with its $(corner) SPEF in a layout session with one corner loaded and the clock arrival at its reference register added into each port delay (late for -max and early for -min))))) \
-    $(call handoff_view,budgets/lane_budgets.txt,$(HANDOFF_WORK)/budgets/lane_budgets.txt,the top's side of each lane port group from the mean clock arrival (ns),make lane-budgets (scripts/lane_budgets.tcl) in flat timing of the routed top at the slow corner) \
+    $(call handoff_view,budgets/lane_budgets.txt,$(HANDOFF_BUDGETS)/lane_budgets.txt,the top's side of each lane port group from the mean clock arrival (ns),scripts/lane_budgets.tcl in flat timing of $(HANDOFF_TOP_RUN) at the slow corner) \
     $(foreach corner,slow fast, \
         $(call handoff_view,timing/flat_summary_$(corner).txt,$(HANDOFF_FLAT)/summary_$(corner).txt,worst setup and hold slack of the block and into and out of each lane at the $(corner) corner,scripts/handoff_flat_timing.tcl in sta on both routed netlists and their $(corner) SPEF) \
         $(call handoff_view,timing/flat_setup_$(corner).rpt,$(HANDOFF_FLAT)/setup_$(corner).rpt,ten worst setup paths of each path group at the $(corner) corner,scripts/handoff_flat_timing.tcl) \
         $(call handoff_view,timing/flat_hold_$(corner).rpt,$(HANDOFF_FLAT)/hold_$(corner).rpt,ten worst hold paths of each path group at the $(corner) corner,scripts/handoff_flat_timing.tcl) \
         $(call handoff_view,timing/flat_lanes_$(corner).rpt,$(HANDOFF_FLAT)/lanes_$(corner).rpt,three worst setup and hold paths of each path group into and out of each lane at the $(corner) corner,scripts/handoff_flat_timing.tcl)) \
     $(call handoff_view,pins/cae_lane_pins.csv,$(HANDOFF_WORK)/pins/cae_lane_pins.csv,every signal pin of the lane with its direction$(comma) edge$(comma) layer and centre,make pin-orders (scripts/pin_order.tcl) on the lane's 6_final.def) \
-    $(call handoff_view,pins/cae_top_pins.csv,$(HANDOFF_WORK)/pins/cae_top_pins.csv,every signal pin of the block with its direction$(comma) edge$(comma) layer and centre,make pin-orders (scripts/pin_order.tcl) on the top's 6_final.def) \
+    $(call handoff_view,pins/cae_top_pins.csv,$(HANDOFF_WORK)/pins/cae_top_pins.csv,every signal pin of the block with its direction$(comma) edge$(comma) layer and centre,make pin-orders (scripts/pin_order.tcl) on $(HANDOFF_TOP_PIN_SOURCE)) \
     $(call handoff_view,pins/cae_top_west_sensor_front_end.order,$(HANDOFF_WORK)/pins/cae_top_west_sensor_front_end.order,pin order on the west edge for the sensor front end (north to south),make pin-orders) \
     $(call handoff_view,pins/cae_top_east_detector.order,$(HANDOFF_WORK)/pins/cae_top_east_detector.order,pin order on the east edge for the detector (north to south),make pin-orders) \
     $(call handoff_view,pins/cae_top_north_frame_memory_controller.order,$(HANDOFF_WORK)/pins/cae_top_north_frame_memory_controller.order,pin order on the north edge for the frame-memory controller (west to east),make pin-orders) \
     $(call handoff_view,pins/cae_top_south_ring_and_test.order,$(HANDOFF_WORK)/pins/cae_top_south_ring_and_test.order,pin order on the south edge for the register ring and test (west to east),make pin-orders)
 
 HANDOFF_SOURCES := $(ROUTED_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS) $(HANDOFF_FLAT_REPORTS) \
-                   $(HANDOFF_WORK)/budgets/lane_budgets.txt $(addprefix $(HANDOFF_WORK)/pins/,$(HANDOFF_PIN_FILES)) $(HANDOFF_GDS_CHECK)
+                   $(HANDOFF_BUDGETS)/lane_budgets.txt $(addprefix $(HANDOFF_WORK)/pins/,$(HANDOFF_PIN_FILES)) $(HANDOFF_GDS_CHECK)
 HANDOFF_NOTES := $(HANDOFF_GDS_CHECK) $(addsuffix .note,$(HANDOFF_SDCS))
 
 # Gathering
@@ -157,7 +189,7 @@ $(HANDOFF_WORK):
 # make expands a recipe before it runs it, so under make -n the folder may not exist yet
 handoff-views: $(HANDOFF_SOURCES) scripts/handoff_gather | $(HANDOFF_WORK)
 	$(if $(wildcard $(HANDOFF_WORK)),$(file >$(HANDOFF_WORK)/views.txt,$(HANDOFF_VIEWS)))
-	scripts/handoff_gather $(HANDOFF_WORK)/views.txt $(HANDOFF) $(HANDOFF_NOTES)
+	scripts/handoff_gather $(HANDOFF_RELEASE) $(HANDOFF_WORK)/views.txt $(HANDOFF) $(HANDOFF_NOTES)
 
 # The gathering must fail, naming the view, when one view is missing: here the whole block's
 # abstract, taken out of a copy of the block's views
@@ -169,7 +201,7 @@ check-handoff-fault: handoff
 	rm $(HANDOFF_FAULT)/views/cae_top.lef
 	sed 's|$(HANDOFF_TOP)/views/|$(HANDOFF_FAULT)/views/|' $(HANDOFF_WORK)/views.txt > $(HANDOFF_FAULT)/views.txt
 	! cmp -s $(HANDOFF_WORK)/views.txt $(HANDOFF_FAULT)/views.txt
-	! scripts/handoff_gather $(HANDOFF_FAULT)/views.txt $(HANDOFF_FAULT)/handoff $(HANDOFF_NOTES) \
+	! scripts/handoff_gather $(HANDOFF_RELEASE) $(HANDOFF_FAULT)/views.txt $(HANDOFF_FAULT)/handoff $(HANDOFF_NOTES) \
 	    > $(HANDOFF_FAULT)/gather.log 2>&1
 	cat $(HANDOFF_FAULT)/gather.log
 	grep -q '^handoff: view lef/cae_top.lef is missing: no file $(HANDOFF_FAULT)/views/cae_top.lef$$' $(HANDOFF_FAULT)/gather.log

@@ -12,3 +12,25 @@ gds = "build/eco/flow/results/ihp-sg13g2/cae_top/eco/6_final.gds"
 [frozen]
 start = "build/cae_top/flow/results/ihp-sg13g2/cae_top/base/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
+
+# Targets of the ECO on the frozen figures
+# No start cell moves. The logic difference, synthesized alone, is 51 cells (make
+# eco-difference), so the ECO adds at most twice that, taps and repair buffers included.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 102
+
+# Measured on the first ECO build (run 011). About 830 of these nets are release 1.0's own: the
+# west strip's global routing was full, so the router moved wires beside the ECO's new ones
+# there to make room, and the frozen check counts each net whose wires changed.
+[[goal]]
+figure = "nets_rerouted"
+max = 948
