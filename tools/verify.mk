@@ -13,13 +13,14 @@ PROOF_LIBS   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                 $(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
                 $(SRAM_LIB_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-# $(call bench_build,OUT_DIR,SOURCES)
+# $(call bench_build,OUT_DIR,SOURCES[,INCLUDE_DIR])
 # The testbench with the options of the sign-off's own build; OUT_DIR/obj/bench runs it.
+# INCLUDE_DIR holds the testbench's runs, tb unless given (the ECO's copy for release 1.1).
 define bench_build
 	rm -rf $(1)/obj && mkdir -p $(1)
 	$(VERIFY_SIM_EXE) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -j $(VERIFY_THREADS) --Mdir $(1)/obj \
-	    --top-module cae_top_tb -o bench -Itb $(2) > $(1)/build.log 2>&1 \
+	    --top-module cae_top_tb -o bench -I$(or $(3),tb) $(2) > $(1)/build.log 2>&1 \
 	    || { grep -v '^%Warning' $(1)/build.log | tail -20; echo "testbench build failed, see $(1)/build.log"; exit 1; }
 endef
 
