@@ -14,7 +14,7 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: eco-sources eco-difference eco-layout eco-final eco-views eco-flat-timing eco-own-checks eco-extra-rules eco-picture all ci ci-model ci-function synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views clock-report data-paths top-floorplan top-place top-cts top-grt top-route top-final top-picture top-clock-picture flat-timing lane-budgets signoff \
+.PHONY: ci-eco eco-sources eco-difference eco-layout eco-final eco-views eco-flat-timing eco-own-checks eco-extra-rules eco-picture all ci ci-model ci-function synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views clock-report data-paths top-floorplan top-place top-cts top-grt top-route top-final top-picture top-clock-picture flat-timing lane-budgets signoff \
         check-floorplan check-faults ci-lane-place ci-lane-equiv early-lane early-top clean-lane
 
 all: ci-lane-place
@@ -43,14 +43,26 @@ include tests/verify.mk
 # Release 1.1: the patched RTL and testbench
 # Release 1.0's RTL and testbench stay as they are. The patches in eco/ are applied to a copy,
 # from which the ECO on release 1.0's routed top is derived and signed off.
-ECO_SRC     := $(BUILD)/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# The RTL's copy and the testbench's are made apart, so that a change of the testbench never
+# redoes the layout.
+ECO_SRC := $(BUILD)/eco/src
 
-$(ECO_SRC)/applied: $(call content,eco_src,rtl/*.v tb/*.sv tb/*.svh $(ECO_PATCHES))
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
-	echo $(ECO_PATCHES) > $@
+# $(call eco_copy,FOLDER,PATCH)
+define eco_copy
+	rm -rf $(ECO_SRC)/$(1) && mkdir -p $(ECO_SRC)
+	cp -r $(1) $(ECO_SRC)/
+	patch -s -d $(ECO_SRC) -p1 < $(2)
+	touch $@
+endef
+
+$(ECO_SRC)/rtl.applied: $(call content,eco_rtl,rtl/*.v eco/rtl.patch)
+	$(call eco_copy,rtl,eco/rtl.patch)
+
+$(ECO_SRC)/tb.applied: $(call content,eco_tb,tb/*.sv tb/*.svh tb/*/* eco/tb.patch)
+	$(call eco_copy,tb,eco/tb.patch)
+
+$(ECO_SRC)/applied: $(ECO_SRC)/rtl.applied $(ECO_SRC)/tb.applied
+	touch $@
 
 eco-sources: $(ECO_SRC)/applied
 
@@ -58,7 +70,7 @@ eco-sources: $(ECO_SRC)/applied
 ECO_SYNTH   := $(BUILD)/eco/synth
 ECO_TOP_RTL  = $(addprefix $(ECO_SRC)/,$(TOP_RTL) rtl/cae_lane.v)
 
-$(ECO_SYNTH)/cae_top.v: $(ECO_SRC)/applied $(call content,eco_synth,constraints/cae_top.func.sdc tools/synth.tcl)
+$(ECO_SYNTH)/cae_top.v: $(ECO_SRC)/rtl.applied $(call content,eco_synth,constraints/cae_top.func.sdc tools/synth.tcl)
 	$(call synthesize,cae_top,$(ECO_SYNTH),constraints/cae_top.func.sdc,$(ECO_TOP_RTL),cae_lane)
 
 # The logic difference: the ring node of each release synthesized alone, and the ECO's own logic
@@ -68,7 +80,7 @@ ECO_LOGIC      := $(BUILD)/eco/logic/cae_ring_node_eco.v
 $(ECO_LOGIC): $(call content,eco_logic,eco/cae_ring_node_eco.v eco/cae_ring_node_eco.sdc tools/synth.tcl)
 	$(call synthesize,cae_ring_node_eco,$(dir $@),eco/cae_ring_node_eco.sdc,eco/cae_ring_node_eco.v)
 
-eco-difference: $(ECO_SRC)/applied $(ECO_LOGIC)
+eco-difference: $(ECO_SRC)/rtl.applied $(ECO_LOGIC)
 	$(call synthesize,cae_ring_node,$(ECO_DIFFERENCE)/release_1.0,eco/cae_ring_node_eco.sdc,rtl/cae_ring_node.v rtl/cae_sync.v rtl/cae_clock_gate.v)
 	$(call synthesize,cae_ring_node,$(ECO_DIFFERENCE)/release_1.1,eco/cae_ring_node_eco.sdc,$(addprefix $(ECO_SRC)/rtl/,cae_ring_node.v cae_sync.v cae_clock_gate.v))
 	python3 scripts/count_cells $(ECO_DIFFERENCE)/release_1.0/cae_ring_node.v $(ECO_DIFFERENCE)/release_1.1/cae_ring_node.v \
@@ -76,8 +88,10 @@ eco-difference: $(ECO_SRC)/applied $(ECO_LOGIC)
 
 # Continuous integration: the reference model, the testbench at both levels, the lane's flow
 # through placement and its checks, the equivalence proof of its placed netlist, the fault inputs
-# of the flow's checks, the early sign-off of both levels and the four-state check of the RTL
-ci: ci-model ci-function ci-lane-place ci-lane-equiv check-faults early-lane early-top four-state-rtl bench-fault-cut-beat prove-mutants
+# of the flow's checks, the early sign-off of both levels and the four-state check of the RTL,
+# then release 1.1's testbench, coverage, mutants, early sign-off and fault input
+ci: ci-model ci-function ci-lane-place ci-lane-equiv check-faults early-lane early-top four-state-rtl bench-fault-cut-beat prove-mutants \
+    ci-eco bench-fault-mask
 
 # Reference model: unit tests and the lookahead depth check over the accepted range
 ci-model:
@@ -91,6 +105,12 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 ci-function:
 	signoff run signoff/cae_top.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-ci-cae_top
 	signoff run signoff/cae_lane.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-ci-cae_lane
+
+# Release 1.1: testbench, coverage and mutants on the patched copy, and the early sign-off of its
+# synthesized top
+ci-eco: $(ECO_SRC)/applied $(ECO_SYNTH)/cae_top.v
+	signoff run signoff/cae_top_eco.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-ci-cae_top_eco
+	signoff run signoff/cae_top_eco.toml --early $(ECO_SYNTH)/cae_top.v --out $(BUILD)/signoff-early-cae_top_eco
 
 # Synthesis
 LANE_SYNTH := $(BUILD)/cae_lane/synth

@@ -34,3 +34,12 @@ max = 102
 [[goal]]
 figure = "nets_rerouted"
 max = 948
+
+# Fault inputs of the testbench of release 1.1, on the patched copy in the build folder
+[[fault]]
+patch = "tests/faults/eco_mask_ignored.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tests/faults/eco_cut_beat_dropped.patch"
+fails = "bench:run/test=core_reset"

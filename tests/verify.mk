@@ -31,7 +31,21 @@ bench-fault-cut-beat:
 	grep -m1 '^ERROR' $(BENCH_FAULTS)/cut_beat/run.log | grep 'cut by the core reset, differ'
 	grep '^BENCH FAIL' $(BENCH_FAULTS)/cut_beat/run.log
 
-check-own-faults: bench-fault-cut-beat
+check-own-faults: bench-fault-cut-beat bench-fault-mask
+
+# Release 1.1's lane mask with lane 3 left ungated: the errors run must fail, and first on the
+# W1C with every lane masked. The testbench of release 1.1 also exits non-zero when it fails.
+.PHONY: bench-fault-mask
+bench-fault-mask: eco-sources
+	rm -rf $(BENCH_FAULTS)/mask && mkdir -p $(BENCH_FAULTS)/mask
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(BENCH_FAULTS)/mask/
+	patch -s -d $(BENCH_FAULTS)/mask -p4 < tests/faults/eco_mask_ignored.patch
+	$(call bench_build,$(BENCH_FAULTS)/mask,tb/scan/clock_gate_cells.v $(BENCH_SRAM_MODELS) \
+	    $(addprefix $(BENCH_FAULTS)/mask/rtl/,$(BENCH_RTL_FILES)) $(BENCH_FAULTS)/mask/tb/cae_top_tb.sv,$(BENCH_FAULTS)/mask/tb)
+	timeout 120 $(BENCH_FAULTS)/mask/obj/bench +test=errors +period_ns=8.47 > $(BENCH_FAULTS)/mask/run.log 2>&1; \
+	    test $$? -ne 0 || { echo "the errors run passed with the mask fault"; exit 1; }
+	grep -m1 '^ERROR' $(BENCH_FAULTS)/mask/run.log | grep 'W1C with every lane masked'
+	grep '^BENCH FAIL' $(BENCH_FAULTS)/mask/run.log
 
 # Mutant proofs
 # Each proof compares the mutant's netlist with the original RTL, and then that netlist with the
