@@ -11,6 +11,37 @@ ports, registers and map format are specified in "Contagem-CAE interface
 specification". How it is built is in "Contagem-CAE design plan". These notes
 give what the chip around it must do.
 
+Releases
+--------
+
+================ ========== ===========================================================
+release          commit     what it is
+================ ========== ===========================================================
+1.0              0e7405d    the block as first signed off (runs 009 and 010)
+1.1              see README release 1.0's routed top with an ECO in the ring node: the
+                            registers REV (0x2B) and LANE_MASK (0x2C)
+================ ========== ===========================================================
+
+Release 1.1 changes the register map and nothing else. REV reads 0x11, and
+LANE_MASK holds one bit for each lane, which keeps that lane's four flags from
+setting anything in LANE_ERR0 and LANE_ERR1 ("Contagem-CAE interface
+specification", section "Register ring"). A frame to 0x2B or 0x2C no longer
+gets the outside-the-map bit; 0x2D and above still do. The host's firmware and
+the chip's register description must take the two registers in. Ports, pins,
+outline, clocks, budgets and the lane are as in release 1.0, and so are
+the supply straps and the pin orders.
+
+The ECO added cells to the top and moved none, so the chip must take release
+1.1's top GDS, abstract (LEF), Liberty per corner, netlists and SPEF from the
+hand-off. The abstract's pins and obstructions are as before, and only the
+antenna figures of pins whose nets were routed again differ. The ECO's
+registers also moved the mean clock arrival that the block's budgets count
+from by about 0.01 ns, so the plain SDC of each corner, written with that
+arrival folded into each port delay, differs by as much, and the top's side of
+the lane budgets by up to 0.05 ns (``make handoff`` against ``make handoff
+HANDOFF_RELEASE=1.0``). The constraints themselves, the lane's views and the
+pin orders are unchanged.
+
 Pin sides and tap order
 -----------------------
 
@@ -286,9 +317,16 @@ keep that margin clear of other shapes.
 What is signed off and what is open
 -----------------------------------
 
-Both levels passed the sign-off command (SIGNOFF PASS) in run 009, with flat
-timing and every check of our own passing, and again in the release run 010
-from a clean checkout of ``v1.0``, with ``--release``. What is open:
+Both levels of release 1.0 passed the sign-off command (SIGNOFF PASS) in run
+009, with flat timing and every check of our own passing, and again in the
+release run 010 from a clean checkout of 0e7405d, with ``--release``. Release
+1.1's ECO'd top passed it in run 011 with its own configuration, whose
+``[frozen]`` table holds it to release 1.0's database, and again in the
+release run 012. Against release 1.0 its setup slack at the slow corner is
+0.036 ns less (+0.896 ns) and its hold slack at the fast corner 0.004 ns less
+(+0.059 ns), flat timing gives +0.822 ns of setup and +0.091 ns of hold, and
+the kit's extra DRC rules found nothing on its GDS. What is open in both
+releases:
 
 - Flat hold at the fast corner is +0.090 ns, short of the 0.10 ns aimed
   at. Its worst paths run from the east stations to ``pix_out_*``, against
@@ -312,5 +350,7 @@ from a clean checkout of ``v1.0``, with ``--release``. What is open:
   KLayout, outside make.
 - Fill and the kit's density rules are left to chip finishing; the sign-off
   reports "density was not checked" at both levels.
-- The kit's extra DRC rules were not run at the top in the release run: the
-  sign-off command leaves them out of a release of over 10,000 cells.
+- The kit's extra DRC rules are not part of a release run, which leaves them
+  out at over 10,000 cells. They were run once on each release's top GDS in a
+  run of their own and found nothing (run 011, ``make eco-extra-rules`` for
+  release 1.1).

@@ -775,6 +775,64 @@ top         1,927.2 x 2,458.48 um    its floorplan
 From the freeze on, an RTL change needs a reason from a report, a review or a
 failing test.
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds REV and LANE_MASK to the ring node ("Contagem-CAE interface
+specification", section "Register ring"). It is built as an ECO on release
+1.0's routed top, so the RTL of the freeze and every script of release 1.0
+stay as they are and still rebuild it. The RTL change is a patch
+(eco/rtl.patch) that make applies to a copy under build/eco/src, together
+with the testbench's patch. The lane does not change.
+
+We write the logic difference as a small module on the nets of the routed
+top (eco/cae_ring_node_eco.v), because release 1.0 reads 0 at 0x2B and 0x2C,
+so the new read data can be ORed into the old next state of
+``ring_out_data``. The module holds the four mask registers, decodes
+0x2B and 0x2C from ``reg_address``, gates each lane's synchronized levels
+before they reach the sticky flags, and moves the end of the map by clearing
+the outside bit for the two new addresses. It synthesizes alone to 51 cells
+with 4 flops. The ring node synthesized alone grows from 1,243 to 1,280
+cells between the releases (make eco-difference), so the splice costs about
+14 cells more than a resynthesis would, and moves nothing.
+
+flow/cae_top/eco.tcl then works on release 1.0's 6_final database in this
+order:
+
+#. Find the nets that the module reads by query: the Q nets of the ring
+   node's registers by their RTL names, the status synchronizer's outputs 19
+   to 4 (the lane levels), and the D inputs of ``ring_out_data[4:0]`` and
+   ``address_outside``. Bits 7 to 5 of both new registers read 0, so those bits
+   of ``ring_out_data`` are left alone.
+#. Create the module's cells, its registers under the names that synthesis
+   of the patched top gives them, as scan flops.
+#. Hand the D inputs and the sticky flags' level inputs to the module's
+   outputs. The synchronizer outputs keep their scan connection.
+#. Put each cell that drives a taken-over pin at that pin's register, and the
+   rest at the middle of what they connect to.
+#. Hang each new register on the ring clock leaf with room (under the fanout
+   limit of 8) whose buffer is nearest, and take its reset and scan enable
+   from the nearest drivers with room. Stitch it into chain 11 behind a
+   register of the same leaf that is no synchronizer's first stage.
+#. Tap each ring input pin on the buffered copy nearest to its new loads,
+   through a buffer of the ECO's own.
+#. Place each new cell in the nearest run of fill cells wide enough for it.
+   Those fill cells come out and no start cell moves.
+#. Repair with every start cell and net held: wires over 800 um are
+   buffered, and the ECO's own paths get 1.5 ns of setup margin and the
+   flow's hold margin.
+#. Route again only the nets whose pins changed, incrementally, then fill
+   the gaps and write 6_1_fill, from which the flow's report and GDS stages
+   write the ECO'd top.
+
+The mask nets run the height of the west strip, from the flops beside lane 1
+to each lane's status registers, and the read data runs from the frame decode
+in the north strip to ``ring_out_data`` beside lane 2, so repair buffers
+them. The west strip's routing is full, so the router moves
+neighbouring wires when it routes them: the frozen check counts every net
+whose wires changed, and the ECO's own nets are about an eighth of them (run
+011).
+
 Figures and their sources
 -------------------------
 
@@ -798,4 +856,6 @@ swap and fill timing                see `Swath sequencing`_   a short simulation
 fill time                           3,090 + 8 L_m cycles      arithmetic (estimate)
 east strip density                  about half                arithmetic (estimate)
 IR drop and strap sizing            0.275% + 0.063%           sign-off, run 009, against 1.5% + 1.5%
+release 1.1 ECO                     74 cells added, 0 moved   run 011; logic difference 51 cells
+                                                              (``make eco-difference``)
 =================================== ========================= ==================================================

@@ -1,9 +1,11 @@
 010: release 1.0 from a clean checkout
 ======================================
 
-Release 1.0 is the commit tagged ``v1.0`` (0e7405d). It was cloned afresh
-beside the project's other folders, with an empty build folder, and four
-commands were run in order, on 8 threads:
+Release 1.0 is commit 0e7405d. It was tagged ``v1.0`` in the checkout that
+made this run, but the tag did not travel with the repository, so releases are
+named by commit. It was cloned afresh beside the project's other folders,
+with an empty build folder, and four commands were run in order, on 8
+threads:
 
 ======================================================= ======= ===========
 command                                                 exit    time

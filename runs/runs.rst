@@ -19,12 +19,15 @@ run   RTL       level     stage reached         WNS       TNS      hold         
 008   3bd96a4   both      make signoff, FAIL    +0.140    0.000    +0.052        0          0         top figures; record only failed
 009   3bd96a4   cae_lane  SIGNOFF PASS          +0.903    0.000    +0.063        0          0         52.9%, 9,067 placed
 009   3bd96a4   cae_top   SIGNOFF PASS          +0.932    0.000    +0.063        0          0         88.6% (b), 13,089 placed
-010   3bd96a4   both      release, PASS         as 009    0.000    as 009        0          0         as 009, tag v1.0 from a clean clone
+010   3bd96a4   both      release, PASS         as 009    0.000    as 009        0          0         as 009, 0e7405d from a clean clone
+011   1.1       cae_top   ECO, SIGNOFF PASS     +0.896    0.000    +0.059        0          0         88.7% (b), 74 cells added, none moved
 ===== ========= ========= ===================== ========= ======== ============= ========== ========= ===========================
 
 (a) Before the clock tree and hold repair. The misses are into the SRAMs'
 ``A_DIN`` pins, which hold repair after the tree takes care of.
 (b) With the lanes counted as macros.
+Run 011 is release 1.0's routed top with the ECO of release 1.1 (RTL 3bd96a4
+and eco/rtl.patch); the lane is release 1.0's.
 
 Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
 `003, trial placement of the lane <003-lane-placement.rst>`_,
@@ -33,4 +36,5 @@ Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
 `006, sign-off of both levels <006-signoff-pass.rst>`_,
 `007, make signoff from a clean checkout <007-make-signoff.rst>`_,
 `008 and 009, the clock trunk and sign-off <008-clock-trunk.rst>`_,
-`010, release 1.0 <010-release.rst>`_.
+`010, release 1.0 <010-release.rst>`_,
+`011, the ECO of release 1.1 <011-eco.rst>`_.

@@ -31,3 +31,20 @@ cae_top,setup_slack_ns,0.931895
 cae_top,synth_cells,4410
 cae_top,timed_endpoints,21619
 cae_top,wire_length_um,1.17697e+06
+cae_top_eco,bench_latency_cycles,6
+cae_top_eco,bench_latency_spread_cycles,0
+cae_top_eco,bench_pixels_per_cycle,32
+cae_top_eco,cell_area_um2,307265
+cae_top_eco,core_area_um2,4.73513e+06
+cae_top_eco,die_area_um2,4.73798e+06
+cae_top_eco,excepted_endpoints,4070
+cae_top_eco,exceptions,15
+cae_top_eco,hold_slack_ns,0.059352
+cae_top_eco,latency_drift_cycles,0
+cae_top_eco,max_delays_ns,8.47
+cae_top_eco,period_ns,8.47
+cae_top_eco,power_mw,78.5458
+cae_top_eco,setup_slack_ns,0.895821
+cae_top_eco,synth_cells,4444
+cae_top_eco,timed_endpoints,21647
+cae_top_eco,wire_length_um,1.2068e+06

@@ -1,9 +1,4 @@
-# Release 1.1 ECO on release 1.0's routed top
-# The ECO's logic (eco/cae_ring_node_eco.v, synthesized alone) is spliced into the routed
-# database: its inputs tap nets of the ring node, its outputs take over the D inputs of the
-# response registers and the lane levels of the sticky flags. No start cell moves. New cells go
-# into free sites near the cells they connect to, fill cells are taken out under them and put
-# back around them, and only the nets whose pins changed are routed again.
+# Release 1.1 ECO on release 1.0's routed top: REV and LANE_MASK in the ring node
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
@@ -245,7 +240,6 @@ foreach pass {1 2 3} {
 }
 
 # Ring clock leaves of registers alone, with room under the fanout limit of 8
-set ring_clock [[$block findBTerm ring_clk] getNet]
 set leaves {}
 foreach net [$block getNets] {
     if {![string match clknet_leaf_*_ring_clk [$net getName]]} continue
