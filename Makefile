@@ -411,7 +411,7 @@ include scripts/checks.mk
 OWN_CHECKS := own-checks
 endif
 
-signoff: lane-views top-final eco-views
+signoff: lane-views top-final eco-views $(ECO_SRC)/applied
 	rm -f $(BUILD)/signoff.failed
 	signoff run signoff/cae_lane.toml || touch $(BUILD)/signoff.failed
 	signoff run signoff/cae_top.toml || touch $(BUILD)/signoff.failed
@@ -435,7 +435,7 @@ eco-picture: $(ECO_RESULTS)/6_final.gds
 	    openroad -gui scripts/save_eco_picture.tcl > $(BUILD)/eco/picture_after.log 2>&1 && test -s $(BUILD)/eco/ring_after.png
 
 # The kit's extra DRC rules on the ECO'd top, once, in a run of its own
-eco-extra-rules: $(ECO_RESULTS)/6_final.gds
+eco-extra-rules: $(ECO_RESULTS)/6_final.gds $(ECO_SRC)/applied
 	signoff run signoff/cae_top_eco_extra_rules.toml --only drc --out $(BUILD)/signoff-eco-extra-rules
 
 include scripts/handoff.mk

@@ -346,8 +346,8 @@ releases:
   lists them.
 - The stricter antenna deck for partitions (the kit's antenna deck with a
   diode counted only where one of over 0.16 um2 is on the net itself) found no
-  violation on the top's GDS of runs 008 and 009. It was run by hand in
-  KLayout, outside make.
+  violation on the top's GDS of runs 008, 009 and 011 (release 1.1). It was
+  run by hand in KLayout, outside make.
 - Fill and the kit's density rules are left to chip finishing; the sign-off
   reports "density was not checked" at both levels.
 - The kit's extra DRC rules are not part of a release run, which leaves them

@@ -41,6 +41,47 @@ levels. 136 fill cells came out under the new cells and 103 went back
 around them. Equivalence (the sign-off's ``equiv`` against the resynthesized
 patched top, and ``rtl`` against the patched RTL) passed.
 
+Testbench
+---------
+
+eco/tb.patch tests both registers from the interface specification within
+the bench's twelve runs: reset values, REV read-only, LANE_MASK written with
+nine values and read back with bits 7:4 at 0, the map's end (writes and reads
+of 0x2D to 0xFF answer the outside bit and change nothing), frames to other
+nodes passed byte for byte, a mask over flags already set, each lane unmasked
+in turn while its levels are 1 (the flag back at the first read that can
+follow), W1C while masked, two lanes masked through a whole swath of marker
+errors, all four masked across a core reset, and a ring reset in mid-frame.
+On a failure the bench now exits 1. The sign-off run of ``cae_top_eco`` gave:
+
+::
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed       (lines 100%, branches 99.6%)
+   PASS  mutants      2 of 2 items passed       (28 of 30, 20 of 20 in control logic)
+   PASS  gatesim      24 of 24 items passed
+   PASS  faults       2 of 2 items passed
+   SIGNOFF PASS cae_top_eco: 32 passed; not applicable: rebuilt, record
+
+The two mutant survivors are release 1.0's (bit 24 of ``u_hop0.out_data``
+and lane 3's ``held_valid``), proved invisible by ``make prove-mutants``; no
+mutant drawn in the ring node survived. The faults are the mask left off lane
+3 (tests/faults/eco_mask_ignored.patch, first error "W1C with every lane
+masked: lane flags 5000, want 0000") and release 1.0's cut beat on the
+patched copy. Two more draws with other seeds left ten survivors in
+unchanged lane and arbiter logic, listed in tests/mutants/README.rst and not
+answered.
+
+The simulator's warning on the bench's reset-edge block was a race: that
+block stored ``fetch_req_ready`` and ``fetch_rsp_valid`` with blocking
+assignments at the falling edge of ``rst_n``, and the core registers, whose
+reset follows ``rst_n`` straight through in test mode, count as triggered by
+that same edge. No run
+lowers ``rst_n`` on a clock edge, so no result of release 1.0 depended on it.
+Release 1.1's bench drives its chip inputs with nonblocking assignments from
+their own blocks, and builds with no warning under the sign-off's options.
+Release 1.0's bench keeps the race, and its exit status of 0 on a failure.
+
 Placement, clock and scan
 -------------------------
 
@@ -97,6 +138,7 @@ cell area, top                              306,354 um2           307,265 um2
 wire length, top                            1,176,967 um          1,206,796 um
 DRC, LVS, router violations                 clean, clean, 0       clean, clean, 0
 kit's extra DRC rules, top                  not run (a)           0 (708 s)
+stricter antenna deck, top, by hand         0                     0 (518 s)
 =========================================== ===================== =====================
 
 (a) The release run leaves them out at over 10,000 cells. Run by hand on
