@@ -21,6 +21,7 @@ run   RTL       level     stage reached         WNS       TNS      hold         
 009   3bd96a4   cae_top   SIGNOFF PASS          +0.932    0.000    +0.063        0          0         88.6% (b), 13,089 placed
 010   3bd96a4   both      release, PASS         as 009    0.000    as 009        0          0         as 009, 0e7405d from a clean clone
 011   1.1       cae_top   ECO, SIGNOFF PASS     +0.896    0.000    +0.059        0          0         88.7% (b), 74 cells added, none moved
+012   1.1       both      release, PASS         as 011    0.000    as 011        0          0         as 009 and 011, 0d6a955 from a clean clone
 ===== ========= ========= ===================== ========= ======== ============= ========== ========= ===========================
 
 (a) Before the clock tree and hold repair. The misses are into the SRAMs'
@@ -37,4 +38,5 @@ Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
 `007, make signoff from a clean checkout <007-make-signoff.rst>`_,
 `008 and 009, the clock trunk and sign-off <008-clock-trunk.rst>`_,
 `010, release 1.0 <010-release.rst>`_,
-`011, the ECO of release 1.1 <011-eco.rst>`_.
+`011, the ECO of release 1.1 <011-eco.rst>`_,
+`012, release 1.1 <012-release.rst>`_.
