@@ -169,3 +169,5 @@ check-own-faults: scan-shift-lane
 	    TOP_FINAL_DEF=$(OWN_FAULTS)/targets/cae_top.def > $(OWN_FAULTS)/targets/check.log 2>&1
 	grep 'FAIL pix_in_ tap 1 is not wholly south of tap 0' $(OWN_FAULTS)/targets/check.log
 	@echo "check-own-faults: every own check rejected its fault input"
+
+include scripts/route_use.mk
