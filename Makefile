@@ -14,7 +14,8 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: ci-eco eco-sources eco-difference eco-layout eco-final eco-views eco-flat-timing eco-own-checks eco-extra-rules eco-picture all ci ci-model ci-function synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views clock-report data-paths top-floorplan top-place top-cts top-grt top-route top-final top-picture top-clock-picture flat-timing lane-budgets signoff \
+.PHONY: r12-floorplan r12-place r12-cts r12-grt r12-route r12-final r12-views r12-flat-timing \
+        ci-eco eco-sources eco-difference eco-layout eco-final eco-views eco-flat-timing eco-own-checks eco-extra-rules eco-picture all ci ci-model ci-function synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views clock-report data-paths top-floorplan top-place top-cts top-grt top-route top-final top-picture top-clock-picture flat-timing lane-budgets signoff \
         check-floorplan check-faults ci-lane-place ci-lane-equiv early-lane early-top clean-lane
 
 all: ci-lane-place
@@ -368,6 +369,63 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds
+
+# Release 1.2: the patched RTL laid out again on release 1.0's floorplan, grid and pins, with the
+# strip taps clocked early or late on purpose (flow/cae_top/config_r12.mk). It starts from the
+# same synthesized netlist as the ECO's reference, and release 1.0's lane.
+R12_CONFIG  := $(CURDIR)/flow/cae_top/config_r12.mk
+R12_FLOW    := $(CURDIR)/$(BUILD)/r12/flow
+R12_RESULTS := $(R12_FLOW)/results/ihp-sg13g2/cae_top/base
+R12_REPORTS := $(R12_FLOW)/reports/ihp-sg13g2/cae_top/base
+R12_NETLIST := $(ECO_SYNTH)/cae_top.v
+R12_FLOW_FILES := $(TOP_FLOW_FILES) flow/cae_top/config_r12.mk
+
+$(R12_RESULTS)/2_floorplan.odb: $(R12_NETLIST) $(LANE_VIEWS) $(call content,r12_flow,$(R12_FLOW_FILES))
+	rm -rf $(R12_FLOW)
+	$(call flow,$(R12_CONFIG),$(R12_FLOW),$(R12_RESULTS),$(R12_NETLIST),constraints/cae_top.func.sdc,floorplan)
+
+$(R12_RESULTS)/3_place.odb: $(R12_RESULTS)/2_floorplan.odb
+	rm -f $(R12_RESULTS)/[3456]_*
+	$(call flow,$(R12_CONFIG),$(R12_FLOW),$(R12_RESULTS),$(R12_NETLIST),constraints/cae_top.func.sdc,place)
+
+$(R12_RESULTS)/4_cts.odb: $(R12_RESULTS)/3_place.odb $(call content,r12_cts,flow/cts_repair.tcl \
+    flow/cae_top/clock_trunk.tcl flow/cae_top/clock_ahead.tcl flow/cae_top/post_cts_r12.tcl)
+	rm -f $(R12_RESULTS)/[456]_*
+	$(call flow,$(R12_CONFIG),$(R12_FLOW),$(R12_RESULTS),$(R12_NETLIST),constraints/cae_top.func.sdc,cts)
+
+$(R12_RESULTS)/5_1_grt.odb: $(R12_RESULTS)/4_cts.odb \
+    $(call content,r12_grt,flow/cae_top/lane_antennas.tcl flow/cae_top/post_grt.tcl flow/cae_top/post_grt_r12.tcl \
+    flow/cae_top/clock_offsets.tcl flow/cae_top/lane_arrival.tcl flow/cae_top/lane_outputs.tcl flow/antenna_repair.tcl flow/fastroute.tcl)
+	rm -f $(R12_RESULTS)/5_* $(R12_RESULTS)/6_*
+	$(call flow,$(R12_CONFIG),$(R12_FLOW),$(R12_RESULTS),$(R12_NETLIST),constraints/cae_top.func.sdc,grt)
+
+$(R12_RESULTS)/5_route.odb: $(R12_RESULTS)/5_1_grt.odb $(call content,r12_route,flow/cae_top/post_route_r12.tcl flow/cae_top/lane_arrival.tcl)
+	rm -f $(R12_RESULTS)/5_2_* $(R12_RESULTS)/5_3_* $(R12_RESULTS)/5_route.* $(R12_RESULTS)/6_*
+	$(call flow,$(R12_CONFIG),$(R12_FLOW),$(R12_RESULTS),$(R12_NETLIST),constraints/cae_top.func.sdc,route)
+
+$(R12_RESULTS)/6_final.gds: $(R12_RESULTS)/5_route.odb $(LANE_RESULTS)/6_final.gds
+	rm -f $(R12_RESULTS)/6_*
+	$(call flow,$(R12_CONFIG),$(R12_FLOW),$(R12_RESULTS),$(R12_NETLIST),constraints/cae_top.func.sdc,finish)
+
+R12_SPEF := $(foreach corner,slow typ fast,$(R12_RESULTS)/cae_top_$(corner).spef)
+
+$(R12_SPEF) &: $(R12_RESULTS)/6_final.gds $(call content,r12_spef,flow/write_spef.tcl)
+	$(call flow_script,$(R12_CONFIG),$(R12_FLOW),$(CURDIR)/flow/write_spef.tcl,spef)
+
+$(R12_RESULTS)/cae_top_timing.v: $(R12_RESULTS)/6_final.gds $(call content,r12_netlist,flow/write_netlist.tcl)
+	$(call flow_script,$(R12_CONFIG),$(R12_FLOW),$(CURDIR)/flow/write_netlist.tcl,netlist)
+
+r12-floorplan: $(R12_RESULTS)/2_floorplan.odb
+r12-place: $(R12_RESULTS)/3_place.odb
+	scripts/check_flow_reports $(R12_REPORTS) $(R12_FLOW)/logs/ihp-sg13g2/cae_top/base constraints/cae_top.func.sdc
+r12-cts: $(R12_RESULTS)/4_cts.odb
+r12-grt: $(R12_RESULTS)/5_1_grt.odb
+r12-route: $(R12_RESULTS)/5_route.odb
+r12-final: $(R12_RESULTS)/6_final.gds
+r12-views: $(R12_SPEF) $(R12_RESULTS)/cae_top_timing.v
+
+r12-flat-timing: $(LANE_SPEF) $(R12_SPEF) $(LANE_RESULTS)/cae_lane_timing.v $(R12_RESULTS)/cae_top_timing.v
+	$(call flat_timing,$(BUILD)/r12/flat,$(R12_RESULTS))
 
 # Each check of our own must reject its fault input (tests/faults)
 FAULTS := $(CURDIR)/$(BUILD)/faults

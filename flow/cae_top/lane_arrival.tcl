@@ -1,0 +1,41 @@
+# Mean clock arrival as flat timing sees it
+# Flat timing counts the port budgets from the mean arrival of the registers of both levels. Each
+# lane holds 2,596 of them, four fifths of all, clocked at the lane's pin plus the insertion delay
+# of its timing view, the mean of the view's earliest and latest register.
+
+set ::lane_registers 2596
+
+proc view_insertion {files} {
+    foreach file $files {
+        if {![string match *cae_lane* $file]} continue
+        set channel [open $file]
+        set text [read $channel]
+        close $channel
+        set total 0.0
+        foreach kind {min max} {
+            set start [string first "timing_type : ${kind}_clock_tree_path" $text]
+            if {$start < 0 || ![regexp -start $start {values\("([0-9.]+)} $text -> value]} {
+                utl::error FLW 968 "Lane arrival: no ${kind}_clock_tree_path in $file."
+            }
+            set total [expr {$total + $value}]
+        }
+        return [expr {$total / 2}]
+    }
+    utl::error FLW 969 "Lane arrival: no lane timing view among $files."
+}
+set ::lane_insertion_fast [view_insertion $::env(FAST_LIB_FILES)]
+
+# How much later than the top's own mean, at the fast corner, flat timing takes the mean arrival
+proc flat_mean_shift {top_registers} {
+    set top 0.0
+    foreach pin $top_registers { set top [expr {$top + [get_property $pin arrival_min_rise]}] }
+    set top [expr {$top / [llength $top_registers]}]
+    set lanes 0.0
+    set pins [get_pins u_lane*/clk]
+    foreach pin $pins {
+        set lanes [expr {$lanes + [get_property $pin arrival_min_rise] + 0.95 * $::lane_insertion_fast}]
+    }
+    set lanes [expr {$lanes / [llength $pins]}]
+    set count [expr {$::lane_registers * [llength $pins]}]
+    expr {$count * ($lanes - $top) / ($count + [llength $top_registers])}
+}
