@@ -302,10 +302,67 @@
      ring_write(REG_LANE_ERR0, 8'h08);
      expect_read(REG_LANE_ERR0, 8'h80, 8'hFF, "LANE_ERR0 after clearing lane 0");
      expect_read(REG_LANE_ERR1, 8'h88, 8'hFF, "LANE_ERR1 untouched");
-@@ -398,6 +448,78 @@
+@@ -398,6 +448,135 @@
      gen_word(eol_code(die_end));
    endfunction
  
++  // A repeat with no line before it in its die, on every lane: at address 0 where the bit of
++  // at_start is 1, else after two runs of an open line. The codes after it would make a good
++  // line of 64 pixels, so a repeat taken for no error maps the beats.
++  function automatic void gen_orphan_repeats(int set, bit [3:0] at_start);
++    gen_begin(set, 1'b0);
++    for (int lane = 0; lane < 4; lane++) begin
++      int address;
++      address = 0;
++      if (!at_start[lane]) begin
++        map_code[set][lane][0] = run_code(rnd_range(0, 255), 16);
++        map_code[set][lane][1] = run_code(rnd_range(0, 255), 16);
++        address = 2;
++      end
++      map_code[set][lane][address] = repeat_code(rnd_range(0, 3), 1'b0);
++      for (int r = 1; r <= (at_start[lane] ? 4 : 2); r++)
++        map_code[set][lane][address + r] = run_code(rnd_range(0, 255), 16);
++      map_code[set][lane][address + (at_start[lane] ? 5 : 3)] = eol_code(1'b1);
++    end
++  endfunction
++
++  // A line of two short runs and a long one that fills the lookahead while it is expanded,
++  // then 30 lines of four 16-pixel runs in which the decoder stays ahead and the FIFO full.
++  // The long runs are over 4,096 pixels, so their counts have bits 12 and 10 set.
++  function automatic void gen_full_lookahead(int set);
++    gen_begin(set, 1'b0);
++    for (int lane = 0; lane < 4; lane++) begin
++      int first;
++      first = 16 + 4 * lane;
++      map_code[set][lane][0] = run_code(rnd_range(0, 255), first);
++      map_code[set][lane][1] = run_code(rnd_range(0, 255), 48 - first);
++      map_code[set][lane][2] = run_code(rnd_range(0, 255), 5600);
++    end
++    gen_wp = 3;
++    gen_word(eol_code(1'b0));
++    for (int line = 0; line < 30; line++) begin
++      gen_line_runs(8, 4);
++      gen_word(eol_code(line == 29));
++    end
++  endfunction
++
++  // One swath of a set after a core reset: lines of the given beats, or where beats is 0, the
++  // map's own lines up to at least the given count of beats. The lane flags are read after it.
++  task automatic single_swath(int set, int tag, int lines, int beats, string what);
++    pulse_resets(1'b1, 1'b0, 220.0);
++    wait_core_cycles(4);
++    clear_flags(8'h02);
++    clear_lane_flags();
++    bring_up(set, tag);
++    if (beats > 0)
++      send_plain_swath(lines, beats);
++    else
++      send_swath(set, lines);
++    idle(63);
++    drain();
++    check_lane_flags(what);
++  endtask
++
 +  // W1C 0xFF to both lane flag registers
 +  task automatic clear_both_lane_registers();
 +    bit [31:0] frames [$];
@@ -381,7 +438,7 @@
    task automatic test_errors();
      int tag;
      int pixels [4];
-@@ -473,13 +595,17 @@
+@@ -473,13 +652,17 @@
          wait_core_cycles(40);
          clear_lane_flags();
          host_commit(2, tag + 1);
@@ -399,7 +456,7 @@
          // a response beat with a wrong last flag and one with no request outstanding
          mem_bad_last_armed = 1'b1;
          host_commit(3, tag + 2);
-@@ -495,6 +621,9 @@
+@@ -495,6 +678,9 @@
  
          wait_swaths(4);
          wait_core_cycles(40);
@@ -409,7 +466,7 @@
          clear_lane_flags();
          wait_swath_end(4);
          wait_core_cycles(40);
-@@ -504,6 +633,22 @@
+@@ -504,6 +690,38 @@
      join
      drain();
      check_lane_flags("beat between swaths and a swath start inside a swath");
@@ -429,10 +486,26 @@
 +    lane_quiet = '0;
 +    expect_lane_flags(16'h0000, "lanes unmasked after their missed flags fell");
 +    expect_flags(8'h02, 8'h02, "CORE_RESET after the core reset");
++
++    // rarer maps, each swath from a core reset of its own
++    gen_orphan_repeats(5, 4'b0101);
++    gen_orphan_repeats(6, 4'b1010);
++    gen_begin(7, 1'b0);
++    pixels = '{66, 68, 70, 71};
++    gen_line_lanes(pixels, 1'b0);
++    pixels = '{80, 80, 80, 80};
++    gen_line_lanes(pixels, 1'b1);
++    gen_full_lookahead(8);
++    single_swath(5, tag + 5, 4, 8, "repeats with no line before them in their die");
++    single_swath(6, tag + 6, 4, 8, "repeats after the runs of a die's first line");
++    single_swath(7, tag + 7, 3, 10, "line ends inside a beat before the stream's line end");
++    gap_pct = 10;
++    single_swath(8, tag + 8, 946, 0, "long runs with gaps, behind a full lookahead");
++    gap_pct = 0;
    endtask
  
    // ---------------------------------------------------------------------
-@@ -781,6 +926,8 @@
+@@ -781,6 +999,8 @@
          read_status(status);
          if (status[3] !== 1'b1)
            fail("FILL_BUSY is 0 during a fill");
@@ -441,7 +514,7 @@
          // ring reset in the middle of a write frame
          fork
            begin
-@@ -810,6 +957,8 @@
+@@ -810,6 +1030,8 @@
          if (outs[3] !== 8'hCA || outs[4] !== 8'h01)
            fail($sformatf("read of ID in the first cycle after the ring reset: %h %h", outs[3], outs[4]));
          expect_read(8'h10, 8'h00, 8'hFF, "staging after the ring reset");
