@@ -6,7 +6,8 @@ BENCH_FAULTS ?= $(BUILD)/bench_faults
 PROOFS       ?= $(BUILD)/mutant_proofs
 
 .PHONY: bench-fault-cut-beat prove-mutants prove-hop-bit24 prove-held-valid prove-swath-end \
-        prove-resume-die check-proof-fault check-decoder-proof-fault
+        prove-resume-die prove-held-run-load prove-next-record-load prove-issue-after-error \
+        check-proof-fault check-decoder-proof-fault check-pair-faults
 
 # Testbench fault inputs
 BENCH_SRAM_MODELS := $(foreach sram,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
@@ -73,7 +74,8 @@ TOP_PROOF_TOP     := cae_top
 TOP_PROOF_CLOCKS  := clk ring_clk
 TOP_PROOF_RESETS  := rst_n ring_rst_n
 
-prove-mutants: prove-hop-bit24 prove-held-valid prove-swath-end prove-resume-die check-proof-fault
+prove-mutants: prove-hop-bit24 prove-held-valid prove-swath-end prove-resume-die prove-held-run-load \
+               prove-next-record-load prove-issue-after-error check-proof-fault check-pair-faults
 
 # Bit 24 of the spine's hop register stuck at 1 reaches only bit 24 of lane 0's SRAM words, and
 # the lane never uses that bit as read back. The first proof cuts the bit from the SRAMs' inputs
@@ -103,26 +105,80 @@ check-proof-fault:
 DECODER_PROOF_DEPTH ?= 8
 DECODER_PROOF_WALL_S ?= 900
 
-# $(call decoder_proof,NAME,MUTANT_PATCH,MODE)
-define decoder_proof
+# $(call unit_proof,NAME,UNIT,MUTANT_PATCH,MODE,PAIR,CLOCK,TOP,DEFINES,MORE_RTL)
+# The unit rtl/UNIT.v and its mutant side by side in tests/mutants/PAIR.sv, clocked by the module
+# TOP in tests/mutants/CLOCK.v. DEFINES are -D options of the reader, and MORE_RTL the other
+# units that the pair instantiates.
+define unit_proof
 	rm -rf $(PROOFS)/$(1) && mkdir -p $(PROOFS)/$(1)
-	cp rtl/cae_run_decoder.v $(PROOFS)/$(1)/mutant_decoder.v
-	sed 's#^\(---\|+++\) [ab]/rtl/cae_run_decoder.v#\1 mutant_decoder.v#' $(2) | patch -s -d $(PROOFS)/$(1) -p0
-	sed -i 's/^module cae_run_decoder /module cae_run_decoder_mutant /' $(PROOFS)/$(1)/mutant_decoder.v
-	grep -q '^module cae_run_decoder_mutant ' $(PROOFS)/$(1)/mutant_decoder.v
-	printf '%s\n' "[options]" "mode $(3)" "depth $(DECODER_PROOF_DEPTH)" "multiclock on" \
+	cp rtl/$(2).v $(PROOFS)/$(1)/mutant_unit.v
+	sed 's#^\(---\|+++\) [ab]/rtl/$(2).v#\1 mutant_unit.v#' $(3) | patch -s -d $(PROOFS)/$(1) -p0
+	sed -i 's/^module $(2) /module $(2)_mutant /' $(PROOFS)/$(1)/mutant_unit.v
+	grep -q '^module $(2)_mutant ' $(PROOFS)/$(1)/mutant_unit.v
+	printf '%s\n' "[options]" "mode $(4)" "depth $(DECODER_PROOF_DEPTH)" "multiclock on" \
 	    "timeout $(DECODER_PROOF_WALL_S)" "" "[engines]" "smtbmc yices" "" "[script]" \
-	    "read_slang --top decoder_pair cae_run_decoder.v mutant_decoder.v cae_clock_gate.v clock_gate_cells.v decoder_pair.sv" \
-	    "read_verilog -formal decoder_clock.v" "prep -top decoder_proof" "" "[files]" \
-	    $(abspath rtl/cae_run_decoder.v $(PROOFS)/$(1)/mutant_decoder.v rtl/cae_clock_gate.v \
-	    tb/scan/clock_gate_cells.v tests/mutants/decoder_pair.sv tests/mutants/decoder_clock.v) \
-	    > $(PROOFS)/$(1)/decoder.sby
-	cd $(PROOFS)/$(1) && { sby -f decoder.sby > sby.log 2>&1; status=$$?; \
+	    "read_slang $(8) --top $(5) $(2).v mutant_unit.v $(notdir $(9)) cae_clock_gate.v clock_gate_cells.v $(5).sv" \
+	    "read_verilog -formal -DDECODER_PAIR=$(5) $(6).v" "prep -top $(7)" "" "[files]" \
+	    $(abspath rtl/$(2).v $(PROOFS)/$(1)/mutant_unit.v $(9) rtl/cae_clock_gate.v \
+	    tb/scan/clock_gate_cells.v tests/mutants/$(5).sv tests/mutants/$(6).v) \
+	    > $(PROOFS)/$(1)/unit.sby
+	cd $(PROOFS)/$(1) && { sby -f unit.sby > sby.log 2>&1; status=$$?; \
 	    grep -E 'summary: (engine|  failed)|DONE' sby.log; exit $$status; }
 endef
 
+# $(call decoder_proof,NAME,MUTANT_PATCH,MODE[,PAIR[,DEFINES]])
+# PAIR is the module in tests/mutants/PAIR.sv that puts the two decoders side by side with the
+# proof's assertions, decoder_pair unless given.
+decoder_proof = $(call unit_proof,$(1),cae_run_decoder,$(2),$(3),$(or $(4),decoder_pair),decoder_clock,decoder_proof,$(5))
+
 prove-resume-die:
 	$(call decoder_proof,resume_die,tests/mutants/resume_die_stuck0.patch,prove)
+
+# A read issued in the cycle of a code error, whose code the mutant then decodes, with nothing
+# pushed before the next restart or stop. The equivalence checker compares the run-code bank's
+# pins and found the mutant different at its read enable, so this proof also runs on a decoder
+# pair with a model of the banks.
+prove-issue-after-error:
+	$(call decoder_proof,issue_after_error,tests/mutants/issue_after_code_error.patch,prove,decoder_issue_pair)
+
+# The decoder's held run loaded in every cycle, not only from a good run. It is pushed only while
+# the held flag is set, so only after such a load. The equivalence checker found no relation
+# between the registers within 300 s.
+prove-held-run-load:
+	$(call decoder_proof,held_run_load,tests/mutants/held_run_load_always.patch,prove,decoder_held_pair)
+
+# The join's next record loaded in every cycle, not only when a record arrives. The slot is
+# read only once its record has arrived, and until the next take the bank's read register still
+# holds it. This proof runs on the join and its mutant behind one expander
+# (tests/mutants/join_pair.sv), since the equivalence checker found no relation between the
+# registers within 300 s.
+prove-next-record-load:
+	$(call unit_proof,next_record_load,cae_threshold_join,tests/mutants/next_record_load_always.patch,prove,join_pair,join_clock,join_proof,,rtl/cae_expander.v)
+
+# Each pair, with its claim alone, must find a trace from the reset on a visible fault near its
+# mutant: a decoder that keeps reading after a code error, one that loads the held run only when
+# no run is held, and a join that loads the next record a cycle before it arrives. The traces
+# need about 20 steps of the solver.
+# $(call pair_fault,NAME,UNIT,FAULT_PATCH,PAIR,CLOCK,TOP[,MORE_RTL])
+define pair_fault
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pair-trace TRACE_NAME=$(1) \
+	    TRACE_UNIT=$(2) TRACE_PATCH=$(3) TRACE_PAIR=$(4) TRACE_CLOCK=$(5) TRACE_TOP=$(6) \
+	    TRACE_RTL=$(7) > $(PROOFS)/$(1).log 2>&1
+	grep -E 'summary|DONE' $(PROOFS)/$(1).log
+	grep -E 'failed assertion .*claim_' $(PROOFS)/$(1).log
+	grep -E 'DONE \(FAIL' $(PROOFS)/$(1).log
+endef
+
+.PHONY: pair-trace
+check-pair-faults:
+	mkdir -p $(PROOFS)
+	$(call pair_fault,issue_ignores_error,cae_run_decoder,tests/mutants/issue_ignores_error.patch,decoder_issue_pair,decoder_clock,decoder_proof)
+	$(call pair_fault,held_run_load_skipped,cae_run_decoder,tests/mutants/held_run_load_skipped.patch,decoder_held_pair,decoder_clock,decoder_proof)
+	$(call pair_fault,next_record_load_early,cae_threshold_join,tests/mutants/next_record_load_early.patch,join_pair,join_clock,join_proof,rtl/cae_expander.v)
+
+pair-trace: DECODER_PROOF_DEPTH = 30
+pair-trace:
+	$(call unit_proof,$(TRACE_NAME),$(TRACE_UNIT),$(TRACE_PATCH),bmc,$(TRACE_PAIR),$(TRACE_CLOCK),$(TRACE_TOP),-D CLAIM_ONLY,$(TRACE_RTL))
 
 # The proof must not pass on a visible mutant: resume_die stuck at 1. It takes several minutes,
 # so it stays out of CI.

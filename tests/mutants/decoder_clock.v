@@ -1,4 +1,8 @@
-// Clock of the decoder proof: one edge for every step of the solver
+// Clock of the decoder proofs: one edge for every step of the solver
+
+`ifndef DECODER_PAIR
+`define DECODER_PAIR decoder_pair
+`endif
 
 module decoder_proof (
   input         rst_n,
@@ -17,7 +21,7 @@ module decoder_proof (
   always @($global_clock)
     clk <= !clk;
 
-  decoder_pair pair (
+  `DECODER_PAIR pair (
     .clk(clk),
     .rst_n(rst_n),
     .restart(restart),
