@@ -389,7 +389,7 @@ $(R12_RESULTS)/3_place.odb: $(R12_RESULTS)/2_floorplan.odb
 	$(call flow,$(R12_CONFIG),$(R12_FLOW),$(R12_RESULTS),$(R12_NETLIST),constraints/cae_top.func.sdc,place)
 
 $(R12_RESULTS)/4_cts.odb: $(R12_RESULTS)/3_place.odb $(call content,r12_cts,flow/cts_repair.tcl \
-    flow/cae_top/clock_trunk.tcl flow/cae_top/clock_ahead.tcl flow/cae_top/post_cts_r12.tcl)
+    flow/cae_top/clock_trunk.tcl flow/cae_top/clock_ahead.tcl flow/cae_top/lane_arrival.tcl flow/cae_top/post_cts_r12.tcl)
 	rm -f $(R12_RESULTS)/[456]_*
 	$(call flow,$(R12_CONFIG),$(R12_FLOW),$(R12_RESULTS),$(R12_NETLIST),constraints/cae_top.func.sdc,cts)
 

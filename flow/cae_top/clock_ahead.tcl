@@ -32,11 +32,12 @@ foreach index {0 1 2 3} {
 }
 
 # Deep gated trees to the root
+source [file dirname [info script]]/lane_arrival.tcl
 set ::clock_tree_built 1
 source $::env(RESULTS_DIR)/1_2_yosys.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set registers [all_registers -clock clk -clock_pins -edge_triggered]
+set registers [top_registers]
 set total 0.0
 foreach pin $registers { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
 set mean [expr {$total / [llength $registers]}]
@@ -64,4 +65,11 @@ foreach inst [$block getInsts] {
     foreach object [list $inst $net $root_net] flag $held { $object setDoNotTouch $flag }
     utl::info FLW 967 [format "Clock ahead: %s, %d registers %.3f ns after the mean at the slow corner,\
         moved to the root." [$inst getName] $count [expr {$late / $count - $mean}]]
+}
+
+# Fanout of the trunk after the moves
+foreach name {clk_trunk_root clk_trunk_upper clk_trunk_lower clk_lane_tap0 clk_lane_tap1 clk_lane_tap2 clk_lane_tap3} {
+    set loads [llength [lmap iterm [[[[$block findInst $name] findITerm X] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {$loads > 8} { utl::error FLW 974 "Clock ahead: $name drives $loads pins, over the fanout limit of 8." }
 }

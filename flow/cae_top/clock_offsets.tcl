@@ -19,7 +19,8 @@ set ::hold_margin $::env(HOLD_SLACK_MARGIN)
 set ::setup_floor 0.5
 set ::buffer_price 10
 set ::most_buffers 8
-set ::window 0.40
+set ::window_early 0.35
+set ::window_late 0.40
 set ::derate_early 0.95
 set ::derate_late 1.05
 
@@ -50,8 +51,9 @@ utl::info FLW 960 "Clock offsets: [llength $::endpoints] endpoints timed."
 # register near the mean as the reference, and a tap that holds it would carry every port with
 # it. The reference is kept through the step, and the slack of a port path is corrected by how
 # far the reference lies from the mean as it stands.
+source [file dirname [info script]]/lane_arrival.tcl
 set ::reference [lindex [at_mean_arrival clk] 3]
-set ::core_registers [all_registers -clock clk -clock_pins -edge_triggered]
+set ::core_registers [top_registers]
 set ::outputs {}
 foreach pin [all_outputs] { dict set ::outputs $pin 1 }
 set ::from_inputs {}
@@ -70,8 +72,6 @@ proc mean_offsets {} {
     list [expr {$early / $count - [get_property $::reference arrival_min_rise]}] \
         [expr {$late / $count - [get_property $::reference arrival_max_rise]}]
 }
-
-source [file dirname [info script]]/lane_arrival.tcl
 
 # Output ports are held to flat timing's mean, which the lanes move later
 proc slacks {} {
@@ -198,7 +198,9 @@ proc undelay_tap {tap} {
 
 # Price of a choice: endpoints under the hold margin, buffers, any setup floor broken, and
 # registers pushed out of the window around the mean arrival that ports allow (each 10 ps out
-# weighs as much as 100 hold cells)
+# weighs as much as 100 hold cells). The sign-off allows 0.5 ns either side. The window keeps
+# 0.1 ns of that for the change from global routes to extraction, and 0.15 ns on the early side,
+# where flat timing's mean, which the lanes move later, leaves less room.
 proc price {shares base shift_fast shift_slow buffers window} {
     set cost [expr {$::buffer_price * $buffers}]
     dict for {name share} $shares {
@@ -213,7 +215,7 @@ proc price {shares base shift_fast shift_slow buffers window} {
         set moved [expr {$shift * (1.0 - $weight)}]
         set low [expr {($earliest + $moved) / $scale}]
         set high [expr {($latest + $moved) / $scale}]
-        set out [expr {$out + max(0.0, $high - $::window, -$low - $::window)}]
+        set out [expr {$out + max(0.0, $high - $::window_late, -$low - $::window_early)}]
     }
     return [expr {$cost + round(10000 * $out)}]
 }
@@ -227,7 +229,9 @@ foreach inst [$block getInsts] {
 }
 set taps [lsort -index 1 -integer -decreasing [lsort -index 0 $taps]]
 
-foreach pass {1 2} {
+# Passes over the taps until none changes, four at most
+for {set pass 1} {$pass <= 4} {incr pass} {
+set changed 0
 foreach entry $taps {
     lassign $entry tap count
     set before [slacks]
@@ -309,13 +313,15 @@ foreach entry $taps {
 
     for {set index 0} {$index < $removed} {incr index} { undelay_tap $tap }
     for {set index 0} {$index < $added} {incr index} { delay_tap $tap }
+    if {$removed || $added} { incr changed }
     settle
     lassign [arrivals $tap] early_after late_after
     utl::info FLW 962 [format "Clock offsets: %s, %d registers, %d endpoints moved; %d delay buffers\
         removed, %d added, %+.3f ns fast and %+.3f ns slow; price %d as it stood, %d as chosen." \
         "$tap (pass $pass)" $count [dict size $shares] $removed $added [expr {$early_after - $early}] \
         [expr {$late_after - $late}] $kept $cost]
-
 }
+utl::info FLW 973 "Clock offsets: pass $pass changed $changed taps."
+if {!$changed} break
 }
 global_route -end_incremental

@@ -1,7 +1,9 @@
 # Mean clock arrival as flat timing sees it
 # Flat timing counts the port budgets from the mean arrival of the registers of both levels. Each
-# lane holds 2,596 of them, four fifths of all, clocked at the lane's pin plus the insertion delay
-# of its timing view, the mean of the view's earliest and latest register.
+# lane holds 2,596 of them, four fifths of all. They are taken at the lane's pin plus the latest
+# insertion delay that the lane's timing view gives: the view spans 0.505 to 0.571 ns at the fast
+# corner, and flat timing put the lanes' mean 0.534 ns after their pins with the early derate,
+# which the latest value with that derate (0.542 ns) comes nearest.
 
 set ::lane_registers 2596
 
@@ -11,19 +13,24 @@ proc view_insertion {files} {
         set channel [open $file]
         set text [read $channel]
         close $channel
-        set total 0.0
-        foreach kind {min max} {
-            set start [string first "timing_type : ${kind}_clock_tree_path" $text]
-            if {$start < 0 || ![regexp -start $start {values\("([0-9.]+)} $text -> value]} {
-                utl::error FLW 968 "Lane arrival: no ${kind}_clock_tree_path in $file."
-            }
-            set total [expr {$total + $value}]
+        set start [string first "timing_type : max_clock_tree_path" $text]
+        if {$start < 0 || ![regexp -start $start {values\("([0-9.]+)} $text -> value]} {
+            utl::error FLW 968 "Lane arrival: no max_clock_tree_path in $file."
         }
-        return [expr {$total / 2}]
+        return $value
     }
     utl::error FLW 969 "Lane arrival: no lane timing view among $files."
 }
 set ::lane_insertion_fast [view_insertion $::env(FAST_LIB_FILES)]
+
+# The top's own registers of clk, without the lanes' clock pins
+proc top_registers {} {
+    set pins {}
+    foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+        if {![get_property [get_cells -of_objects $pin] is_macro]} { lappend pins $pin }
+    }
+    return $pins
+}
 
 # How much later than the top's own mean, at the fast corner, flat timing takes the mean arrival
 proc flat_mean_shift {top_registers} {
@@ -37,5 +44,6 @@ proc flat_mean_shift {top_registers} {
     }
     set lanes [expr {$lanes / [llength $pins]}]
     set count [expr {$::lane_registers * [llength $pins]}]
+    set ::flat_arrivals [list $top $lanes]
     expr {$count * ($lanes - $top) / ($count + [llength $top_registers])}
 }

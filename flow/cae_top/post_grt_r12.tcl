@@ -3,6 +3,9 @@
 # release 1.0's slew, lane-output and antenna repairs
 source [file dirname [info script]]/clock_offsets.tcl
 
+# The constraints pick their reference register near the mean anew, once the taps have moved
+source $::env(RESULTS_DIR)/1_2_yosys.sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
@@ -14,3 +17,6 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 source [file dirname [info script]]/post_grt.tcl
+
+# The guides as the detailed router takes them, after every change above
+write_guides $::env(RESULTS_DIR)/route.guide
