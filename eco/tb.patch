@@ -328,7 +328,7 @@
 +
 +  // A line of two short runs and a long one that fills the lookahead while it is expanded,
 +  // then 30 lines of four 16-pixel runs in which the decoder stays ahead and the FIFO full.
-+  // The long runs are over 4,096 pixels, so their counts have bits 12 and 10 set.
++  // The long run's count, 5,600 (0x15E0), has bits 12 and 10 set.
 +  function automatic void gen_full_lookahead(int set);
 +    gen_begin(set, 1'b0);
 +    for (int lane = 0; lane < 4; lane++) begin
