@@ -14,7 +14,7 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: r12-floorplan r12-place r12-cts r12-grt r12-route r12-final r12-views r12-flat-timing \
+.PHONY: r12-picture r12-own-checks hold-groups power-groups release-targets release-targets-fault r12-floorplan r12-place r12-cts r12-grt r12-route r12-final r12-views r12-flat-timing \
         ci-eco eco-sources eco-difference eco-layout eco-final eco-views eco-flat-timing eco-own-checks eco-extra-rules eco-picture all ci ci-model ci-function synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views clock-report data-paths top-floorplan top-place top-cts top-grt top-route top-final top-picture top-clock-picture flat-timing lane-budgets signoff \
         check-floorplan check-faults ci-lane-place ci-lane-equiv early-lane early-top clean-lane
 
@@ -365,6 +365,15 @@ eco-own-checks: $(ECO_SRC)/applied
 	    CHECK_RTL="$(addprefix $(ECO_SRC)/,$(sort $(LANE_RTL) $(TOP_RTL)))" \
 	    TOP_SYNTH_NETLIST=$(ECO_SYNTH)/cae_top.v PIN_ORDER_DIR=$(ECO_CHECKS)/pins
 
+# Our own checks on release 1.2's top, on the patched RTL
+R12_CHECKS := $(BUILD)/r12/checks
+
+r12-own-checks: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory own-checks CHECKS=$(R12_CHECKS) TOP_RESULTS=$(R12_RESULTS) \
+	    TOP_SIGNOFF_REPORT=build/signoff/cae_top_r12/report.json \
+	    CHECK_RTL="$(addprefix $(ECO_SRC)/,$(sort $(LANE_RTL) $(TOP_RTL)))" \
+	    TOP_SYNTH_NETLIST=$(ECO_SYNTH)/cae_top.v PIN_ORDER_DIR=$(R12_CHECKS)/pins
+
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
@@ -378,9 +387,13 @@ R12_FLOW    := $(CURDIR)/$(BUILD)/r12/flow
 R12_RESULTS := $(R12_FLOW)/results/ihp-sg13g2/cae_top/base
 R12_REPORTS := $(R12_FLOW)/reports/ihp-sg13g2/cae_top/base
 R12_NETLIST := $(ECO_SYNTH)/cae_top.v
-R12_FLOW_FILES := $(TOP_FLOW_FILES) flow/cae_top/config_r12.mk
+R12_FLOW_FILES := $(TOP_FLOW_FILES) flow/cae_top/config_r12.mk flow/cae_top/pins_r12.tcl \
+    flow/cae_top/post_place_r12.tcl flow/cae_top/reset_tree.tcl
 
-$(R12_RESULTS)/2_floorplan.odb: $(R12_NETLIST) $(LANE_VIEWS) $(call content,r12_flow,$(R12_FLOW_FILES))
+# Release 1.0's placed top gives the pins
+R12_PINS_FROM := $(TOP_FLOW)/results/ihp-sg13g2/cae_top/base/3_place.odb
+
+$(R12_RESULTS)/2_floorplan.odb: $(R12_NETLIST) $(LANE_VIEWS) $(R12_PINS_FROM) $(call content,r12_flow,$(R12_FLOW_FILES))
 	rm -rf $(R12_FLOW)
 	$(call flow,$(R12_CONFIG),$(R12_FLOW),$(R12_RESULTS),$(R12_NETLIST),constraints/cae_top.func.sdc,floorplan)
 
@@ -424,8 +437,43 @@ r12-route: $(R12_RESULTS)/5_route.odb
 r12-final: $(R12_RESULTS)/6_final.gds
 r12-views: $(R12_SPEF) $(R12_RESULTS)/cae_top_timing.v
 
+# Pictures of release 1.2's routed top, whole and its clock wiring alone
+r12-picture: $(R12_RESULTS)/6_final.gds
+	DEF_FILE=$(R12_RESULTS)/6_final.def PNG_FILE=$(BUILD)/r12/final.png EXTRA_LEFS=$(LANE_RESULTS)/cae_lane.lef \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) scripts/save_picture.tcl \
+	    > $(BUILD)/r12/picture.log 2>&1 || { tail $(BUILD)/r12/picture.log; exit 1; }
+	DEF_FILE=$(R12_RESULTS)/6_final.def PNG_FILE=$(CURDIR)/$(BUILD)/r12/clock.png EXTRA_LEFS=$(LANE_RESULTS)/cae_lane.lef \
+	    QT_QPA_PLATFORM=offscreen openroad -exit scripts/save_clock_picture.tcl \
+	    > $(BUILD)/r12/clock_picture.log 2>&1 && test -s $(BUILD)/r12/clock.png \
+	    || { tail $(BUILD)/r12/clock_picture.log; exit 1; }
+
 r12-flat-timing: $(LANE_SPEF) $(R12_SPEF) $(LANE_RESULTS)/cae_lane_timing.v $(R12_RESULTS)/cae_top_timing.v
 	$(call flat_timing,$(BUILD)/r12/flat,$(R12_RESULTS))
+
+# Hold-repair cells of a routed top by endpoint group (release 1.2's by default)
+HOLD_RESULTS ?= $(R12_RESULTS)
+
+hold-groups:
+	TOP_DEF=$(HOLD_RESULTS)/6_final.def LANE_LEF=$(LANE_RESULTS)/cae_lane.lef \
+	    openroad -no_init -no_splash -exit scripts/hold_groups.tcl > $(BUILD)/hold_groups.log 2>&1 \
+	    || { tail $(BUILD)/hold_groups.log; exit 1; }
+	grep '^HOLD ' $(BUILD)/hold_groups.log
+
+# Power of a signed-off level by group, from its sign-off report (release 1.2's top by default)
+POWER_REPORT ?= build/signoff/cae_top_r12
+
+power-groups:
+	python3 scripts/power_groups $(POWER_REPORT)
+
+# Release 1.2's targets that the sign-off does not give, on its routed top and flat timing.
+# Release 1.0's top, with 2,142 hold cells and flat hold of +0.090 ns, must miss them.
+release-targets: r12-flat-timing
+	scripts/check_release_targets $(R12_RESULTS) $(LANE_RESULTS)/cae_lane.lef $(BUILD)/r12/flat
+
+release-targets-fault: flat-timing
+	! scripts/check_release_targets $(TOP_RESULTS) $(LANE_RESULTS)/cae_lane.lef $(FLAT) > $(BUILD)/release_targets_fault.log 2>&1
+	grep '^FAIL hold cells: 2142, not under 1000$$' $(BUILD)/release_targets_fault.log
+	grep '^FAIL flat hold at fast: 0.090 ns, under 0.10$$' $(BUILD)/release_targets_fault.log
 
 # Each check of our own must reject its fault input (tests/faults)
 FAULTS := $(CURDIR)/$(BUILD)/faults
@@ -469,7 +517,7 @@ include scripts/checks.mk
 OWN_CHECKS := own-checks
 endif
 
-signoff: lane-views top-final eco-views $(ECO_SRC)/applied
+signoff: lane-views top-final eco-views r12-views $(ECO_SRC)/applied
 	rm -f $(BUILD)/signoff.failed
 	signoff run signoff/cae_lane.toml || touch $(BUILD)/signoff.failed
 	signoff run signoff/cae_top.toml || touch $(BUILD)/signoff.failed
@@ -478,6 +526,9 @@ signoff: lane-views top-final eco-views $(ECO_SRC)/applied
 	signoff run signoff/cae_top_eco.toml || touch $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory eco-flat-timing || touch $(BUILD)/signoff.failed
 	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory eco-own-checks || touch $(BUILD)/signoff.failed)
+	signoff run signoff/cae_top_r12.toml || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory r12-flat-timing release-targets || touch $(BUILD)/signoff.failed
+	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory r12-own-checks || touch $(BUILD)/signoff.failed)
 	! test -e $(BUILD)/signoff.failed
 
 # The north-west corner of the top, where the ring node's logic lies, before and after the ECO,

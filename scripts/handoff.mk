@@ -1,9 +1,10 @@
 # Hand-off views of one release, gathered into its own folder with a manifest
 
 # Release
-# Release 1.1 is release 1.0's routed top with the ECO on it, and release 1.0's lane. Each
-# release writes its views in a work folder of its own.
-HANDOFF_RELEASE ?= 1.1
+# Release 1.1 is release 1.0's routed top with the ECO on it, and release 1.2 the patched RTL
+# laid out again; all three have release 1.0's lane. Each release writes its views in a work
+# folder of its own.
+HANDOFF_RELEASE ?= 1.2
 
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF                := $(BUILD)/handoff-1.0
@@ -13,14 +14,21 @@ HANDOFF_TOP_RUN        := the routed top
 HANDOFF_TOP_GDS_WRITER := the flow's finish stage (make top-final)
 HANDOFF_TOP_PIN_SOURCE := the top's 6_final.def
 else ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF                := $(BUILD)/handoff
+HANDOFF                := $(BUILD)/handoff-1.1
 HANDOFF_TOP_RESULTS    := $(ECO_RESULTS)
 HANDOFF_TOP_VARIANT    := eco
 HANDOFF_TOP_RUN        := the ECO'd top
 HANDOFF_TOP_GDS_WRITER := the flow's report and GDS stages on the ECO'd top (make eco-final)
 HANDOFF_TOP_PIN_SOURCE := the ECO's 6_final.def (every pin kept from release 1.0)
+else ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF                := $(BUILD)/handoff
+HANDOFF_TOP_RESULTS    := $(R12_RESULTS)
+HANDOFF_TOP_VARIANT    := base
+HANDOFF_TOP_RUN        := release 1.2's routed top
+HANDOFF_TOP_GDS_WRITER := the flow's finish stage of release 1.2 (make r12-final)
+HANDOFF_TOP_PIN_SOURCE := release 1.2's 6_final.def (every pin placed as in release 1.0)
 else
-$(error HANDOFF_RELEASE must be 1.0 or 1.1, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE must be 1.0, 1.1 or 1.2, not $(HANDOFF_RELEASE))
 endif
 
 HANDOFF_WORK   := $(CURDIR)/$(BUILD)/handoff-work-$(HANDOFF_RELEASE)

@@ -67,6 +67,47 @@ foreach inst [$block getInsts] {
         moved to the root." [$inst getName] $count [expr {$late / $count - $mean}]]
 }
 
+# East branches to the root where their stations come too late for the lanes
+# A lane's outputs reach its east station 0.79 ns after the lane's pin at the fast corner at the
+# earliest (the view's clock-to-output), and the station must be clocked 0.15 ns before that for
+# hold with its margin. A branch whose data registers come later than 0.64 ns after their lane's
+# pin at the fast corner starts at the trunk's root instead.
+foreach index {0 1 2 3} {
+    set first [$block findInst clk_east_branch${index}_1]
+    if {$first eq "NULL"} continue
+    set lane_pin [get_property [get_pins u_lane$index/clk] arrival_min_rise]
+    set total 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match clk_gate_tap${index}_* [$inst getName]]} continue
+        set input_driver [lindex [lmap iterm [[[$inst findITerm A] getNet] getITerms] {
+            expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]}}] 0]
+        if {![string match clk_east_branch* $input_driver]} continue
+        set gate [lindex [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
+        foreach pin [get_fanout -from [get_pins [$gate getName]/GCLK] -endpoints_only] {
+            set total [expr {$total + [get_property $pin arrival_min_rise]}]
+            incr count
+        }
+    }
+    if {$count == 0} continue
+    set after [expr {$total / $count - $lane_pin}]
+    if {$after <= 0.64} {
+        utl::info FLW 977 [format "Clock ahead: east station %d clocked %.3f ns after its lane's pin at the fast corner." $index $after]
+        continue
+    }
+    set input [$first findITerm A]
+    set net [$input getNet]
+    set held [list [$first isDoNotTouch] [$net isDoNotTouch] [$root_net isDoNotTouch]]
+    foreach object [list $first $net $root_net] { $object setDoNotTouch 0 }
+    $input disconnect
+    $input connect $root_net
+    foreach object [list $first $net $root_net] flag $held { $object setDoNotTouch $flag }
+    utl::info FLW 977 [format "Clock ahead: east station %d clocked %.3f ns after its lane's pin at the fast\
+        corner, its branch moved to the root." $index $after]
+}
+estimate_parasitics -placement
+
 # Fanout of the trunk after the moves
 foreach name {clk_trunk_root clk_trunk_upper clk_trunk_lower clk_lane_tap0 clk_lane_tap1 clk_lane_tap2 clk_lane_tap3} {
     set loads [llength [lmap iterm [[[[$block findInst $name] findITerm X] getNet] getITerms] {

@@ -4,6 +4,13 @@
 
 include $(PROJECT_DIR)/flow/cae_top/config.mk
 
+# Pins of release 1.0, from its placed top
+export RELEASE_PINS = $(PROJECT_DIR)/build/cae_top/flow/results/ihp-sg13g2/cae_top/base/3_2_place_iop.tcl
+export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins_r12.tcl
+
+# Placement
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place_r12.tcl
+
 # Clock tree
 # Smaller cells drive the sink clusters. The top's clusters span a few tens of microns in the
 # strips, so a size 2 or 4 keeps the clock pins under 0.18 ns at the slow corner for a fraction
@@ -11,7 +18,7 @@ include $(PROJECT_DIR)/flow/cae_top/config.mk
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
     -distance_between_buffers 450 -max_skew 0.15 -no_inverters \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_buffer {sg13g2_buf_2 sg13g2_buf_4} -max_slew 0.18 -no_tree_balance
+    -sink_clustering_buffer {sg13g2_buf_2 sg13g2_buf_4} -max_slew 0.18
 export POST_CTS_TCL = $(TOP_DIR)/post_cts_r12.tcl
 
 
