@@ -14,7 +14,7 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: r12-picture r12-own-checks hold-groups power-groups release-targets release-targets-fault r12-floorplan r12-place r12-cts r12-grt r12-route r12-final r12-views r12-flat-timing \
+.PHONY: early-r12 r12-picture r12-own-checks hold-groups power-groups release-targets release-targets-fault r12-floorplan r12-place r12-cts r12-grt r12-route r12-final r12-views r12-flat-timing \
         ci-eco eco-sources eco-difference eco-layout eco-final eco-views eco-flat-timing eco-own-checks eco-extra-rules eco-picture all ci ci-model ci-function synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views clock-report data-paths top-floorplan top-place top-cts top-grt top-route top-final top-picture top-clock-picture flat-timing lane-budgets signoff \
         check-floorplan check-faults ci-lane-place ci-lane-equiv early-lane early-top clean-lane
 
@@ -92,7 +92,7 @@ eco-difference: $(ECO_SRC)/rtl.applied $(ECO_LOGIC)
 # of the flow's checks, the early sign-off of both levels and the four-state check of the RTL,
 # then release 1.1's testbench, coverage, mutants, early sign-off and fault input
 ci: ci-model ci-function ci-lane-place ci-lane-equiv check-faults early-lane early-top four-state-rtl bench-fault-cut-beat prove-mutants \
-    ci-eco bench-fault-mask
+    ci-eco bench-fault-mask early-r12
 
 # Reference model: unit tests and the lookahead depth check over the accepted range
 ci-model:
@@ -501,6 +501,11 @@ ci-lane-equiv: $(LANE_RESULTS)/3_place.odb
 # Early sign-off of each level's constraints
 early-lane: $(LANE_RESULTS)/3_place.odb
 	signoff run signoff/cae_lane.toml --early $(LANE_RESULTS)/3_place.def --out $(BUILD)/signoff-early-cae_lane
+
+# Release 1.2 has release 1.1's RTL and testbench, so CI adds only the early sign-off of its
+# configuration on the patched top's netlist
+early-r12: $(ECO_SYNTH)/cae_top.v
+	signoff run signoff/cae_top_r12.toml --early $(ECO_SYNTH)/cae_top.v --out $(BUILD)/signoff-early-cae_top_r12
 
 early-top: $(TOP_SYNTH)/cae_top.v
 	signoff run signoff/cae_top.toml --early $(TOP_SYNTH)/cae_top.v --out $(BUILD)/signoff-early-cae_top

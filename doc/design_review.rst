@@ -149,3 +149,92 @@ later, by the testbench, and was reviewed the same way.
        completes over 1,000 cycles after its end, swapped and mapped, and
        ``+test=late_fill``, a fill 150 cycles after a missed swath's end.
        Both checks fail on the sequencer as it was before the fix.
+
+Release 1.2 clock structure
+---------------------------
+
+Release 1.2 clocks the top's registers on purpose against the lanes (the plan's
+"Release 1.2 clock structure"). That structure was reviewed the same way, by
+working cases through flat and top-level timing of a trial build at both
+corners and in both modes. The trial builds of run 013 came before the
+review, and its rows were fixed in the build of run 014.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - case
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - C1
+     - The post-route repair times the top's ports against flat timing's mean,
+       which it estimates. On a routed database it read the arrivals from the
+       placement's estimate and put the shift at 0.000 ns, while flat timing
+       measured the mean 0.043 ns after the top's own at the fast corner. The
+       lanes' insertion was taken as the middle of their view's range, 0.023 ns
+       short of where flat timing puts their registers.
+     - medium
+     - The shift is read on the global routes, and the lanes are taken at their
+       view's latest insertion, which flat timing's mean comes nearest. Run 014
+       reads 0.020 ns.
+     - ``make release-targets``: flat hold at the fast corner of at least
+       0.10 ns (+0.107 ns in run 014). The estimate is not compared with flat
+       timing's measured mean by any check.
+   * - C2
+     - At the slow corner flat timing's mean lies 0.126 ns after the top's own.
+       East taps 0 and 1 held their station controls 0.42 and 0.39 ns before
+       the top's mean, which is 0.55 and 0.51 ns before flat timing's, beyond
+       the 0.5 ns that the sign-off allows port registers at the top.
+     - medium
+     - The offsets step keeps each register within 0.35 ns before and
+       0.40 ns after the top's mean, so that flat timing's later mean still
+       leaves it inside 0.5 ns.
+     - The sign-off's clocks check at the top, on the top's own mean (port
+       skew in run 014). No check judges the window against flat timing's mean;
+       run 014 gives the measurement.
+   * - C3
+     - The offsets step reads each end's worst slack over both loaded corners,
+       but corrects port paths with the fast corner's mean for hold and the
+       slow corner's for setup. A port whose worst hold is at the slow corner
+       is then corrected by the wrong step, and its share of a tap's shift reads
+       near 0 (one output read -0.016 where its raw slack moved by -1).
+     - medium
+     - None. The correction stays per figure, not per corner. The step's choices
+       are made on these prices and can be off for such ports; the repairs that
+       follow time every corner.
+     - The sign-off's slack check at both corners and in both modes, and flat
+       timing (run 014). Listed as open.
+   * - C4
+     - The ring node gained hold cells: 129 on staging-to-commit paths and 76
+       on scan paths of ``ring_clk``, against 65 in release 1.1. The small leaf
+       cells serve ``ring_clk``'s tree too, and the offsets step sets only
+       ``clk``'s taps.
+     - low
+     - None. A build with release 1.0's leaf cells gave the ring 29 hold cells,
+       but the block 75.42 mW, over the power target, so the small leaf cells
+       stay.
+     - ``make hold-groups`` in the run records (run 014).
+   * - C5
+     - The offsets step ran two passes, and the second still changed taps, so
+       its result was no fixed point and depended on the order of the taps.
+     - low
+     - Passes repeat until one changes nothing, at most four, and the log
+       counts the taps each pass changed.
+     - The step's log (FLW-0973) in run 014: three passes, the last changing
+       none. Two builds from the same inputs gave the same decisions.
+   * - C6
+     - The "top's registers" counted the lanes' four clock pins, which put the
+       lanes' pins 0.5 to 1.3 ns from the mean into its average.
+     - low
+     - The lanes' pins are left out (2,547 registers of ``clk``).
+     - The figures of run 014.
+   * - C7
+     - The step that moves taps up the trunk claimed a fanout of 8 at most
+       without counting it; one more large clock gate in lane band 0 or 1 would
+       have given the upper trunk buffer 9 loads.
+     - low
+     - The pins of every trunk buffer are counted after the moves, and the
+       step stops with an error over 8.
+     - The electrical check of the sign-off (fanout), and the step's own stop.

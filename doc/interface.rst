@@ -341,7 +341,7 @@ address              name       access  content
 ``0x28``             LANE_ERR0  R/W1C   lane 0 flags in bits 3:0, lane 1 in bits 7:4
 ``0x29``             LANE_ERR1  R/W1C   lane 2 flags in bits 3:0, lane 3 in bits 7:4
 ``0x2A``             ID         R       ``0xCA``
-``0x2B``             REV        R       ``0x11``, the release (1.1); from release 1.1
+``0x2B``             REV        R       ``0x11``, the register map's revision; from release 1.1
 ``0x2C``             LANE_MASK  RW      bit k masks lane k's flags (bits 3:0); bits 7:4 read 0; from release 1.1
 ==================== ========== ======= ===========================================================
 
@@ -382,6 +382,10 @@ levels sampled at that edge itself still meet the old mask. So when bit k
 returns to 0 while lane k's level is still 1, the flag is set again at the
 next ring edge, one cycle after the write. Bits 7:4 of a write are dropped,
 and a write to REV changes nothing.
+
+REV gives the revision of the register map, not of the layout. Release 1.2
+keeps release 1.1's map and reads ``0x11``, and the value changes only with a
+release that changes what this section specifies.
 
 Write spine and sequencer (lane ports)
 --------------------------------------

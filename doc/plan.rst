@@ -833,6 +833,129 @@ neighbouring wires when it routes them: the frozen check counts every net
 whose wires changed, and the ECO's own nets are about an eighth of them (run
 011).
 
+Release 1.2 clock structure
+---------------------------
+
+Release 1.2 has release 1.1's function and release 1.0's floorplan, grid,
+pins and trunk, laid out again from the patched RTL
+(flow/cae_top/config_r12.mk). Every pin is fixed where release 1.0's placed
+top has it (pins_r12.tcl), so the chip sees the same outline and pin order.
+What changes is where the top's registers sit in time against the lanes, and
+how hold is repaired. Release 1.0's scripts are untouched and still rebuild
+its top.
+
+Where release 1.1's hold cells were
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make hold-groups`` puts each hold cell of a routed top in the group of the
+port or pin beyond it. Release 1.1's 2,142 cells (run 011) were 722 from the
+lanes to the east stations, 718 from the east stations to the ``pix_out_*``
+pins, 391 from the ``pix_in_*`` pins to the west stations, and 311 on the
+fetch port, scan paths, the ring node and other logic (run 013).
+
+Two causes account for nearly all of them. First, the taps were balanced to
+the lanes, so each station met hold on one side by a few tens of ps at best.
+The west stations sat 0.05 to 0.09 ns after the mean arrival that the input
+budgets count from, east stations 2 and 3 0.05 to 0.10 ns before it, and hold
+repair then gave every bit of those stations a cell. Second, the hold repair
+pads ends that meet its margin only narrowly: on a trial build it found 321
+ends under the margin of 0.1 ns and inserted 1,931 cells with the padding,
+against 290 without it (run 013).
+
+Clock arrival by design
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes keep their pins on their trunk taps, with no delay chain (release
+1.0 put five ``sg13g2_buf_8`` there, 0.536 ns at the slow corner). The top's
+registers are moved against them in two steps.
+
+After the clock trees are built, flow/cae_top/clock_ahead.tcl moves the east
+branches and the taps of the clock gates one trunk level up, from the output
+of their lane tap to its input. One ``sg13g2_buf_16`` of the trunk is about
+0.09 ns at the fast corner and 0.27 ns at the slow one. A lane's outputs come
+0.79 ns after its pin at the fast corner at the earliest (its timing view),
+and an east station must be clocked 0.15 ns before that for hold with the
+repair's margin, so at most 0.64 ns after its lane's pin. The stations sit
+at the end of a 2 mm branch (four repeaters, the gate tap, the gate and four
+tree levels), and a branch whose stations still come later than that moves
+to the trunk's root. In run 014 that was the branches of lanes 0 to 2 (0.67
+to 0.74 ns), and lane 3's stayed (0.59 ns). A gated tree that comes more than
+0.3 ns after the top's mean at the slow corner also moves to the root: the
+sequencer's configuration copy is 248 registers along a millimetre of the
+north strip, and its tree is ten levels deep (1.6 ns). The west strip taps
+stay on the lane taps, because the hops and station controls on them launch
+into the lanes. The step counts every trunk buffer's pins afterwards and
+stops over the fanout limit of 8 (run 014: the root drives 6 pins, the two
+pair buffers 5 each and each lane tap 3).
+
+After global routing, flow/cae_top/clock_offsets.tcl delays each strip tap by
+whole ``sg13g2_buf_4`` cells placed behind it (0.05 to 0.06 ns fast, 0.14 to
+0.15 ns slow each), or takes such cells away, on the global routes' wires.
+The placement's estimate put the trunk and the east branches up to 0.3 ns
+apart from their global routes at the slow corner (run 013), which is more
+than the windows that the stations have. For each tap the step times every
+end that the tap's clock moves, once as it stands and once with one buffer
+more, so that each end's share of the shift is measured (-1 where the tap
+captures, +1 where it launches). It then chooses the number of buffers that
+leaves the fewest ends under the hold margin, with these prices:
+
+* a delay buffer counts as ten hold cells, since it switches with the clock,
+* an end that would fall under 0.5 ns of setup slack at the slow corner
+  counts as 1,000,
+* every 10 ps by which a register of the tap would leave a window from
+  0.35 ns before to 0.40 ns after the top's mean arrival counts as 100 hold
+  cells. The sign-off allows 0.5 ns either side (3% of the period or 500 ps,
+  with macros). The window keeps 0.1 ns for the change from global routes to
+  extraction, and 0.15 ns on the early side, where flat timing's mean, which
+  the lanes move later, leaves less room.
+
+Port paths are timed against the mean arrival, which the taps move as they
+move, so the step keeps the constraints' reference register and corrects
+each port path by the distance from that register to the mean as it stands;
+the constraints pick their reference anew once the step is done. Passes over
+the taps repeat until one changes nothing, four at most (three in run 014).
+
+Hold repair and its margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is repaired once the taps are set, on the global routes, with the
+flow's margin of 0.1 ns and only at ends that miss it. After detailed
+routing, flow/cae_top/post_route_r12.tcl repairs once more on the extracted
+wires, with a margin of 0.12 ns: flat timing's aim of 0.10 ns, plus the
+0.02 ns by which the hop-to-lane paths came out of routing worse than their
+global routes. Flat timing counts the port budgets from the mean of the
+registers of both levels, and the lanes hold 10,384 of the 12,931. For this
+repair the ports of ``clk`` are timed as flat timing reads them, later by the
+lanes' share of the distance between the lanes' registers and the top's own
+mean (lane_arrival.tcl, from each lane's pin and its view's latest
+insertion).
+
+Tree cells and the core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees below the taps drive their sink clusters with ``sg13g2_buf_2`` or
+``sg13g2_buf_4`` in place of the lane's sizes 8 and 16, with the same limit of
+0.18 ns on register clock pins at the slow corner. A cluster of the top spans
+a few tens of microns in a strip. A trial with release 1.0's sizes drew
+1.2 mW more (run 013).
+
+The synchronized core reset reaches the top's registers and the lanes'
+``rst_n``. Repair buffered it for slew as a chain over 20 buffers deep, whose
+recovery check at the far hops kept 0.48 ns of slack at the slow corner, so
+flow/cae_top/reset_tree.tcl replaces that chain by a tree, as
+scan_enable_tree.tcl does for ``scan_en`` (run 013).
+
+Routing room in the strips
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make strip-route-use`` reads the global router's guides and gives, for each
+layer of each strip, the share of the capacity that the router had (after its
+layer adjustments) that the guides use. The west strip is 60 um wide and
+2.3 mm tall, and carries the write spine, the ring, the scan chains and the
+status levels along its whole height beside the station and hop registers.
+Its Metal2 and Metal4 were at 99.6% and 92.8% in release 1.0, and are at the
+figures of run 014 in release 1.2. The east strip's layers are under 50%.
+
 Figures and their sources
 -------------------------
 
