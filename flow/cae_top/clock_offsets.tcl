@@ -21,6 +21,7 @@ set ::buffer_price 10
 set ::most_buffers 8
 set ::window_early 0.35
 set ::window_late 0.40
+set ::mean_cap 1.93
 set ::derate_early 0.95
 set ::derate_late 1.05
 
@@ -200,7 +201,9 @@ proc undelay_tap {tap} {
 # registers pushed out of the window around the mean arrival that ports allow (each 10 ps out
 # weighs as much as 100 hold cells). The sign-off allows 0.5 ns either side. The window keeps
 # 0.1 ns of that for the change from global routes to extraction, and 0.15 ns on the early side,
-# where flat timing's mean, which the lanes move later, leaves less room.
+# where flat timing's mean, which the lanes move later, leaves less room. The top's mean arrival
+# at the slow corner is held to 1.93 ns, 0.07 ns under release 1.2's aim of 2 ns, at the same
+# price for each 10 ps over it.
 proc price {shares base shift_fast shift_slow buffers window} {
     set cost [expr {$::buffer_price * $buffers}]
     dict for {name share} $shares {
@@ -208,8 +211,8 @@ proc price {shares base shift_fast shift_slow buffers window} {
         if {$hold + $hold_share * $shift_fast < $::hold_margin} { incr cost }
         if {$setup >= $::setup_floor && $setup + $setup_share * $shift_slow < $::setup_floor} { incr cost 1000 }
     }
-    lassign $window earliest_fast latest_fast earliest_slow latest_slow weight
-    set out 0.0
+    lassign $window earliest_fast latest_fast earliest_slow latest_slow weight mean_slow
+    set out [expr {max(0.0, ($mean_slow + $weight * $shift_slow) / $::derate_late - $::mean_cap)}]
     foreach {earliest latest shift scale} [list $earliest_fast $latest_fast $shift_fast $::derate_early \
         $earliest_slow $latest_slow $shift_slow $::derate_late] {
         set moved [expr {$shift * (1.0 - $weight)}]
@@ -239,7 +242,7 @@ foreach entry $taps {
     lassign [core_mean] mean_fast mean_slow
     set window [list [expr {$earliest - $mean_fast}] [expr {$early - $mean_fast + ($early - $earliest)}] \
         [expr {$late - $mean_slow - ($latest - $late)}] [expr {$latest - $mean_slow}] \
-        [expr {double($count) / [llength $::core_registers]}]]
+        [expr {double($count) / [llength $::core_registers]}] $mean_slow]
 
     # Trial: one delay buffer more, then each one less that the tap has
     delay_tap $tap
