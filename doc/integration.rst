@@ -18,8 +18,10 @@ Releases
 release          commit     what it is
 ================ ========== ===========================================================
 1.0              0e7405d    the block as first signed off (runs 009 and 010)
-1.1              see README release 1.0's routed top with an ECO in the ring node: the
+1.1              0d6a955    release 1.0's routed top with an ECO in the ring node: the
                             registers REV (0x2B) and LANE_MASK (0x2C)
+1.2              see README release 1.1's function with the top laid out again: fewer hold
+                            cells, less power and area, a shorter clock insertion
 ================ ========== ===========================================================
 
 Release 1.1 changes the register map and nothing else. REV reads 0x11, and
@@ -63,6 +65,18 @@ for signals and TopMetal2 for power, so chip nets go around it. The exact pin
 positions and the order for each neighbour are hand-off views (see
 `Hand-off views`_).
 
+Release 1.2 keeps release 1.1's function, register map (REV still reads
+0x11) and release 1.0's lane, outline, pins, pin orders, supply straps and
+constraints. Its top is laid out again, with the top's registers clocked on
+purpose against the lanes ("Contagem-CAE design plan", section "Release 1.2
+clock structure"), so the chip must take every view of the top from release
+1.2's hand-off: GDS, abstract, Liberty per corner, netlists, SPEF and plain
+SDC. What the chip sees change is the clock: the mean arrival of ``clk`` at
+the top's registers, which the port budgets count from, is 0.5 ns earlier at
+the slow corner, and that of ``ring_clk`` later (table below). The block's
+Liberty views carry both, and the chip's clock tree must be balanced to them
+again. The lane's views are release 1.0's.
+
 Clocks and resets
 -----------------
 
@@ -72,17 +86,22 @@ relation between them. In scan shift both run at 25 MHz with ``test_mode`` and
 output 4.2 ns, 3.8 ns each way on the fetch port and 12.5 ns on the ring)
 count from the mean arrival of the clock at its registers, so the chip's
 clock must be balanced to the block's insertion delay. The sign-off command
-measured these mean arrivals at the top level of the block (run 009):
+measured these mean arrivals at the top level of the block (release 1.0 in
+run 009, release 1.2 in run 014):
 
-============== ============ ============ ============
-clock          slow corner  typical      fast corner
-============== ============ ============ ============
-``clk``        2.39 ns      1.54 ns      1.06 ns
-``ring_clk``   2.36 ns      1.51 ns      1.04 ns
-============== ============ ============ ============
+============== ========= ============ ============ ============
+clock          release   slow corner  typical      fast corner
+============== ========= ============ ============ ============
+``clk``        1.0, 1.1  2.39 ns      1.54 ns      1.06 ns
+``ring_clk``   1.0, 1.1  2.36 ns      1.51 ns      1.04 ns
+``clk``        1.2       1.91 ns      1.23 ns      0.85 ns
+``ring_clk``   1.2       3.02 ns      1.87 ns      1.23 ns
+============== ========= ============ ============ ============
 
-The registers of ``clk`` lie within 0.49 ns of each other (the sign-off's
-skew figure, run 009). Inside the block the clock runs from the pin through a
+The registers of ``clk`` lie within 0.49 ns of each other in release 1.0 and
+0.79 ns in release 1.2, where the top's registers are clocked apart on
+purpose (the sign-off's skew figure); every register on a port path stays
+within 0.42 ns of the mean, against the 0.5 ns that the sign-off allows. Inside the block the clock runs from the pin through a
 trunk of equal buffers to each lane and to taps in the strips around the
 lanes ("Contagem-CAE design plan", section "Clock tree"), so the chip sees
 one clock pin with one insertion delay at each corner. The hand-off's Liberty
@@ -236,16 +255,18 @@ are, without looking at their sources. The target fails when a view is missing,
 empty or older than the routed database it comes from, and ``make
 check-handoff-fault`` shows it failing on a missing abstract.
 
-Each release is gathered on its own. ``make handoff`` gathers release 1.1
-into build/handoff/, and ``make handoff HANDOFF_RELEASE=1.0`` gathers release
-1.0 into build/handoff-1.0/, each through a work folder of its own
-(build/handoff-work-1.1/ and build/handoff-work-1.0/). For release 1.1 every
-view that depends on the top (GDS, abstract, Liberty, netlists, SPEF, plain
-SDC, flat timing, lane budgets and pin orders) is written from the ECO'd top
-in build/eco/flow/results/ihp-sg13g2/cae_top/eco/, so on a clean checkout the
-ECO is run first. The lane's views are release 1.0's, because the ECO leaves
-the lane as it is. The ECO keeps every pin where it was, so release 1.1's pin
-orders are read from the ECO's DEF and match release 1.0's. MANIFEST.txt names
+Each release is gathered on its own. ``make handoff`` gathers release 1.2
+into build/handoff/, and ``make handoff HANDOFF_RELEASE=1.1`` or ``1.0``
+gathers release 1.1 or 1.0 into build/handoff-1.1/ or build/handoff-1.0/,
+each through a work folder of its own (build/handoff-work-1.2/ and so on).
+For release 1.2 every view that depends on the top (GDS, abstract, Liberty,
+netlists, SPEF, plain SDC, flat timing, lane budgets and pin orders) is
+written from release 1.2's routed top in
+build/r12/flow/results/ihp-sg13g2/cae_top/base/, and for release 1.1 from the
+ECO'd top in build/eco/flow/results/ihp-sg13g2/cae_top/eco/, so on a clean
+checkout that top is built first. The lane's views are release 1.0's in every
+release. Releases 1.1 and 1.2 keep every pin where release 1.0 has it, so
+their pin orders match release 1.0's. MANIFEST.txt names
 the release in its title. Under ``make -n handoff`` a layout stage is listed
 only when its sources have changed.
 
@@ -325,8 +346,25 @@ release run 010 from a clean checkout of 0e7405d, with ``--release``. Release
 release run 012. Against release 1.0 its setup slack at the slow corner is
 0.036 ns less (+0.896 ns) and its hold slack at the fast corner 0.004 ns less
 (+0.059 ns), flat timing gives +0.822 ns of setup and +0.091 ns of hold, and
-the kit's extra DRC rules found nothing on its GDS. What is open in both
-releases:
+the kit's extra DRC rules found nothing on its GDS.
+
+Release 1.2's top passed it in run 014 with its own configuration, whose
+``[frozen]`` table holds its pins, their order and the outline to release
+1.0's, and whose goals hold its area, power and insertion. Against release
+1.1 its setup slack at the slow corner is +0.925 ns (the shift mode's) and
+its hold slack at the fast corner +0.090 ns, and flat timing gives +0.910 ns
+of setup and +0.107 ns of hold. What is open in release 1.2:
+
+- The west strip's global-route use is 96.5% on Metal2 and 92.1% on Metal4 of
+  the router's adjusted capacity, over the 90% aimed at, so an ECO there
+  has little room; the east strip is under half full (run 014).
+- The top's side of the lane port ``seq_idle`` takes 2.30 ns, against the
+  lane's budget of 1.8 ns. Flat timing meets the path. A chip team that
+  lays the lane out again must take 2.3 ns as that port's budget.
+- The kit's extra DRC rules and the stricter antenna deck were not run on
+  release 1.2's GDS.
+
+What is open in releases 1.0 and 1.1:
 
 - Flat hold at the fast corner is +0.090 ns, short of the 0.10 ns aimed
   at. Its worst paths run from the east stations to ``pix_out_*``, against

@@ -22,13 +22,16 @@ run   RTL       level     stage reached         WNS       TNS      hold         
 010   3bd96a4   both      release, PASS         as 009    0.000    as 009        0          0         as 009, 0e7405d from a clean clone
 011   1.1       cae_top   ECO, SIGNOFF PASS     +0.896    0.000    +0.059        0          0         88.7% (b), 74 cells added, none moved
 012   1.1       both      release, PASS         as 011    0.000    as 011        0          0         as 009 and 011, 0d6a955 from a clean clone
+013   1.1       cae_top   trials, global route  n/a       n/a      n/a           0          n/a       release 1.2's trials; 267 to 2,185 hold cells
+014   1.1       cae_top   SIGNOFF PASS          +0.925    0.000    +0.090        0          0         88.1% (b), 11,734 placed, release 1.2
 ===== ========= ========= ===================== ========= ======== ============= ========== ========= ===========================
 
 (a) Before the clock tree and hold repair. The misses are into the SRAMs'
 ``A_DIN`` pins, which hold repair after the tree takes care of.
 (b) With the lanes counted as macros.
 Run 011 is release 1.0's routed top with the ECO of release 1.1 (RTL 3bd96a4
-and eco/rtl.patch); the lane is release 1.0's.
+and eco/rtl.patch); the lane is release 1.0's. Runs 013 and 014 lay the same
+RTL out again as release 1.2, on release 1.0's floorplan, pins and lane.
 
 Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
 `003, trial placement of the lane <003-lane-placement.rst>`_,
@@ -39,4 +42,6 @@ Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
 `008 and 009, the clock trunk and sign-off <008-clock-trunk.rst>`_,
 `010, release 1.0 <010-release.rst>`_,
 `011, the ECO of release 1.1 <011-eco.rst>`_,
-`012, release 1.1 <012-release.rst>`_.
+`012, release 1.1 <012-release.rst>`_,
+`013, release 1.1's hold cells and power by group, and release 1.2's trials <013-r12-trials.rst>`_,
+`014, release 1.2's top signed off <014-r12-signoff.rst>`_.

@@ -48,3 +48,20 @@ cae_top_eco,setup_slack_ns,0.895821
 cae_top_eco,synth_cells,4444
 cae_top_eco,timed_endpoints,21647
 cae_top_eco,wire_length_um,1.2068e+06
+cae_top_r12,bench_latency_cycles,6
+cae_top_r12,bench_latency_spread_cycles,0
+cae_top_r12,bench_pixels_per_cycle,32
+cae_top_r12,cell_area_um2,279465
+cae_top_r12,core_area_um2,4.73513e+06
+cae_top_r12,die_area_um2,4.73798e+06
+cae_top_r12,excepted_endpoints,4070
+cae_top_r12,exceptions,15
+cae_top_r12,hold_slack_ns,0.089949
+cae_top_r12,latency_drift_cycles,0
+cae_top_r12,max_delays_ns,8.47
+cae_top_r12,period_ns,8.47
+cae_top_r12,power_mw,74.2367
+cae_top_r12,setup_slack_ns,0.925359
+cae_top_r12,synth_cells,4444
+cae_top_r12,timed_endpoints,21647
+cae_top_r12,wire_length_um,1.20937e+06
