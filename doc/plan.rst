@@ -472,8 +472,10 @@ area, so over the row only Metal5 is free.
 Top
 ~~~
 
-The top is 1,927.2 x 2,458.48 um. The lanes stand in one column, north to
-south, all R0, with 30.24 um channels between them (run 005).
+The top is 1,927.2 x 2,458.48 um, and every release has this floorplan and
+these pins (release 1.2 fixes each pin where release 1.0's placed top has it).
+The lanes stand in one column, north to south, all R0, with 30.24 um channels
+between them (run 005).
 
 ============= ============= ========================================================================
 part          size (um)     contents
@@ -589,6 +591,11 @@ and 2. Every lane has its own tree below its clock pin, and the top has a
 trunk that reaches the four lane pins alike and strip taps that feed the top's
 registers. ``ring_clk`` enters on the south edge and serves the ring node
 alone, through a tree that the clock-tree step builds.
+
+This section describes releases 1.0 and 1.1. Release 1.2 keeps the lane tree
+and the trunk, takes the lanes' delay chain out and clocks the top's registers
+on purpose against the lanes, as the section `Release 1.2 clock structure`_
+derives.
 
 Lane tree
 ~~~~~~~~~
@@ -981,4 +988,11 @@ east strip density                  about half                arithmetic (estima
 IR drop and strap sizing            0.275% + 0.063%           sign-off, run 009, against 1.5% + 1.5%
 release 1.1 ECO                     74 cells added, 0 moved   run 011; logic difference 51 cells
                                                               (``make eco-difference``)
+release 1.1's hold cells and power  see `Release 1.2 clock    ``make hold-groups`` and ``make power-groups``,
+by group                            structure`_               run 013
+release 1.2 top timing              +0.925 ns, +0.090 ns      sign-off, run 014
+release 1.2 flat timing             +0.910 ns, +0.107 ns      ``make r12-flat-timing``, run 014
+release 1.2 hold cells, power,      471, 74.24 mW, 1.91 ns    ``make hold-groups`` and the sign-off, run 014
+insertion
+release 1.2 strip routing use       west Metal2 96.5%         ``make strip-route-use``, run 014
 =================================== ========================= ==================================================
