@@ -191,9 +191,12 @@ review, and its rows were fixed in the build of run 014.
      - The offsets step keeps each register within 0.35 ns before and
        0.40 ns after the top's mean, so that flat timing's later mean still
        leaves it inside 0.5 ns.
-     - The sign-off's clocks check at the top, on the top's own mean (port
-       skew in run 014). No check judges the window against flat timing's mean;
-       run 014 gives the measurement.
+     - The sign-off's clocks check at the top, on the top's own mean (0.42 ns
+       in run 014). No check judges the window against flat timing's mean, and
+       it is still missed there: in run 014 flat timing's mean at the slow
+       corner is 0.164 ns after the top's own, and west station 1's data
+       registers sit 0.550 ns before it (0.39 ns before the top's). Listed as
+       open.
    * - C3
      - The offsets step reads each end's worst slack over both loaded corners,
        but corrects port paths with the fast corner's mean for hold and the
