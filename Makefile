@@ -14,7 +14,7 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: early-r12 r12-picture r12-own-checks hold-groups power-groups release-targets release-targets-fault r12-floorplan r12-place r12-cts r12-grt r12-route r12-final r12-views r12-flat-timing \
+.PHONY: r12-extra-rules early-r12 r12-picture r12-own-checks hold-groups power-groups release-targets release-targets-fault r12-floorplan r12-place r12-cts r12-grt r12-route r12-final r12-views r12-flat-timing \
         ci-eco eco-sources eco-difference eco-layout eco-final eco-views eco-flat-timing eco-own-checks eco-extra-rules eco-picture all ci ci-model ci-function synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views clock-report data-paths top-floorplan top-place top-cts top-grt top-route top-final top-picture top-clock-picture flat-timing lane-budgets signoff \
         check-floorplan check-faults ci-lane-place ci-lane-equiv early-lane early-top clean-lane
 
@@ -551,5 +551,9 @@ eco-picture: $(ECO_RESULTS)/6_final.gds
 # The kit's extra DRC rules on the ECO'd top, once, in a run of its own
 eco-extra-rules: $(ECO_RESULTS)/6_final.gds $(ECO_SRC)/applied
 	signoff run signoff/cae_top_eco_extra_rules.toml --only drc --out $(BUILD)/signoff-eco-extra-rules
+
+# The kit's extra DRC rules on release 1.2's top, once, in a run of its own
+r12-extra-rules: $(R12_RESULTS)/6_final.gds $(ECO_SRC)/applied
+	signoff run signoff/cae_top_r12_extra_rules.toml --only drc --out $(BUILD)/signoff-r12-extra-rules
 
 include scripts/handoff.mk

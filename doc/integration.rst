@@ -20,7 +20,7 @@ release          commit     what it is
 1.0              0e7405d    the block as first signed off (runs 009 and 010)
 1.1              0d6a955    release 1.0's routed top with an ECO in the ring node: the
                             registers REV (0x2B) and LANE_MASK (0x2C)
-1.2              see README release 1.1's function with the top laid out again: fewer hold
+1.2              e157957    release 1.1's function with the top laid out again: fewer hold
                             cells, less power and area, a shorter clock insertion
 ================ ========== ===========================================================
 
@@ -361,8 +361,9 @@ of setup and +0.107 ns of hold. What is open in release 1.2:
 - The top's side of the lane port ``seq_idle`` takes 2.30 ns, against the
   lane's budget of 1.8 ns. Flat timing meets the path. A chip team that
   lays the lane out again must take 2.3 ns as that port's budget.
-- The kit's extra DRC rules and the stricter antenna deck were not run on
-  release 1.2's GDS.
+- The stricter antenna deck was not run on release 1.2's GDS. The kit's
+  extra DRC rules found nothing on it in a run of their own (``make
+  r12-extra-rules``).
 
 What is open in releases 1.0 and 1.1:
 

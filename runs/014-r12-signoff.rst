@@ -135,7 +135,9 @@ hold covers these paths too (+0.107 ns).
 Not run
 -------
 
-The kit's extra DRC rules, which the sign-off leaves out at this size, were
-not run on release 1.2's GDS, and neither was the stricter antenna deck.
-Density was not checked ("density was not checked"), since fill is left to
-chip finishing.
+The stricter antenna deck was not run on release 1.2's GDS. Density was not
+checked ("density was not checked"), since fill is left to chip finishing.
+The kit's extra DRC rules, which the sign-off leaves out at this size, ran
+afterwards on this layout in a run of their own (``make r12-extra-rules``):
+"PASS drc 3 of 3 items passed, 518 s", with the lanes taken as blocks that
+passed their own run.

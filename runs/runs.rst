@@ -24,6 +24,7 @@ run   RTL       level     stage reached         WNS       TNS      hold         
 012   1.1       both      release, PASS         as 011    0.000    as 011        0          0         as 009 and 011, 0d6a955 from a clean clone
 013   1.1       cae_top   trials, global route  n/a       n/a      n/a           0          n/a       release 1.2's trials; 267 to 2,185 hold cells
 014   1.1       cae_top   SIGNOFF PASS          +0.925    0.000    +0.090        0          0         88.1% (b), 11,734 placed, release 1.2
+015   1.2       both      release, PASS         as 014    0.000    as 014        0          0         as 009 and 014, e157957 from a clean clone
 ===== ========= ========= ===================== ========= ======== ============= ========== ========= ===========================
 
 (a) Before the clock tree and hold repair. The misses are into the SRAMs'
@@ -44,4 +45,5 @@ Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
 `011, the ECO of release 1.1 <011-eco.rst>`_,
 `012, release 1.1 <012-release.rst>`_,
 `013, release 1.1's hold cells and power by group, and release 1.2's trials <013-r12-trials.rst>`_,
-`014, release 1.2's top signed off <014-r12-signoff.rst>`_.
+`014, release 1.2's top signed off <014-r12-signoff.rst>`_,
+`015, release 1.2 <015-release.rst>`_.
