@@ -361,9 +361,9 @@ of setup and +0.107 ns of hold. What is open in release 1.2:
 - The top's side of the lane port ``seq_idle`` takes 2.30 ns, against the
   lane's budget of 1.8 ns. Flat timing meets the path. A chip team that
   lays the lane out again must take 2.3 ns as that port's budget.
-- The stricter antenna deck was not run on release 1.2's GDS. The kit's
-  extra DRC rules found nothing on it in a run of their own (``make
-  r12-extra-rules``).
+- The kit's extra DRC rules found nothing on release 1.2's top GDS in a run
+  of their own (``make r12-extra-rules``), and the stricter antenna deck for
+  partitions, run by hand in KLayout outside make, found no violation on it.
 
 What is open in releases 1.0 and 1.1:
 

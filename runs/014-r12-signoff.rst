@@ -135,8 +135,11 @@ hold covers these paths too (+0.107 ns).
 Not run
 -------
 
-The stricter antenna deck was not run on release 1.2's GDS. Density was not
-checked ("density was not checked"), since fill is left to chip finishing.
+Density was not checked ("density was not checked"), since fill is left to
+chip finishing. The stricter antenna deck for partitions (the kit's antenna
+deck with a diode counted only where one of over 0.16 um2 is on the net
+itself), run by hand in KLayout on this layout's GDS outside make, found no
+violation in 371 s.
 The kit's extra DRC rules, which the sign-off leaves out at this size, ran
 afterwards on this layout in a run of their own (``make r12-extra-rules``):
 "PASS drc 3 of 3 items passed, 518 s", with the lanes taken as blocks that
