@@ -1,7 +1,13 @@
 # cae_top, functional mode
 
+# Core period of the speed grade: 8.47 ns, or CORE_PERIOD where it is set (7.14 ns for 140 MHz)
+set core_period 8.47
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
+
 # Core clock
-create_clock -name clk -period 8.47 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 
 # Register ring clock, asynchronous to clk
 create_clock -name ring_clk -period 25 [get_ports ring_clk]
@@ -70,14 +76,14 @@ set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[11]}]
 # Asynchronous resets
 # Each reset is asserted asynchronously and released through a two-flop synchronizer of its own
 # clock, so the pin is bounded to one core period and has no hold check.
-set_max_delay 8.47 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Ring and core crossings
 # Every path between the clocks ends on a two-flop synchronizer or on hold and snapshot registers
 # that load only while their synchronized handshake is idle. Each is bounded to one core period,
 # and hold between asynchronous clocks has no meaning.
-set_max_delay 8.47 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 8.47 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,5 +1,11 @@
 # cae_top, scan shift mode
 
+# Core period of the speed grade: 8.47 ns, or CORE_PERIOD where it is set (7.14 ns for 140 MHz)
+set core_period 8.47
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
+
 # Both clocks at the tester's rate, still asynchronous to each other
 create_clock -name clk -period 40 [get_ports clk]
 create_clock -name ring_clk -period 40 [get_ports ring_clk]
@@ -46,13 +52,13 @@ set_output_delay {*}$ring -min 0.0 $ring_outputs
 # Asynchronous resets
 # With test_mode at 1 each reset pin reaches its flops past the synchronizer, so the pin is
 # bounded to one core period and has no hold check.
-set_max_delay 8.47 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Ring and core crossings
 # The tester's two clocks keep no phase, and every crossing is synchronized or handshake-qualified
 # as in functional mode: bounded to one core period, with no hold check.
-set_max_delay 8.47 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 8.47 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

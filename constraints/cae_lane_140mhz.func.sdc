@@ -1,0 +1,64 @@
+# cae_lane, functional mode, 140 MHz grade
+
+# Core clock
+create_clock -name clk -period 7.14 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Test ports
+# Functional mode keeps the clock gates under their enables. scan_en stays free, so that the scan
+# paths are timed (and hold-repaired) at the core period.
+set_case_analysis 0 [get_ports test_mode]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port budgets
+# Every port but clock, reset and test is registered on both sides. Each budget is the top's side
+# of the port, the larger of two flat timing runs of the routed top at the slow corner, plus
+# 0.25 ns and rounded up to a tenth, counted from the mean clock arrival at the lane's registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set_input_delay {*}$outside -max 2.8 [get_ports {pix_in_*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {pix_in_*}]
+
+set_input_delay {*}$outside -max 2.2 [get_ports {wr_*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {wr_*}]
+
+set_input_delay {*}$outside -max 2.2 [get_ports {seq_swap seq_clear}]
+set_input_delay {*}$outside -min 0.0 [get_ports {seq_swap seq_clear}]
+
+set_output_delay {*}$outside -max 2.2 [get_ports {pix_out_*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {pix_out_*}]
+
+set_output_delay {*}$outside -max 1.8 [get_ports {seq_idle}]
+set_output_delay {*}$outside -min 0.0 [get_ports {seq_idle}]
+
+set_output_delay {*}$outside -max 1.4 [get_ports {seq_full*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {seq_full*}]
+
+set_output_delay {*}$outside -max 1.2 [get_ports {seq_error*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {seq_error*}]
+
+# Reset and scan
+# rst_n comes from the top's reset synchronizer, whose tree reaches all four lanes, and is timed
+# here as a synchronous input. The scan ports run to the top's south edge.
+set_input_delay {*}$outside -max 5.4 [get_ports {rst_n}]
+set_input_delay {*}$outside -min 0.0 [get_ports {rst_n}]
+
+set_input_delay {*}$outside -max 4.9 [get_ports {scan_en}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en}]
+
+set_input_delay {*}$outside -max 4.7 [get_ports {scan_in*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in*}]
+
+set_output_delay {*}$outside -max 5.1 [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out*}]

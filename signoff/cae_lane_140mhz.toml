@@ -1,0 +1,119 @@
+# Sign-off of the lane partition, 140 MHz grade (release 1.3)
+include = ["signoff/cae_lane_140mhz.limits.toml"]
+design = "designs/cae_lane_140mhz.json"
+
+[vars]
+lane = "build/r13/lane/flow/results/ihp-sg13g2/cae_lane/base"
+
+[files]
+synth = "build/r13/lane/synth/cae_lane.v"
+def = "$lane/6_final.def"
+gds = "$lane/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cae_lane_140mhz.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cae_lane.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+# Port budgets: the top's side of each lane port, from the mean clock arrival, as flat timing of
+# the routed top measured it (make lane-budgets), the larger of two runs plus 0.25 ns
+[[timing.port]]
+name = "pix_in_*"
+modes = ["func"]
+input_ns = [0.0, 2.8]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "wr_*"
+modes = ["func"]
+input_ns = [0.0, 2.2]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "seq_swap"
+modes = ["func"]
+input_ns = [0.0, 2.2]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "seq_clear"
+modes = ["func"]
+input_ns = [0.0, 2.2]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 5.4]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 4.9]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.7]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "pix_out_*"
+modes = ["func"]
+output_ns = [0.0, 2.2]
+load_ff = 20
+
+[[timing.port]]
+name = "seq_idle"
+modes = ["func"]
+output_ns = [0.0, 1.8]
+load_ff = 20
+
+[[timing.port]]
+name = "seq_full*"
+modes = ["func"]
+output_ns = [0.0, 1.4]
+load_ff = 20
+
+[[timing.port]]
+name = "seq_error*"
+modes = ["func"]
+output_ns = [0.0, 1.2]
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 5.1]
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+driver = "sg13g2_buf_4"
+load_ff = 20
