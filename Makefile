@@ -267,11 +267,11 @@ $(TOP_RESULTS)/cae_top_timing.v: $(TOP_RESULTS)/6_final.gds $(call content,top_n
 # missing file
 FLAT := $(BUILD)/flat
 
-# $(call flat_timing,OUT_DIR,TOP_RESULTS)
+# $(call flat_timing,OUT_DIR,TOP_RESULTS[,LANE_RESULTS])
 define flat_timing
 	mkdir -p $(1)
 	for corner in slow fast; do \
-	    FLAT_CORNER=$$corner FLAT_OUT=$(1) FLAT_SDC=constraints/cae_top.func.sdc LANE_RESULTS=$(LANE_RESULTS) \
+	    FLAT_CORNER=$$corner FLAT_OUT=$(1) FLAT_SDC=constraints/cae_top.func.sdc LANE_RESULTS=$(or $(3),$(LANE_RESULTS)) \
 	    TOP_RESULTS=$(2) sta -no_splash -exit scripts/flat_timing.tcl > $(1)/$$corner.log 2>&1; \
 	    status=$$?; grep '^FLAT' $(1)/$$corner.log; \
 	    if [ $$status -ne 0 ] || ! grep -q '^FLAT '$$corner' setup' $(1)/$$corner.log; then exit 1; fi; \
@@ -513,16 +513,16 @@ early-top: $(TOP_SYNTH)/cae_top.v
 clean-lane:
 	rm -rf $(BUILD)/cae_lane
 
-# Sign-off: both levels of release 1.0 rebuilt to GDS from the checkout and the ECO of release 1.1
-# on its top, the sign-off command at the lane, at release 1.0's top and at the ECO'd top, flat
-# timing and our own checks of both releases. Every step runs, and the target fails if any of them
-# failed.
+# Sign-off: both levels of release 1.0 rebuilt to GDS from the checkout, the ECO of release 1.1
+# on its top, release 1.2's top and both levels of release 1.3, the sign-off command at each level
+# of each release, flat timing and our own checks of every release. Every step runs, and the target
+# fails if any of them failed.
 ifneq ($(wildcard scripts/checks.mk),)
 include scripts/checks.mk
 OWN_CHECKS := own-checks
 endif
 
-signoff: lane-views top-final eco-views r12-views $(ECO_SRC)/applied
+signoff: lane-views top-final eco-views r12-views r13-lane-views r13-views $(ECO_SRC)/applied
 	rm -f $(BUILD)/signoff.failed
 	signoff run signoff/cae_lane.toml || touch $(BUILD)/signoff.failed
 	signoff run signoff/cae_top.toml || touch $(BUILD)/signoff.failed
@@ -534,6 +534,10 @@ signoff: lane-views top-final eco-views r12-views $(ECO_SRC)/applied
 	signoff run signoff/cae_top_r12.toml || touch $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory r12-flat-timing release-targets || touch $(BUILD)/signoff.failed
 	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory r12-own-checks || touch $(BUILD)/signoff.failed)
+	signoff run signoff/cae_lane_140mhz.toml || touch $(BUILD)/signoff.failed
+	signoff run signoff/cae_top_140mhz.toml || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory r13-flat-timing r13-budget-checks r13-release-targets || touch $(BUILD)/signoff.failed
+	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory r13-own-checks || touch $(BUILD)/signoff.failed)
 	! test -e $(BUILD)/signoff.failed
 
 # The north-west corner of the top, where the ring node's logic lies, before and after the ECO,
@@ -555,5 +559,176 @@ eco-extra-rules: $(ECO_RESULTS)/6_final.gds $(ECO_SRC)/applied
 # The kit's extra DRC rules on release 1.2's top, once, in a run of its own
 r12-extra-rules: $(R12_RESULTS)/6_final.gds $(ECO_SRC)/applied
 	signoff run signoff/cae_top_r12_extra_rules.toml --only drc --out $(BUILD)/signoff-r12-extra-rules
+
+# Release 1.3: the 140 MHz grade of release 1.2. The lane is laid out again on release 1.0's
+# outline with its own constraints, pins and clock structure, and the top on release 1.0's
+# floorplan and pins with release 1.2's scripts at the shorter period. Both start from the
+# patched RTL, synthesized at 7.14 ns.
+R13_PERIOD := 7.14
+R13        := $(BUILD)/r13
+
+R13_LANE_SYNTH   := $(R13)/lane/synth
+R13_LANE_SDC     := constraints/cae_lane_140mhz.func.sdc
+R13_LANE_CONFIG  := $(CURDIR)/flow/cae_lane/config_140mhz.mk
+R13_LANE_FLOW    := $(CURDIR)/$(R13)/lane/flow
+R13_LANE_RESULTS := $(R13_LANE_FLOW)/results/ihp-sg13g2/cae_lane/base
+R13_LANE_REPORTS := $(R13_LANE_FLOW)/reports/ihp-sg13g2/cae_lane/base
+R13_LANE_RTL      = $(addprefix $(ECO_SRC)/,$(LANE_RTL))
+R13_LANE_FLOW_FILES := $(LANE_FLOW_FILES) $(R13_LANE_SDC) flow/cae_lane/config_140mhz.mk
+
+$(R13_LANE_SYNTH)/cae_lane.v: $(ECO_SRC)/rtl.applied $(call content,r13_lane_synth,$(R13_LANE_SDC) tools/synth.tcl)
+	$(call synthesize,cae_lane,$(R13_LANE_SYNTH),$(R13_LANE_SDC),$(R13_LANE_RTL))
+
+$(R13_LANE_RESULTS)/2_floorplan.odb: $(R13_LANE_SYNTH)/cae_lane.v $(call content,r13_lane_flow,$(R13_LANE_FLOW_FILES))
+	rm -rf $(R13_LANE_FLOW)
+	$(call flow,$(R13_LANE_CONFIG),$(R13_LANE_FLOW),$(R13_LANE_RESULTS),$(R13_LANE_SYNTH)/cae_lane.v,$(R13_LANE_SDC),floorplan)
+
+$(R13_LANE_RESULTS)/3_place.odb: $(R13_LANE_RESULTS)/2_floorplan.odb
+	rm -f $(R13_LANE_RESULTS)/[3456]_*
+	$(call flow,$(R13_LANE_CONFIG),$(R13_LANE_FLOW),$(R13_LANE_RESULTS),$(R13_LANE_SYNTH)/cae_lane.v,$(R13_LANE_SDC),place)
+
+$(R13_LANE_RESULTS)/4_cts.odb: $(R13_LANE_RESULTS)/3_place.odb $(call content,r13_lane_cts,flow/cts_repair.tcl \
+    flow/cae_lane/sram_clock_detach.tcl flow/cae_lane/sram_clock.tcl flow/cae_lane/post_cts_140mhz.tcl)
+	rm -f $(R13_LANE_RESULTS)/[456]_*
+	$(call flow,$(R13_LANE_CONFIG),$(R13_LANE_FLOW),$(R13_LANE_RESULTS),$(R13_LANE_SYNTH)/cae_lane.v,$(R13_LANE_SDC),cts)
+
+$(R13_LANE_RESULTS)/5_1_grt.odb: $(R13_LANE_RESULTS)/4_cts.odb $(call content,r13_lane_grt,flow/antenna_repair.tcl flow/fastroute.tcl)
+	rm -f $(R13_LANE_RESULTS)/5_* $(R13_LANE_RESULTS)/6_*
+	$(call flow,$(R13_LANE_CONFIG),$(R13_LANE_FLOW),$(R13_LANE_RESULTS),$(R13_LANE_SYNTH)/cae_lane.v,$(R13_LANE_SDC),grt)
+
+$(R13_LANE_RESULTS)/5_route.odb: $(R13_LANE_RESULTS)/5_1_grt.odb
+	rm -f $(R13_LANE_RESULTS)/5_2_* $(R13_LANE_RESULTS)/5_3_* $(R13_LANE_RESULTS)/5_route.* $(R13_LANE_RESULTS)/6_*
+	$(call flow,$(R13_LANE_CONFIG),$(R13_LANE_FLOW),$(R13_LANE_RESULTS),$(R13_LANE_SYNTH)/cae_lane.v,$(R13_LANE_SDC),route)
+
+$(R13_LANE_RESULTS)/6_final.gds: $(R13_LANE_RESULTS)/5_route.odb
+	rm -f $(R13_LANE_RESULTS)/6_*
+	$(call flow,$(R13_LANE_CONFIG),$(R13_LANE_FLOW),$(R13_LANE_RESULTS),$(R13_LANE_SYNTH)/cae_lane.v,$(R13_LANE_SDC),finish)
+
+R13_LANE_SPEF  := $(foreach corner,slow typ fast,$(R13_LANE_RESULTS)/cae_lane_$(corner).spef)
+R13_LANE_VIEWS := $(R13_LANE_RESULTS)/cae_lane.lef $(foreach corner,slow typ fast,$(R13_LANE_RESULTS)/cae_lane_$(corner).lib)
+
+$(R13_LANE_SPEF) &: $(R13_LANE_RESULTS)/6_final.gds $(call content,r13_lane_spef,flow/write_spef.tcl)
+	$(call flow_script,$(R13_LANE_CONFIG),$(R13_LANE_FLOW),$(CURDIR)/flow/write_spef.tcl,spef)
+
+$(R13_LANE_VIEWS) &: $(R13_LANE_SPEF) $(call content,r13_lane_views,flow/write_views.tcl)
+	$(call flow_script,$(R13_LANE_CONFIG),$(R13_LANE_FLOW),$(CURDIR)/flow/write_views.tcl,views_slow CORNERS=slow VIEW_STAGE=6_final)
+	$(call flow_script,$(R13_LANE_CONFIG),$(R13_LANE_FLOW),$(CURDIR)/flow/write_views.tcl,views_typ CORNERS=typ VIEW_STAGE=6_final)
+	$(call flow_script,$(R13_LANE_CONFIG),$(R13_LANE_FLOW),$(CURDIR)/flow/write_views.tcl,views_fast CORNERS=fast VIEW_STAGE=6_final)
+
+$(R13_LANE_RESULTS)/cae_lane_timing.v: $(R13_LANE_RESULTS)/6_final.gds $(call content,r13_lane_netlist,flow/write_netlist.tcl)
+	$(call flow_script,$(R13_LANE_CONFIG),$(R13_LANE_FLOW),$(CURDIR)/flow/write_netlist.tcl,netlist)
+
+# Memory clock offsets of a saved lane stage at both corners (R13_STAGE, the routed lane by default)
+R13_STAGE ?= 5_1_grt
+
+r13-sram-clock:
+	for corner in slow fast; do \
+	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(R13_LANE_CONFIG) \
+	        WORK_HOME=$(R13_LANE_FLOW) PROJECT_DIR=$(CURDIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+	        RUN_SCRIPT=$(CURDIR)/flow/report_sram_clock.tcl RUN_LOG_NAME_STEM=sram_clock_$$corner \
+	        REPORT_STAGE=$(R13_STAGE) REPORT_CORNER=$$corner run > $(R13_LANE_FLOW)/sram_clock_$$corner.log 2>&1 || exit 1; \
+	    grep '^SRAMCLK' $(R13_LANE_FLOW)/sram_clock_$$corner.log | tee $(R13_LANE_FLOW)/sram_clock_$(R13_STAGE)_$$corner.txt; \
+	    test $$(grep -c '^SRAMCLK' $(R13_LANE_FLOW)/sram_clock_$$corner.log) -eq 5 || exit 1; \
+	done
+
+.PHONY: r13-sram-clock r13-lane-synth r13-lane-place r13-lane-cts r13-lane-grt r13-lane-route r13-lane-final r13-lane-views
+r13-lane-synth: $(R13_LANE_SYNTH)/cae_lane.v
+r13-lane-place: $(R13_LANE_RESULTS)/3_place.odb
+r13-lane-cts: $(R13_LANE_RESULTS)/4_cts.odb
+r13-lane-grt: $(R13_LANE_RESULTS)/5_1_grt.odb
+r13-lane-route: $(R13_LANE_RESULTS)/5_route.odb
+r13-lane-final: $(R13_LANE_RESULTS)/6_final.gds
+r13-lane-views: $(R13_LANE_VIEWS) $(R13_LANE_SPEF) $(R13_LANE_RESULTS)/cae_lane_timing.v
+
+# Top of the 140 MHz grade, on the routed lane of that grade
+R13_TOP_SYNTH   := $(R13)/top/synth
+R13_TOP_CONFIG  := $(CURDIR)/flow/cae_top/config_140mhz.mk
+R13_TOP_FLOW    := $(CURDIR)/$(R13)/top/flow
+R13_RESULTS     := $(R13_TOP_FLOW)/results/ihp-sg13g2/cae_top/base
+R13_REPORTS     := $(R13_TOP_FLOW)/reports/ihp-sg13g2/cae_top/base
+R13_NETLIST     := $(R13_TOP_SYNTH)/cae_top.v
+R13_TOP_FLOW_FILES := $(R12_FLOW_FILES) flow/cae_top/config_140mhz.mk
+
+$(R13_NETLIST): export CORE_PERIOD := $(R13_PERIOD)
+$(R13_NETLIST): $(ECO_SRC)/rtl.applied $(call content,r13_top_synth,constraints/cae_top.func.sdc tools/synth.tcl)
+	$(call synthesize,cae_top,$(R13_TOP_SYNTH),constraints/cae_top.func.sdc,$(ECO_TOP_RTL),cae_lane)
+
+$(R13_RESULTS)/2_floorplan.odb: $(R13_NETLIST) $(R13_LANE_VIEWS) $(R12_PINS_FROM) $(call content,r13_top_flow,$(R13_TOP_FLOW_FILES))
+	rm -rf $(R13_TOP_FLOW)
+	$(call flow,$(R13_TOP_CONFIG),$(R13_TOP_FLOW),$(R13_RESULTS),$(R13_NETLIST),constraints/cae_top.func.sdc,floorplan)
+
+$(R13_RESULTS)/3_place.odb: $(R13_RESULTS)/2_floorplan.odb
+	rm -f $(R13_RESULTS)/[3456]_*
+	$(call flow,$(R13_TOP_CONFIG),$(R13_TOP_FLOW),$(R13_RESULTS),$(R13_NETLIST),constraints/cae_top.func.sdc,place)
+
+$(R13_RESULTS)/4_cts.odb: $(R13_RESULTS)/3_place.odb $(call content,r13_cts,flow/cts_repair.tcl \
+    flow/cae_top/clock_trunk.tcl flow/cae_top/clock_ahead.tcl flow/cae_top/lane_arrival.tcl flow/cae_top/post_cts_r12.tcl)
+	rm -f $(R13_RESULTS)/[456]_*
+	$(call flow,$(R13_TOP_CONFIG),$(R13_TOP_FLOW),$(R13_RESULTS),$(R13_NETLIST),constraints/cae_top.func.sdc,cts)
+
+$(R13_RESULTS)/5_1_grt.odb: $(R13_RESULTS)/4_cts.odb \
+    $(call content,r13_grt,flow/cae_top/lane_antennas.tcl flow/cae_top/post_grt.tcl flow/cae_top/post_grt_r12.tcl \
+    flow/cae_top/clock_offsets.tcl flow/cae_top/lane_arrival.tcl flow/cae_top/lane_outputs.tcl flow/antenna_repair.tcl flow/fastroute.tcl)
+	rm -f $(R13_RESULTS)/5_* $(R13_RESULTS)/6_*
+	$(call flow,$(R13_TOP_CONFIG),$(R13_TOP_FLOW),$(R13_RESULTS),$(R13_NETLIST),constraints/cae_top.func.sdc,grt)
+
+$(R13_RESULTS)/5_route.odb: $(R13_RESULTS)/5_1_grt.odb $(call content,r13_route,flow/cae_top/post_route_r12.tcl flow/cae_top/lane_arrival.tcl)
+	rm -f $(R13_RESULTS)/5_2_* $(R13_RESULTS)/5_3_* $(R13_RESULTS)/5_route.* $(R13_RESULTS)/6_*
+	$(call flow,$(R13_TOP_CONFIG),$(R13_TOP_FLOW),$(R13_RESULTS),$(R13_NETLIST),constraints/cae_top.func.sdc,route)
+
+$(R13_RESULTS)/6_final.gds: $(R13_RESULTS)/5_route.odb $(R13_LANE_RESULTS)/6_final.gds
+	rm -f $(R13_RESULTS)/6_*
+	$(call flow,$(R13_TOP_CONFIG),$(R13_TOP_FLOW),$(R13_RESULTS),$(R13_NETLIST),constraints/cae_top.func.sdc,finish)
+
+R13_SPEF := $(foreach corner,slow typ fast,$(R13_RESULTS)/cae_top_$(corner).spef)
+
+$(R13_SPEF) &: $(R13_RESULTS)/6_final.gds $(call content,r13_spef,flow/write_spef.tcl)
+	$(call flow_script,$(R13_TOP_CONFIG),$(R13_TOP_FLOW),$(CURDIR)/flow/write_spef.tcl,spef)
+
+$(R13_RESULTS)/cae_top_timing.v: $(R13_RESULTS)/6_final.gds $(call content,r13_netlist,flow/write_netlist.tcl)
+	$(call flow_script,$(R13_TOP_CONFIG),$(R13_TOP_FLOW),$(CURDIR)/flow/write_netlist.tcl,netlist)
+
+.PHONY: r13-synth r13-floorplan r13-place r13-cts r13-grt r13-route r13-final r13-views r13-flat-timing
+r13-synth: $(R13_NETLIST)
+r13-floorplan: $(R13_RESULTS)/2_floorplan.odb
+r13-place: $(R13_RESULTS)/3_place.odb
+	scripts/check_flow_reports $(R13_REPORTS) $(R13_TOP_FLOW)/logs/ihp-sg13g2/cae_top/base constraints/cae_top.func.sdc
+r13-cts: $(R13_RESULTS)/4_cts.odb
+r13-grt: $(R13_RESULTS)/5_1_grt.odb
+r13-route: $(R13_RESULTS)/5_route.odb
+r13-final: $(R13_RESULTS)/6_final.gds
+r13-views: $(R13_SPEF) $(R13_RESULTS)/cae_top_timing.v
+
+# Flat timing of the 140 MHz grade over both levels
+r13-flat-timing: export CORE_PERIOD := $(R13_PERIOD)
+r13-flat-timing: $(R13_LANE_SPEF) $(R13_SPEF) $(R13_LANE_RESULTS)/cae_lane_timing.v $(R13_RESULTS)/cae_top_timing.v
+	$(call flat_timing,$(R13)/flat,$(R13_RESULTS),$(R13_LANE_RESULTS))
+
+# Our own checks on release 1.3's levels, on the patched RTL
+R13_CHECKS := $(R13)/checks
+
+r13-own-checks: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory own-checks CHECKS=$(R13_CHECKS) TOP_RESULTS=$(R13_RESULTS) \
+	    LANE_RESULTS=$(R13_LANE_RESULTS) TOP_SIGNOFF_REPORT=build/signoff/cae_top_140mhz/report.json \
+	    LANE_SIGNOFF_REPORT=build/signoff/cae_lane_140mhz/report.json \
+	    CHECK_RTL="$(addprefix $(ECO_SRC)/,$(sort $(LANE_RTL) $(TOP_RTL)))" \
+	    TOP_SYNTH_NETLIST=$(R13_NETLIST) LANE_SYNTH_NETLIST=$(R13_LANE_SYNTH)/cae_lane.v \
+	    PIN_ORDER_DIR=$(R13_CHECKS)/pins
+
+.PHONY: r13-own-checks r13-release-targets
+
+# Release 1.3's targets that the sign-off does not give: hold cells under 1,000, flat setup met
+# at the slow corner, flat hold of at least 0.10 ns and the strips' routing use
+r13-release-targets: r13-flat-timing
+	TARGETS_KEY=r13-targets SETUP_FLOOR=0.00 scripts/check_release_targets $(R13_RESULTS) \
+	    $(R13_LANE_RESULTS)/cae_lane.lef $(R13)/flat
+
+# Lane budgets and the port registers' window on flat timing of the 140 MHz grade, both corners
+include scripts/budgets.mk
+
+r13-budget-checks: $(R13_LANE_SPEF) $(R13_SPEF) $(R13_LANE_RESULTS)/cae_lane_timing.v $(R13_RESULTS)/cae_top_timing.v
+	$(call budget_checks,$(R13)/budgets,$(R13_LANE_RESULTS),$(R13_RESULTS),$(R13_LANE_SDC),$(R13_PERIOD))
+
+.PHONY: r13-budget-checks
 
 include scripts/handoff.mk

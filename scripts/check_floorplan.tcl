@@ -8,15 +8,22 @@ proc fault {text} {
 }
 proc um {value} { expr {double($value) / [[ord::get_db_block] getDefUnits]} }
 
-# Flow settings
-set settings {}
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] \n] {
-    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+# Flow settings, those of an included configuration first
+set project [file dirname [file dirname [file normalize [info script]]]]
+proc read_settings {path} {
+    global settings project
+    set config [open $path]
+    foreach line [split [read $config] \n] {
+        if {[regexp {^include\s+(\S+)\s*$} $line -> included]} {
+            read_settings [string map [list {$(PROJECT_DIR)} $project] $included]
+        } elseif {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $config
 }
-close $config
+set settings {}
+read_settings $::env(FLOW_CONFIG)
 foreach {name wanted} {MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5} {
     if {![dict exists $settings $name] || [dict get $settings $name] ne $wanted} {
         fault "setting $name is not $wanted"
@@ -95,7 +102,10 @@ foreach inst $row {
     set previous $inst
 }
 
-# Pins: west and east only, within the logic band, on Metal3 or Metal5, clk at mid-band
+# Pins: west and east only, within the logic band, on Metal3 or Metal5, clk at mid-band. Pixel out
+# and the configuration's LANE_EAST_PINS go east.
+set east_patterns {pix_out_*}
+if {[dict exists $settings LANE_EAST_PINS]} { set east_patterns [dict get $settings LANE_EAST_PINS] }
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
@@ -110,7 +120,10 @@ foreach bterm [$block getBTerms] {
     } else {
         set side "north or south"
     }
-    set wanted [expr {[string match pix_out_* $name] ? "east" : "west"}]
+    set wanted west
+    foreach pattern $east_patterns {
+        if {[string match $pattern $name]} { set wanted east }
+    }
     if {$side ne $wanted} { fault "pin $name on the $side edge, not $wanted" }
     if {$layer ni {Metal3 Metal5}} { fault "pin $name on $layer" }
     if {$y < $band_bottom || $y > [um [$core yMax]]} { fault "pin $name at y $y, outside the logic band" }

@@ -30,78 +30,79 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
 
-# Port budgets: the top's side of each lane port, from the mean clock arrival, as flat timing of
-# the routed top measured it (make lane-budgets), the larger of two runs plus 0.25 ns
+# Port budgets: the top's side of each lane port, from the mean clock arrival, in flat timing of
+# a routed 140 MHz top over its four lanes (make r13-budget-checks), as the lane's constraints give
+# them
 [[timing.port]]
 name = "pix_in_*"
 modes = ["func"]
-input_ns = [0.0, 2.8]
+input_ns = [-0.2, 2.3]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "wr_*"
 modes = ["func"]
-input_ns = [0.0, 2.2]
+input_ns = [-0.3, 1.6]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "seq_swap"
 modes = ["func"]
-input_ns = [0.0, 2.2]
+input_ns = [-0.3, 2.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "seq_clear"
 modes = ["func"]
-input_ns = [0.0, 2.2]
+input_ns = [-0.3, 1.7]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 5.4]
+input_ns = [0.0, 4.2]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.0, 4.9]
+input_ns = [0.0, 4.4]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 4.7]
+input_ns = [-0.1, 4.8]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "pix_out_*"
 modes = ["func"]
-output_ns = [0.0, 2.2]
+output_ns = [-0.3, 2.5]
 load_ff = 20
 
 [[timing.port]]
 name = "seq_idle"
 modes = ["func"]
-output_ns = [0.0, 1.8]
+output_ns = [0.0, 1.3]
 load_ff = 20
 
 [[timing.port]]
 name = "seq_full*"
 modes = ["func"]
-output_ns = [0.0, 1.4]
+output_ns = [-0.1, 2.3]
 load_ff = 20
 
 [[timing.port]]
 name = "seq_error*"
 modes = ["func"]
-output_ns = [0.0, 1.2]
+output_ns = [-0.1, 2.5]
 load_ff = 20
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 5.1]
+output_ns = [0.0, 4.4]
 load_ff = 20
 
 [[timing.port]]

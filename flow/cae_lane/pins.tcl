@@ -17,12 +17,20 @@ set band_bottom [expr {double([$core yMin]) / $dbu + $sram_height + 10.0}]
 set band_top [expr {double([$core yMax]) / $dbu - 5.0}]
 set band "[format %.2f $band_bottom]-[format %.2f $band_top]"
 
+# Pixel out goes east; a grade may send more port groups there (LANE_EAST_PINS)
+set east_patterns {pix_out_*}
+if {[info exists ::env(LANE_EAST_PINS)]} { set east_patterns $::env(LANE_EAST_PINS) }
+
 set west {}
 set east {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND} || $name eq "clk"} continue
-    if {[string match pix_out_* $name]} {
+    set side west
+    foreach pattern $east_patterns {
+        if {[string match $pattern $name]} { set side east }
+    }
+    if {$side eq "east"} {
         lappend east $name
     } else {
         lappend west $name

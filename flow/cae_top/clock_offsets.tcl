@@ -21,6 +21,8 @@ set ::buffer_price 10
 set ::most_buffers 8
 set ::window_early 0.35
 set ::window_late 0.40
+if {[info exists ::env(OFFSET_WINDOW)]} { lassign $::env(OFFSET_WINDOW) ::window_early ::window_late }
+set ::window_flat [expr {[info exists ::env(OFFSET_WINDOW_MEAN)] && $::env(OFFSET_WINDOW_MEAN) eq "flat"}]
 set ::mean_cap 1.93
 set ::derate_early 0.95
 set ::derate_late 1.05
@@ -203,7 +205,8 @@ proc undelay_tap {tap} {
 # 0.1 ns of that for the change from global routes to extraction, and 0.15 ns on the early side,
 # where flat timing's mean, which the lanes move later, leaves less room. The top's mean arrival
 # at the slow corner is held to 1.93 ns, 0.07 ns under release 1.2's aim of 2 ns, at the same
-# price for each 10 ps over it.
+# price for each 10 ps over it. The 140 MHz grade centres the window on flat timing's mean at
+# each corner instead (OFFSET_WINDOW_MEAN=flat), where the lanes' registers are counted too.
 proc price {shares base shift_fast shift_slow buffers window} {
     set cost [expr {$::buffer_price * $buffers}]
     dict for {name share} $shares {
@@ -211,11 +214,11 @@ proc price {shares base shift_fast shift_slow buffers window} {
         if {$hold + $hold_share * $shift_fast < $::hold_margin} { incr cost }
         if {$setup >= $::setup_floor && $setup + $setup_share * $shift_slow < $::setup_floor} { incr cost 1000 }
     }
-    lassign $window earliest_fast latest_fast earliest_slow latest_slow weight mean_slow
+    lassign $window earliest_fast latest_fast earliest_slow latest_slow weight mean_slow window_weight
     set out [expr {max(0.0, ($mean_slow + $weight * $shift_slow) / $::derate_late - $::mean_cap)}]
     foreach {earliest latest shift scale} [list $earliest_fast $latest_fast $shift_fast $::derate_early \
         $earliest_slow $latest_slow $shift_slow $::derate_late] {
-        set moved [expr {$shift * (1.0 - $weight)}]
+        set moved [expr {$shift * (1.0 - $window_weight)}]
         set low [expr {($earliest + $moved) / $scale}]
         set high [expr {($latest + $moved) / $scale}]
         set out [expr {$out + max(0.0, $high - $::window_late, -$low - $::window_early)}]
@@ -240,9 +243,19 @@ foreach entry $taps {
     set before [slacks]
     lassign [arrivals $tap] early late count earliest latest
     lassign [core_mean] mean_fast mean_slow
-    set window [list [expr {$earliest - $mean_fast}] [expr {$early - $mean_fast + ($early - $earliest)}] \
-        [expr {$late - $mean_slow - ($latest - $late)}] [expr {$latest - $mean_slow}] \
-        [expr {double($count) / [llength $::core_registers]}] $mean_slow]
+    set weight [expr {double($count) / [llength $::core_registers]}]
+    set window_fast $mean_fast
+    set window_slow $mean_slow
+    set window_weight $weight
+    if {$::window_flat} {
+        lassign [flat_mean_shifts $::core_registers] shift_fast shift_slow
+        set window_fast [expr {$mean_fast + $shift_fast}]
+        set window_slow [expr {$mean_slow + $shift_slow}]
+        set window_weight [expr {double($count) / ([llength $::core_registers] + $::lane_registers * 4)}]
+    }
+    set window [list [expr {$earliest - $window_fast}] [expr {$early - $window_fast + ($early - $earliest)}] \
+        [expr {$late - $window_slow - ($latest - $late)}] [expr {$latest - $window_slow}] \
+        $weight $mean_slow $window_weight]
 
     # Trial: one delay buffer more, then each one less that the tap has
     delay_tap $tap

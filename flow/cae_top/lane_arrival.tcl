@@ -47,3 +47,25 @@ proc flat_mean_shift {top_registers} {
     set ::flat_arrivals [list $top $lanes]
     expr {$count * ($lanes - $top) / ($count + [llength $top_registers])}
 }
+
+# Flat timing's mean less the top's own mean, early at the fast corner and late at the slow one
+proc flat_mean_shifts {top_registers} {
+    if {![info exists ::lane_insertion_slow]} {
+        set ::lane_insertion_slow [view_insertion $::env(SLOW_LIB_FILES)]
+    }
+    set count [expr {$::lane_registers * [llength [get_pins u_lane*/clk]]}]
+    set shifts {}
+    foreach {property insertion derate} [list arrival_min_rise $::lane_insertion_fast 0.95 \
+        arrival_max_rise $::lane_insertion_slow 1.05] {
+        set top 0.0
+        foreach pin $top_registers { set top [expr {$top + [get_property $pin $property]}] }
+        set top [expr {$top / [llength $top_registers]}]
+        set lanes 0.0
+        foreach pin [get_pins u_lane*/clk] {
+            set lanes [expr {$lanes + [get_property $pin $property] + $derate * $insertion}]
+        }
+        set lanes [expr {$lanes / [llength [get_pins u_lane*/clk]]}]
+        lappend shifts [expr {$count * ($lanes - $top) / ($count + [llength $top_registers])}]
+    }
+    return $shifts
+}
