@@ -90,9 +90,10 @@ eco-difference: $(ECO_SRC)/rtl.applied $(ECO_LOGIC)
 # Continuous integration: the reference model, the testbench at both levels, the lane's flow
 # through placement and its checks, the equivalence proof of its placed netlist, the fault inputs
 # of the flow's checks, the early sign-off of both levels and the four-state check of the RTL,
-# then release 1.1's testbench, coverage, mutants, early sign-off and fault input
+# then release 1.1's testbench, coverage, mutants, early sign-off and fault input, and the early
+# sign-off of releases 1.2 and 1.3
 ci: ci-model ci-function ci-lane-place ci-lane-equiv check-faults early-lane early-top four-state-rtl bench-fault-cut-beat prove-mutants \
-    ci-eco bench-fault-mask early-r12
+    ci-eco bench-fault-mask early-r12 early-r13
 
 # Reference model: unit tests and the lookahead depth check over the accepted range
 ci-model:
@@ -139,7 +140,8 @@ LANE_REPORTS := $(LANE_FLOW)/reports/ihp-sg13g2/cae_lane/base
 LANE_LOGS    := $(LANE_FLOW)/logs/ihp-sg13g2/cae_lane/base
 PLACE_SCRIPTS := $(addprefix flow/,make_tracks.tcl fastroute.tcl scan_swap.tcl scan_stitch.tcl resize.tcl \
                  place_repair.tcl stage_reports.tcl)
-LANE_FLOW_FILES := $(wildcard flow/cae_lane/*) $(PLACE_SCRIPTS) constraints/cae_lane.func.sdc
+LANE_FLOW_FILES := $(addprefix flow/cae_lane/,config.mk macros.tcl pdn.tcl pins.tcl post_cts.tcl sram_hold.tcl) \
+                   $(PLACE_SCRIPTS) constraints/cae_lane.func.sdc
 
 $(LANE_RESULTS)/2_floorplan.odb: $(LANE_SYNTH)/cae_lane.v $(call content,lane_flow,$(LANE_FLOW_FILES))
 	rm -rf $(LANE_FLOW)
@@ -402,7 +404,7 @@ $(R12_RESULTS)/3_place.odb: $(R12_RESULTS)/2_floorplan.odb
 	$(call flow,$(R12_CONFIG),$(R12_FLOW),$(R12_RESULTS),$(R12_NETLIST),constraints/cae_top.func.sdc,place)
 
 $(R12_RESULTS)/4_cts.odb: $(R12_RESULTS)/3_place.odb $(call content,r12_cts,flow/cts_repair.tcl \
-    flow/cae_top/clock_trunk.tcl flow/cae_top/clock_ahead.tcl flow/cae_top/lane_arrival.tcl flow/cae_top/post_cts_r12.tcl)
+    flow/cae_top/clock_trunk.tcl flow/cae_top/clock_ahead.tcl flow/cae_top/clock_fanout.tcl flow/cae_top/lane_arrival.tcl flow/cae_top/post_cts_r12.tcl)
 	rm -f $(R12_RESULTS)/[456]_*
 	$(call flow,$(R12_CONFIG),$(R12_FLOW),$(R12_RESULTS),$(R12_NETLIST),constraints/cae_top.func.sdc,cts)
 
@@ -596,7 +598,7 @@ $(R13_LANE_RESULTS)/5_1_grt.odb: $(R13_LANE_RESULTS)/4_cts.odb $(call content,r1
 	rm -f $(R13_LANE_RESULTS)/5_* $(R13_LANE_RESULTS)/6_*
 	$(call flow,$(R13_LANE_CONFIG),$(R13_LANE_FLOW),$(R13_LANE_RESULTS),$(R13_LANE_SYNTH)/cae_lane.v,$(R13_LANE_SDC),grt)
 
-$(R13_LANE_RESULTS)/5_route.odb: $(R13_LANE_RESULTS)/5_1_grt.odb
+$(R13_LANE_RESULTS)/5_route.odb: $(R13_LANE_RESULTS)/5_1_grt.odb $(call content,r13_lane_route,flow/cae_lane/post_route_140mhz.tcl)
 	rm -f $(R13_LANE_RESULTS)/5_2_* $(R13_LANE_RESULTS)/5_3_* $(R13_LANE_RESULTS)/5_route.* $(R13_LANE_RESULTS)/6_*
 	$(call flow,$(R13_LANE_CONFIG),$(R13_LANE_FLOW),$(R13_LANE_RESULTS),$(R13_LANE_SYNTH)/cae_lane.v,$(R13_LANE_SDC),route)
 
@@ -662,7 +664,7 @@ $(R13_RESULTS)/3_place.odb: $(R13_RESULTS)/2_floorplan.odb
 	$(call flow,$(R13_TOP_CONFIG),$(R13_TOP_FLOW),$(R13_RESULTS),$(R13_NETLIST),constraints/cae_top.func.sdc,place)
 
 $(R13_RESULTS)/4_cts.odb: $(R13_RESULTS)/3_place.odb $(call content,r13_cts,flow/cts_repair.tcl \
-    flow/cae_top/clock_trunk.tcl flow/cae_top/clock_ahead.tcl flow/cae_top/lane_arrival.tcl flow/cae_top/post_cts_r12.tcl)
+    flow/cae_top/clock_trunk.tcl flow/cae_top/clock_ahead.tcl flow/cae_top/clock_fanout.tcl flow/cae_top/lane_arrival.tcl flow/cae_top/post_cts_r12.tcl)
 	rm -f $(R13_RESULTS)/[456]_*
 	$(call flow,$(R13_TOP_CONFIG),$(R13_TOP_FLOW),$(R13_RESULTS),$(R13_NETLIST),constraints/cae_top.func.sdc,cts)
 
@@ -722,6 +724,14 @@ r13-own-checks: $(ECO_SRC)/applied
 r13-release-targets: r13-flat-timing
 	TARGETS_KEY=r13-targets SETUP_FLOOR=0.00 scripts/check_release_targets $(R13_RESULTS) \
 	    $(R13_LANE_RESULTS)/cae_lane.lef $(R13)/flat
+
+# Release 1.3's RTL and testbench are release 1.1's, so CI adds only the early sign-off of both
+# levels of the 140 MHz grade on their netlists synthesized at 7.14 ns
+early-r13: $(R13_LANE_SYNTH)/cae_lane.v $(R13_NETLIST)
+	signoff run signoff/cae_lane_140mhz.toml --early $(R13_LANE_SYNTH)/cae_lane.v --out $(BUILD)/signoff-early-cae_lane_140mhz
+	signoff run signoff/cae_top_140mhz.toml --early $(R13_NETLIST) --out $(BUILD)/signoff-early-cae_top_140mhz
+
+.PHONY: early-r13
 
 # Lane budgets and the port registers' window on flat timing of the 140 MHz grade, both corners
 include scripts/budgets.mk

@@ -61,12 +61,13 @@ set_output_delay {*}$ring -min 0.0 [get_ports ring_out_*]
 
 # Scan ports, south edge
 # Chain 11 holds the ring_clk flops, every other chain clk flops. In this mode the tester's
-# strobe is taken at a quarter of each clock's period, as in shift.
+# strobe is taken at a quarter of each clock's period, as in shift (2.12 ns at 8.47 ns).
+set scan_strobe [format %.2f [expr {$core_period / 4.0}]]
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
-set_input_delay {*}$core -max 2.12 $core_scan_inputs
+set_input_delay {*}$core -max $scan_strobe $core_scan_inputs
 set_input_delay {*}$core -min 0.0 $core_scan_inputs
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_output_delay {*}$core -max 2.12 $core_scan_outputs
+set_output_delay {*}$core -max $scan_strobe $core_scan_outputs
 set_output_delay {*}$core -min 0.0 $core_scan_outputs
 set_input_delay {*}$ring -max 6.25 [get_ports {scan_in[11]}]
 set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[11]}]

@@ -241,3 +241,75 @@ review, and its rows were fixed in the build of run 014.
      - The pins of every trunk buffer are counted after the moves, and the
        step stops with an error over 8.
      - The electrical check of the sign-off (fanout), and the step's own stop.
+
+The 140 MHz grade
+-----------------
+
+Release 1.3 clocks the lane's memories ahead of its registers and moves the
+lane's sequencer ports to its east edge (the plan's "The 140 MHz grade").
+That structure was reviewed the same way before the builds that were signed
+off, by timing the first trial builds of run 017 in flat and lane timing at
+both corners, in both modes, with scan shift, the ring crossing, the resets
+and the memories' offsets worked through. Rows D1 to D5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - case
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - D1
+     - In shift mode at the slow corner, ``ring_rst_n`` reached
+       ``u_ring.ring_out_frame`` through about 38 buffers in series, 8.84 ns
+       against 6.91 ns allowed (one core period less the recovery time). The
+       tree that the placement step had built on the ring reset was resized
+       and chained again by the later repairs. The core reset's tree had the
+       same form and passed only because its far register is clocked late.
+       Flat timing of our own reads the functional constraints alone and did
+       not see it.
+     - high
+     - Each reset tree is kept as built (``RESET_TREE_KEEP``), so the repairs
+       leave it alone.
+     - The sign-off's slack check in shift mode at the slow corner (run 018).
+   * - D2
+     - With the write port on the lane's east edge, the write spine turned
+       the top's north-east corner beside lane 0: global routing stopped at
+       661% of capacity there, with 799 nets to cross a band that has 520
+       tracks.
+     - high
+     - The write port stays on the west edge, and only the sequencer's ports
+       move east. The plan and the integration notes give the pin sides.
+     - Run 017, the trial that failed global routing, and ``make
+       r13-release-targets`` for the strips' use on the routed top.
+   * - D3
+     - The plan's arithmetic of the run banks' read did not add up: the read
+       is 6.45 to 6.52 ns at 29 fF in the slow Liberty, the listed path leaves
+       out 0.11 ns of reconvergence credit that a branch of its own loses,
+       the run banks' offset exceeds the address path's own 1.02 ns spare, and
+       the tree step reported 0.19 ns of skew against its bound of 0.15 ns.
+     - low
+     - The plan corrects the figures and says that the offset closes only
+       because the hold padding before the memories (0.93 ns on the address)
+       is left out.
+     - ``make r13-sram-clock`` on the routed lane (run 018).
+   * - D4
+     - The threshold banks' chain was laid down first and across at the
+       threshold banks' height, so its first repeaters fell inside the run
+       banks and only the legalizer moved them out.
+     - low
+     - The chain runs across above the run banks and drops into the threshold
+       banks' pocket at its end.
+     - The branch's placement in the routed lane (run 018).
+   * - D5
+     - The lane's timing view now gives its shortest clock path as the memory
+       branch (0.34 ns slow, 0.15 ns fast), so the mean of its shortest and
+       longest clock paths no longer tells where its registers sit (1.49 ns
+       slow, 0.60 ns fast).
+     - low
+     - The top reads the lane's insertion as the view's longest clock path
+       (lane_arrival.tcl), as it did. The integration notes say how to read
+       the view.
+     - Flat timing of release 1.3 at both corners (run 018).

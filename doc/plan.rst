@@ -963,6 +963,143 @@ status levels along its whole height beside the station and hop registers.
 Its Metal2 and Metal4 were at 99.6% and 92.8% in release 1.0, and are at the
 figures of run 014 in release 1.2. The east strip's layers are under 50%.
 
+The 140 MHz grade
+-----------------
+
+Release 1.3 is a faster grade of release 1.2 that drops into the same place
+on the chip: ``clk`` at 7.14 ns (140 MHz) in place of 8.47 ns, with the same
+function, outline, pins, port delays in ns, ring, scan and latency in cycles.
+The RTL is release 1.1's (rtl/ with eco/rtl.patch), synthesized again at the
+shorter period. The top's constraints read the period from ``CORE_PERIOD``
+(8.47 ns unless it is set), so both grades share them. The lane has
+constraints of its own, since its budgets differ, and is laid out again with
+its own pins and clock structure (flow/cae_lane/config_140mhz.mk). The top
+keeps release 1.2's floorplan, pins and scripts (flow/cae_top/config_140mhz.mk).
+
+Where 7.14 ns fails on release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timed at 7.14 ns as it stands, release 1.2 misses in three places (run 016).
+Flat timing at the slow corner fails only on the run banks' reads (216
+endpoints, 54 in each lane, worst -0.420 ns) and on one recovery check of
+the core reset at a far write hop (-0.351 ns). Flat hold is unchanged at
++0.107 ns. The lane alone also fails its own boundary and reset paths, but
+only because release 1.0's budgets give the top most of a period that is now
+1.33 ns shorter. The top alone fails the core reset's recovery at the same
+hop, the ring reset's recovery in shift mode (-0.405 ns, a test-mode path
+from the south pins to the ring node in the north strip, held to one core
+period) and the lane view's minimum period.
+
+The run banks' read is the one path that no placement closes with the
+clock as it is. The worst one in run 016 starts at the bank's clock pin at
+1.513 ns, takes 6.795 ns to ``A_DOUT`` (6.47 ns in the kit's slow Liberty at
+its 29 fF of load, with the 5% derate), 0.207 ns through a buffer, and must
+meet the scan flop's setup of 0.355 ns before its clock at 1.449 ns (early
+derate) of the next cycle, less 0.25 ns of uncertainty. The two clock paths
+share the lane's tree down to its fourth level, which gives back 0.107 ns of
+reconvergence pessimism, so the slack is -0.425 ns and not -0.531 ns. The
+bank's address path has 1.02 ns to spare at the same corner, of which
+0.93 ns is two hold delay cells in front of ``A_ADDR``, and the rest of its
+fanin is the decoder's next-address logic, which has to finish in the cycle.
+
+Lane clock structure
+~~~~~~~~~~~~~~~~~~~~
+
+The lane's clock now has two parts below its pin:
+
+* the register tree, which the clock-tree step builds over every register
+  and clock gate of the lane, from ``sg13g2_buf_8`` and ``sg13g2_buf_16`` up
+  to 450 um apart, with clusters of 8 sinks driven by ``sg13g2_buf_4`` and
+  clock pins no slower than 0.18 ns at the slow corner. Its skew bound of
+  0.15 ns is the step's aim, and the step has reported up to 0.19 ns,
+* the memory branch (flow/cae_lane/sram_clock.tcl), built after the tree: a
+  ``sg13g2_buf_16`` at the clock pin starts two chains of ``sg13g2_buf_16``
+  with a repeater every 400 um at most, one to a buffer midway between the
+  two run banks' clock pins and one to a buffer midway between the two
+  threshold banks' pins. Both chains run down to the row just above the run
+  banks and across it, and the threshold chain drops into the threshold
+  banks' pocket at its end, so that no repeater lands on a memory. The
+  memories' clock pins are taken off the net before the tree is built
+  (sram_clock_detach.tcl), so that the tree does not balance them with the
+  registers, and the branch is held against repair.
+
+The memories are thus clocked ahead of the registers on purpose. A run bank
+needs its clock early by the 0.42 ns that its read misses by, the 0.11 ns of
+reconvergence credit that a branch of its own loses, and margin. Its address
+path can give the 1.02 ns that it has only because the hold delay cells in
+front of it go: with the memory clocked early, hold into the memories gains
+the offset at the fast corner and needs no padding, so sram_hold.tcl is left
+out of this grade. The branch puts the run banks two ``sg13g2_buf_16`` from
+the pin and the threshold banks four, which gives these offsets at the first
+build's global routes:
+
+================= ========= =========== =========== =========== ===========
+memory            branch    clock, slow offset,     clock, fast offset,
+                  buffers               slow                    fast
+================= ========= =========== =========== =========== ===========
+run banks         3         0.47 ns     -1.09 ns    0.22 ns     -0.46 ns
+threshold banks   5         0.73 ns     -0.83 ns    0.35 ns     -0.33 ns
+================= ========= =========== =========== =========== ===========
+
+The offset is the memory's clock arrival less the mean arrival of the lane's
+2,596 registers (1.56 ns slow, 0.68 ns fast), early and late averaged.
+Against its registers each memory then keeps this slack (ns, setup at the
+slow corner and hold at the fast one, worst pin of each group):
+
+================= ========== ========== ========== ========== ===========
+memory            address    data in    write en   enable     data out
+================= ========== ========== ========== ========== ===========
+run bank 0        1.10/0.57  4.15/0.55  2.92/0.65  1.32/0.70  0.57/1.73
+run bank 1        1.41/0.41  4.33/0.43  2.76/0.53  1.57/0.59  0.63/1.72
+threshold bank 0  4.64/0.31  5.08/0.13  4.16/0.42  1.65/0.48  1.53/1.40
+threshold bank 1  3.64/0.33  5.66/0.11  3.50/0.41  1.87/0.47  1.87/1.40
+================= ========== ========== ========== ========== ===========
+
+``make r13-sram-clock`` gives these tables on a saved stage. The run banks'
+reads keep 0.57 and 0.63 ns and their address paths 1.10 and 1.41 ns, so a
+later offset would balance them better, and the threshold banks have more
+than a nanosecond on every side. The data outputs lose the offset on hold
+and keep more than 1.3 ns, since the memories' fastest read is 1.84 ns.
+
+The tree cells trade power against insertion. Trial builds at the clock
+tree (run 017) gave, with the kit's typical Liberty and a default activity:
+
+============================================ =============== ================
+leaf cells of the register tree              mean insertion  clock network
+                                             (slow corner)   power
+============================================ =============== ================
+``sg13g2_buf_8`` and ``sg13g2_buf_16`` (1.0)  1.50 ns         3.82 mW
+``sg13g2_buf_4``                             1.59 ns         3.06 mW
+``sg13g2_buf_2`` and ``sg13g2_buf_4``        1.87 ns         2.71 mW
+============================================ =============== ================
+
+The top balances its registers to the lanes' registers and must keep its
+own mean arrival within 2.0 ns at the slow corner, which release 1.2 met with
+1.91 ns on a lane of 1.55 ns (flat clock report, run 009). The smallest
+cells would put the top near 2.2 ns, so the leaves are ``sg13g2_buf_4``.
+
+Listed offsets
+~~~~~~~~~~~~~~
+
+The four memories are the only cells of the lane clocked apart on purpose.
+They are on no port path, so the sign-off's window for port registers does
+not apply to them. Their offsets are timed by the sign-off at both corners
+and in both modes. In shift mode the memories are not in a chain and their
+paths have the 40 ns period.
+
+Lane pins
+~~~~~~~~~
+
+The sequencer's ports (``seq_*``) move from the lane's west edge to its east
+edge, beside ``pix_out_*``, so that the top's status levels and swap and
+clear signals run down the east strip, whose layers were under half full in
+release 1.2. The west edge keeps ``pix_in_*``, the write port ``wr_*``,
+``clk``, ``rst_n`` and the test ports, 153 pins, and the east edge has 366.
+A first trial also moved the write port east (run 017). The top then placed
+the write hops beside the lanes' east edges and its spine turned the north
+east corner beside lane 0, where global routing stopped at 661% of capacity,
+so the write port stays west. The top's own pins do not move.
+
 Figures and their sources
 -------------------------
 

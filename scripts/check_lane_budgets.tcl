@@ -5,9 +5,10 @@ set setup_uncertainty 0.25
 set hold_uncertainty 0.05
 
 # Budgets
-# A delay line not of the form set_input_delay {*}$outside -max 2.8 [get_ports {pix_in_*}] fails.
+# A delay line not of the form set_input_delay {*}$outside -max 2.8 [get_ports {pix_in_*}] fails; a
+# minimum may be given by corner as [minimum SLOW FAST].
 # Clock ports and ports under case analysis need no budget.
-set delay_line {^\s*set_(input|output)_delay\s+\{\*\}\$\w+\s+-(max|min)\s+(-?[0-9]+(?:\.[0-9]*)?)\s+\[get_ports\s+(\{[^\}]*\}|[^\s\]]+)\]\s*$}
+set delay_line {^\s*set_(input|output)_delay\s+\{\*\}\$\w+\s+-(max|min)\s+(-?[0-9]+(?:\.[0-9]*)?|\[minimum\s+-?[0-9.]+\s+-?[0-9.]+\])\s+\[get_ports\s+(\{[^\}]*\}|[^\s\]]+)\]\s*$}
 set budget_lines {}
 set exempt {}
 set budget_period ""
@@ -23,6 +24,10 @@ while {[gets $file line] >= 0} {
         if {![regexp $delay_line $line -> direction side value ports]} {
             puts "BUDGET FAIL $budget_sdc:$line_number: cannot read '$line'"
             exit 1
+        }
+        # A minimum given by corner, [minimum SLOW FAST], counts at the loaded corner
+        if {[regexp {^\[minimum\s+(\S+)\s+(\S+)\]$} $value -> slow fast]} {
+            set value [expr {$::env(FLAT_CORNER) eq "slow" ? $slow : $fast}]
         }
         lappend budget_lines [list $line_number $direction $side $value [string trim $ports "{}"]]
     } elseif {[regexp {^\s*create_clock\M.*-period\s+(\S+).*\[get_ports\s+\{?([^\]\}]+)\}?\]} $line -> period ports]} {

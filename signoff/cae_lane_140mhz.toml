@@ -36,25 +36,25 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[timing.port]]
 name = "pix_in_*"
 modes = ["func"]
-input_ns = [-0.2, 2.3]
+input_ns = [0.0, 2.8]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "wr_*"
 modes = ["func"]
-input_ns = [-0.3, 1.6]
+input_ns = [-0.2, 2.2]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "seq_swap"
 modes = ["func"]
-input_ns = [-0.3, 2.0]
+input_ns = [-0.1, 2.5]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "seq_clear"
 modes = ["func"]
-input_ns = [-0.3, 1.7]
+input_ns = [-0.1, 2.5]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
@@ -66,43 +66,43 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.0, 4.4]
+input_ns = [0.0, 4.8]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [-0.1, 4.8]
+input_ns = [0.0, 4.8]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "pix_out_*"
 modes = ["func"]
-output_ns = [-0.3, 2.5]
+output_ns = [-0.1, 2.8]
 load_ff = 20
 
 [[timing.port]]
 name = "seq_idle"
 modes = ["func"]
-output_ns = [0.0, 1.3]
+output_ns = [0.0, 3.0]
 load_ff = 20
 
 [[timing.port]]
 name = "seq_full*"
 modes = ["func"]
-output_ns = [-0.1, 2.3]
+output_ns = [-0.2, 3.0]
 load_ff = 20
 
 [[timing.port]]
 name = "seq_error*"
 modes = ["func"]
-output_ns = [-0.1, 2.5]
+output_ns = [-0.2, 3.0]
 load_ff = 20
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 4.4]
+output_ns = [0.0, 4.8]
 load_ff = 20
 
 [[timing.port]]

@@ -36,6 +36,25 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# Core scan ports in functional mode: the tester strobes at a quarter of the core period
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 1.78]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 1.78]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 1.78]
+load_ff = 20
+
 # The chip sees release 1.0's outline and pins, in the same order
 [frozen]
 start = "build/cae_top/flow/results/ihp-sg13g2/cae_top/base/6_final.def"

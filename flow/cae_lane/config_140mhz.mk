@@ -18,3 +18,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
     -distance_between_buffers 450 -max_skew 0.15 -no_inverters \
     -buf_list {sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer {sg13g2_buf_4} -max_slew 0.18
 export POST_CTS_TCL = $(LANE_DIR)/post_cts_140mhz.tcl
+
+# Detailed route
+export POST_DETAIL_ROUTE_TCL = $(LANE_DIR)/post_route_140mhz.tcl

@@ -27,21 +27,27 @@ proc branch_buffer {name x y input_net} {
     return $output_net
 }
 
-# Chain from a point to a target along an L, down first and then across
-proc branch_chain {prefix from_x from_y to_x to_y input_net} {
-    set drop [expr {abs($from_y - $to_y)}]
-    set length [expr {$drop + abs($to_x - $from_x)}]
+# Chain from a point to a target: down to the run banks' row (across_y), across above it, then
+# down to the target, so that no repeater lands on a memory
+proc branch_chain {prefix from_x from_y to_x to_y across_y input_net} {
+    set first [expr {$from_y - $across_y}]
+    set across [expr {abs($to_x - $from_x)}]
+    set last [expr {$across_y - $to_y}]
+    set length [expr {$first + $across + $last}]
     set steps [expr {max(1, int(ceil($length / $::sram_repeater_distance)))}]
     set direction [expr {$to_x >= $from_x ? 1.0 : -1.0}]
     set net $input_net
     for {set step 1} {$step <= $steps} {incr step} {
         set along [expr {$length * $step / $steps}]
-        if {$along <= $drop} {
+        if {$along <= $first} {
             set x $from_x
-            set y [expr {$from_y + ($to_y < $from_y ? -$along : $along)}]
+            set y [expr {$from_y - $along}]
+        } elseif {$along <= $first + $across} {
+            set x [expr {$from_x + $direction * ($along - $first)}]
+            set y $across_y
         } else {
-            set x [expr {$from_x + $direction * ($along - $drop)}]
-            set y $to_y
+            set x $to_x
+            set y [expr {$across_y - ($along - $first - $across)}]
         }
         set name [expr {$step == $steps ? "${prefix}_tap" : "${prefix}_$step"}]
         set net [branch_buffer $name $x $y $net]
@@ -88,11 +94,11 @@ set pin_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
 set root_x [expr {[um [[$block getCoreArea] xMin]] + 2.0}]
 set root_net [branch_buffer sram_clk_root $root_x $pin_y $clock_net]
 
-set run_net [branch_chain sram_clk_run $root_x $pin_y $run_x $run_y $root_net]
+set run_net [branch_chain sram_clk_run $root_x $pin_y $run_x $run_y $run_y $root_net]
 [dict get $banks run_bank0] connect $run_net
 [dict get $banks run_bank1] connect $run_net
 
-set threshold_net [branch_chain sram_clk_threshold $root_x $pin_y $threshold_x $threshold_y $root_net]
+set threshold_net [branch_chain sram_clk_threshold $root_x $pin_y $threshold_x $threshold_y $run_y $root_net]
 [dict get $banks threshold_bank0] connect $threshold_net
 [dict get $banks threshold_bank1] connect $threshold_net
 

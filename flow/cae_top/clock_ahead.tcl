@@ -71,7 +71,10 @@ foreach inst [$block getInsts] {
 # A lane's outputs reach its east station 0.79 ns after the lane's pin at the fast corner at the
 # earliest (the view's clock-to-output), and the station must be clocked 0.15 ns before that for
 # hold with its margin. A branch whose data registers come later than 0.64 ns after their lane's
-# pin at the fast corner starts at the trunk's root instead.
+# pin at the fast corner starts at the trunk's root instead. A grade may set its own limit
+# (EAST_AHEAD_LIMIT) from its lane's view and budgets.
+set east_limit 0.64
+if {[info exists ::env(EAST_AHEAD_LIMIT)]} { set east_limit $::env(EAST_AHEAD_LIMIT) }
 foreach index {0 1 2 3} {
     set first [$block findInst clk_east_branch${index}_1]
     if {$first eq "NULL"} continue
@@ -92,7 +95,7 @@ foreach index {0 1 2 3} {
     }
     if {$count == 0} continue
     set after [expr {$total / $count - $lane_pin}]
-    if {$after <= 0.64} {
+    if {$after <= $east_limit} {
         utl::info FLW 977 [format "Clock ahead: east station %d clocked %.3f ns after its lane's pin at the fast corner." $index $after]
         continue
     }

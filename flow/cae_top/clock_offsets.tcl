@@ -64,6 +64,18 @@ foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only] { dict se
 utl::info FLW 966 "Clock offsets: ports counted from [get_full_name $::reference],\
     [dict size $::from_inputs] ends behind inputs."
 
+# Ends that capture from a lane output can be held to more hold slack than the margin
+# (OFFSET_LANE_HOLD), so that the top asks no more of a lane's outputs than their budget gives.
+set ::lane_hold 0.0
+set ::lane_fed {}
+if {[info exists ::env(OFFSET_LANE_HOLD)]} {
+    set ::lane_hold $::env(OFFSET_LANE_HOLD)
+    set outputs [get_pins -of_objects [get_cells u_lane*] -filter "direction == output"]
+    foreach pin [get_fanout -from $outputs -endpoints_only] { dict set ::lane_fed $pin 1 }
+    utl::info FLW 995 "Clock offsets: [dict size $::lane_fed] ends behind lane outputs held to\
+        $::lane_hold ns more hold slack."
+}
+
 proc mean_offsets {} {
     set early 0.0
     set late 0.0
@@ -91,6 +103,9 @@ proc slacks {} {
         } elseif {[dict exists $::from_inputs $pin]} {
             set hold [expr {$hold + $fast}]
             set setup [expr {$setup - $slow}]
+        }
+        if {[dict exists $::lane_fed $pin]} {
+            set hold [expr {$hold - $::lane_hold}]
         }
         dict set found $pin [list $hold $setup]
     }

@@ -1,6 +1,7 @@
 # After the trees: the top's registers moved ahead of the lanes, then setup repair
 # Hold waits for the global routes, where each strip tap is delayed to its place first.
 source [file dirname [info script]]/clock_ahead.tcl
+source [file dirname [info script]]/clock_fanout.tcl
 
 set ::clock_tree_built 1
 source $::env(RESULTS_DIR)/1_2_yosys.sdc

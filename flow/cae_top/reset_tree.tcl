@@ -61,6 +61,15 @@ foreach synchronizer $synchronizers {
     set tree [reset_buffers $reset_net]
     foreach inst $tree { [[$inst findITerm X] getNet] setSigType SIGNAL }
     $reset_net setSigType SIGNAL
+
+    # Later repairs resized and chained the ring reset's tree at 7.14 ns, past one core period
+    # from its pin in shift mode, so that grade keeps each tree as built (RESET_TREE_KEEP)
+    if {[info exists ::env(RESET_TREE_KEEP)]} {
+        foreach inst $tree {
+            $inst setDoNotTouch 1
+            [[$inst findITerm X] getNet] setDoNotTouch 1
+        }
+    }
     utl::info FLW 980 "Reset tree: [llength $chain] repair buffers replaced by a tree of [llength $tree] for $sinks pins."
 }
 
