@@ -255,10 +255,11 @@ are, without looking at their sources. The target fails when a view is missing,
 empty or older than the routed database it comes from, and ``make
 check-handoff-fault`` shows it failing on a missing abstract.
 
-Each release is gathered on its own. ``make handoff`` gathers release 1.2
-into build/handoff/, and ``make handoff HANDOFF_RELEASE=1.1`` or ``1.0``
-gathers release 1.1 or 1.0 into build/handoff-1.1/ or build/handoff-1.0/,
-each through a work folder of its own (build/handoff-work-1.2/ and so on).
+Each release is gathered on its own. ``make handoff`` gathers release 1.3
+into build/handoff/, and ``make handoff HANDOFF_RELEASE=1.2``, ``1.1`` or
+``1.0`` gathers that release into build/handoff-1.2/, build/handoff-1.1/ or
+build/handoff-1.0/, each through a work folder of its own
+(build/handoff-work-1.3/ and so on).
 For release 1.2 every view that depends on the top (GDS, abstract, Liberty,
 netlists, SPEF, plain SDC, flat timing, lane budgets and pin orders) is
 written from release 1.2's routed top in
