@@ -1100,6 +1100,76 @@ the write hops beside the lanes' east edges and its spine turned the north
 east corner beside lane 0, where global routing stopped at 661% of capacity,
 so the write port stays west. The top's own pins do not move.
 
+Lane budgets of the 140 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are the lane's constraints (constraints/cae_lane_140mhz.func.sdc)
+and were derived from routed 140 MHz tops, over all four lanes, as
+scripts/check_lane_budgets.tcl measures the top's side of each port from the
+lane's mean clock arrival (``make r13-budget-checks``). The same script then
+holds the routed top to them at both corners and fails on any port that is
+over. The top's side of a port moved by up to 0.4 ns from one build of the
+top to the next (``seq_idle`` 1.0 to 1.8 ns, ``scan_en`` 3.7 to 4.5 ns), so a
+maximum is the latest top side seen plus at least 0.25 ns, and more where
+the lane's own path from or to the pin has room: at its budget every lane
+port still keeps 0.3 ns or more of setup in the lane alone. The minimum is
+given at each corner, since the top's registers sit up to 0.2 ns later
+against the lanes' at the slow corner than at the fast one. A minimum of one
+value for both corners cost the lane 694 hold cells (run 017), against 47 now.
+The sign-off names the corner that it times, and a session with the slow
+corner alone takes the slow value. The flow, with both corners in one
+session, takes the fast one, where hold binds.
+
+=================== ====== ===== =========== ============ ============
+ports               dir    pins  maximum     minimum,     minimum,
+                                             slow         fast
+=================== ====== ===== =========== ============ ============
+``pix_in_*``        in     101   2.8 ns      0.0 ns       -0.1 ns
+``wr_*``            in     44    2.2 ns      -0.3 ns      -0.2 ns
+``seq_swap``        in     1     2.5 ns      -0.1 ns      -0.1 ns
+``seq_clear``       in     1     2.5 ns      -0.1 ns      -0.1 ns
+``rst_n``           in     1     4.2 ns      0.0 ns       0.0 ns
+``scan_en``         in     1     4.8 ns      0.0 ns       0.0 ns
+``scan_in*``        in     2     4.8 ns      0.0 ns       -0.1 ns
+``pix_out_*``       out    357   2.8 ns      -0.25 ns     -0.1 ns
+``seq_idle``        out    1     3.0 ns      0.0 ns       0.0 ns
+``seq_full*``       out    2     3.0 ns      -0.3 ns      -0.2 ns
+``seq_error*``      out    4     3.0 ns      -0.3 ns      -0.2 ns
+``scan_out*``       out    2     4.8 ns      0.0 ns       0.0 ns
+=================== ====== ===== =========== ============ ============
+
+An output's minimum is the hold that the top may ask of the pin, so -0.1 ns
+means that the lane holds the output until 0.1 ns after its mean arrival
+plus the hold uncertainty. The budgets held at both corners on the ninth
+build of the two levels together, after eight that each missed on some port
+or on the window below (run 017 gives each pass). Each pass built the lane on
+the budgets of the one before and the top on that lane.
+
+Top of the 140 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps release 1.2's floorplan, trunk, strip taps and scripts, with
+these settings of its own (flow/cae_top/config_140mhz.mk):
+
+* The ring reset gets a buffer tree as the core reset does, and both trees
+  are kept as built, since later repairs had resized and chained them past
+  one core period from the pin in shift mode (design review D1).
+* A clock net over the library's fanout limit of 8 is split by place
+  (clock_fanout.tcl). With the sequencer's ports on the lanes' east edge, an
+  east strip tap drove 14 status and station registers directly.
+* Every east branch starts at the trunk's root, since the lane's budget of
+  ``pix_out_*`` lets its outputs change from its mean arrival on, about
+  0.55 ns after its pin in its view at the fast corner.
+* The strip taps' offsets are priced against flat timing's mean at each
+  corner, from 0.3 ns before to 0.4 ns after it, where release 1.2 used the
+  top's own mean. Flat timing's mean lies 0.1 ns or more after the top's
+  own, and release 1.2's west stations sat 0.550 ns before it (design review
+  C2). Ends behind lane outputs are priced with 0.10 ns more hold slack.
+* The core scan ports' strobe in functional mode is a quarter of the core
+  period, 1.78 ns, as the 118 MHz grade's 2.12 ns is.
+* The post-route hold repair runs four rounds, where two left flat hold at
+  0.088 ns on the west stations' port paths.
+
 Figures and their sources
 -------------------------
 

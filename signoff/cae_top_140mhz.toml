@@ -29,6 +29,7 @@ name = "cae_lane"
 lef = "$lane/cae_lane.lef"
 gds = "$lane/6_final.gds"
 lib = { slow = "$lane/cae_lane_slow.lib", typical = "$lane/cae_lane_typ.lib", fast = "$lane/cae_lane_fast.lib" }
+report = "build/signoff/cae_lane_140mhz/report.json"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

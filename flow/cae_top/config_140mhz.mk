@@ -31,3 +31,10 @@ export EAST_AHEAD_LIMIT = 0.50
 export OFFSET_WINDOW_MEAN = flat
 export OFFSET_WINDOW = 0.30 0.40
 export OFFSET_LANE_HOLD = 0.10
+
+# Detailed route
+# Two rounds of the post-route repair left flat hold at 0.088 ns on the west stations' port paths,
+# and four at release 1.2's margin of 0.12 ns left 0.095 ns. Four at 0.13 ns give 0.104 ns. At
+# 0.15 ns the repair's rounds were undone, since the east strip's wires left it too little room.
+export POST_ROUTE_ROUNDS = 4
+export POST_ROUTE_HOLD_MARGIN = 0.13

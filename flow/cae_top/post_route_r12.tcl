@@ -17,9 +17,11 @@ set_input_delay {*}$reference -min $shift [get_ports {pix_in_* fetch_rsp_valid f
 utl::info FLW 970 [format "Post-route repair: the top's registers at %.3f ns and the lanes' at %.3f ns at the\
     fast corner, so the ports of clk are timed %.3f ns later, as flat timing reads them." {*}$::flat_arrivals $shift]
 
+set rounds 2
 set margin 0.12
+if {[info exists ::env(POST_ROUTE_ROUNDS)]} { set rounds $::env(POST_ROUTE_ROUNDS) }
 if {[info exists ::env(POST_ROUTE_HOLD_MARGIN)]} { set margin $::env(POST_ROUTE_HOLD_MARGIN) }
-repair_routed_timing -rounds 2 -hold_margin $margin -hold_args {-hold_missed_only} -skip_layers \
+repair_routed_timing -rounds $rounds -hold_margin $margin -hold_args {-hold_missed_only} -skip_layers \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 source $::env(RESULTS_DIR)/1_2_yosys.sdc
