@@ -14,7 +14,7 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: r12-extra-rules early-r12 r12-picture r12-own-checks hold-groups power-groups release-targets release-targets-fault r12-floorplan r12-place r12-cts r12-grt r12-route r12-final r12-views r12-flat-timing \
+.PHONY: r13-extra-rules r12-extra-rules early-r12 r12-picture r12-own-checks hold-groups power-groups release-targets release-targets-fault r12-floorplan r12-place r12-cts r12-grt r12-route r12-final r12-views r12-flat-timing \
         ci-eco eco-sources eco-difference eco-layout eco-final eco-views eco-flat-timing eco-own-checks eco-extra-rules eco-picture all ci ci-model ci-function synth-lane synth-top counts lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-picture lane-views clock-report data-paths top-floorplan top-place top-cts top-grt top-route top-final top-picture top-clock-picture flat-timing lane-budgets signoff \
         check-floorplan check-faults ci-lane-place ci-lane-equiv early-lane early-top clean-lane
 
@@ -562,6 +562,10 @@ eco-extra-rules: $(ECO_RESULTS)/6_final.gds $(ECO_SRC)/applied
 r12-extra-rules: $(R12_RESULTS)/6_final.gds $(ECO_SRC)/applied
 	signoff run signoff/cae_top_r12_extra_rules.toml --only drc --out $(BUILD)/signoff-r12-extra-rules
 
+# The kit's extra DRC rules on release 1.3's top, once, in a run of its own
+r13-extra-rules: $(R13_RESULTS)/6_final.gds $(ECO_SRC)/applied
+	signoff run signoff/cae_top_140mhz_extra_rules.toml --only drc --out $(BUILD)/signoff-r13-extra-rules
+
 # Release 1.3: the 140 MHz grade of release 1.2. The lane is laid out again on release 1.0's
 # outline with its own constraints, pins and clock structure, and the top on release 1.0's
 # floorplan and pins with release 1.2's scripts at the shorter period. Both start from the
@@ -700,6 +704,21 @@ r13-grt: $(R13_RESULTS)/5_1_grt.odb
 r13-route: $(R13_RESULTS)/5_route.odb
 r13-final: $(R13_RESULTS)/6_final.gds
 r13-views: $(R13_SPEF) $(R13_RESULTS)/cae_top_timing.v
+
+# Pictures of release 1.3's routed lane and top, and of the top's clock wiring alone
+r13-picture: $(R13_LANE_RESULTS)/6_final.gds $(R13_RESULTS)/6_final.gds
+	DEF_FILE=$(R13_LANE_RESULTS)/6_final.def PNG_FILE=$(R13)/lane_final.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit -threads $(THREADS) scripts/save_picture.tcl \
+	    > $(R13)/lane_picture.log 2>&1 || { tail $(R13)/lane_picture.log; exit 1; }
+	DEF_FILE=$(R13_RESULTS)/6_final.def PNG_FILE=$(R13)/top_final.png EXTRA_LEFS=$(R13_LANE_RESULTS)/cae_lane.lef \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) scripts/save_picture.tcl \
+	    > $(R13)/top_picture.log 2>&1 || { tail $(R13)/top_picture.log; exit 1; }
+	DEF_FILE=$(R13_RESULTS)/6_final.def PNG_FILE=$(CURDIR)/$(R13)/top_clock.png EXTRA_LEFS=$(R13_LANE_RESULTS)/cae_lane.lef \
+	    QT_QPA_PLATFORM=offscreen openroad -exit scripts/save_clock_picture.tcl \
+	    > $(R13)/top_clock_picture.log 2>&1 && test -s $(R13)/top_clock.png \
+	    || { tail $(R13)/top_clock_picture.log; exit 1; }
+
+.PHONY: r13-picture
 
 # Flat timing of the 140 MHz grade over both levels
 r13-flat-timing: export CORE_PERIOD := $(R13_PERIOD)

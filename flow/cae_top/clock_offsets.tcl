@@ -24,6 +24,8 @@ set ::window_late 0.40
 if {[info exists ::env(OFFSET_WINDOW)]} { lassign $::env(OFFSET_WINDOW) ::window_early ::window_late }
 set ::window_flat [expr {[info exists ::env(OFFSET_WINDOW_MEAN)] && $::env(OFFSET_WINDOW_MEAN) eq "flat"}]
 set ::mean_cap 1.93
+set ::mean_weight 1
+if {[info exists ::env(OFFSET_MEAN_WEIGHT)]} { set ::mean_weight $::env(OFFSET_MEAN_WEIGHT) }
 set ::derate_early 0.95
 set ::derate_late 1.05
 
@@ -230,7 +232,7 @@ proc price {shares base shift_fast shift_slow buffers window} {
         if {$setup >= $::setup_floor && $setup + $setup_share * $shift_slow < $::setup_floor} { incr cost 1000 }
     }
     lassign $window earliest_fast latest_fast earliest_slow latest_slow weight mean_slow window_weight
-    set out [expr {max(0.0, ($mean_slow + $weight * $shift_slow) / $::derate_late - $::mean_cap)}]
+    set out [expr {$::mean_weight * max(0.0, ($mean_slow + $weight * $shift_slow) / $::derate_late - $::mean_cap)}]
     foreach {earliest latest shift scale} [list $earliest_fast $latest_fast $shift_fast $::derate_early \
         $earliest_slow $latest_slow $shift_slow $::derate_late] {
         set moved [expr {$shift * (1.0 - $window_weight)}]

@@ -32,6 +32,11 @@ export OFFSET_WINDOW_MEAN = flat
 export OFFSET_WINDOW = 0.30 0.40
 export OFFSET_LANE_HOLD = 0.10
 
+# The top's mean arrival at the slow corner came out at 2.059 ns in the sign-off, against the aim
+# of 2.0 ns. The step's estimate was over release 1.2's price point of 1.93 ns in every choice, so
+# a lower point changed nothing; each 10 ps over it is priced ten times as high instead.
+export OFFSET_MEAN_WEIGHT = 10
+
 # Detailed route
 # Two rounds of the post-route repair left flat hold at 0.088 ns on the west stations' port paths,
 # and four at release 1.2's margin of 0.12 ns left 0.095 ns. Four at 0.13 ns give 0.104 ns. At
