@@ -22,6 +22,8 @@ release          commit     what it is
                             registers REV (0x2B) and LANE_MASK (0x2C)
 1.2              e157957    release 1.1's function with the top laid out again: fewer hold
                             cells, less power and area, a shorter clock insertion
+1.3              see README the 140 MHz grade of release 1.2: the same function, outline
+                            and pins, with the lane laid out again for 7.14 ns
 ================ ========== ===========================================================
 
 Release 1.1 changes the register map and nothing else. REV reads 0x11, and
@@ -76,6 +78,37 @@ the top's registers, which the port budgets count from, is 0.5 ns earlier at
 the slow corner, and that of ``ring_clk`` later (table below). The block's
 Liberty views carry both, and the chip's clock tree must be balanced to them
 again. The lane's views are release 1.0's.
+
+The 140 MHz grade
+-----------------
+
+Release 1.3 is a faster grade of release 1.2 that drops into the same place
+on the chip. Its function, register map (REV reads 0x11), outline, pins and
+their positions and order, supply straps, port delays in ns, ring clock, scan
+clock and pixel latency in cycles are release 1.2's. What changes for the
+chip is this:
+
+* ``clk`` runs at up to 140 MHz (7.14 ns) with the same 0.25 ns of setup and
+  0.05 ns of hold uncertainty. The port budgets are the same in ns, so the
+  block keeps 1.33 ns less of each period inside. In functional mode the
+  tester's strobe on the core scan ports is at a quarter of the period,
+  1.78 ns (2.12 ns in the 118 MHz grade).
+* Every view is the grade's own: the top's and the lane's GDS, abstracts,
+  Liberty per corner, netlists, SPEF and plain SDC, and the lane's budgets
+  (``make handoff``). The two grades' views must not be mixed.
+* The lane is laid out again. Inside it the SRAMs are clocked about 1.1 ns
+  (run banks) and 0.8 ns (threshold banks) ahead of its registers at the slow
+  corner, by a clock branch of their own, and its sequencer ports moved to
+  its east edge. The block's own pins do not move.
+* The mean arrival of ``clk`` at the top's registers is in the table below;
+  the chip's clock must be balanced to it again.
+* Power is higher in proportion to the clock (see `Power`_).
+
+The lane's timing view gives the memory branch as its shortest clock path
+(about 0.34 ns at the slow corner) and its registers as the longest (about
+1.35 ns). The lane's registers sit at its pin plus the longest path, not at
+the middle of the two, so a flow that balances to the view must read the
+longest clock path.
 
 Clocks and resets
 -----------------

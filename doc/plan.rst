@@ -1140,10 +1140,13 @@ ports               dir    pins  maximum     minimum,     minimum,
 
 An output's minimum is the hold that the top may ask of the pin, so -0.1 ns
 means that the lane holds the output until 0.1 ns after its mean arrival
-plus the hold uncertainty. The budgets held at both corners on the ninth
-build of the two levels together, after eight that each missed on some port
-or on the window below (run 017 gives each pass). Each pass built the lane on
-the budgets of the one before and the top on that lane.
+plus the hold uncertainty. It took eight passes, each building the lane on
+the budgets of the one before and the top on that lane, before every budget
+held at both corners (run 017 gives each pass). The lane of the ninth pass,
+which only raised its own hold margin, is the one signed off, and the
+budgets held on it and on the six builds of the top that followed, with
+0.087 ns or more on every minimum and 0.4 ns or more on every maximum
+(run 018).
 
 Top of the 140 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1167,8 +1170,15 @@ these settings of its own (flow/cae_top/config_140mhz.mk):
   C2). Ends behind lane outputs are priced with 0.10 ns more hold slack.
 * The core scan ports' strobe in functional mode is a quarter of the core
   period, 1.78 ns, as the 118 MHz grade's 2.12 ns is.
-* The post-route hold repair runs four rounds, where two left flat hold at
-  0.088 ns on the west stations' port paths.
+* The post-route hold repair runs four rounds with a margin of 0.13 ns, where
+  two rounds at release 1.2's 0.12 ns left flat hold at 0.088 ns on the west
+  stations' port paths. At 0.15 ns its rounds were undone, since the east
+  strip's wires gave it too little room.
+* The offsets step prices the top's mean arrival at the slow corner ten times
+  as high as release 1.2 does. Its estimate lay over the price point in every
+  choice, so the step kept adding delay buffers for hold, and the first
+  build's mean came out at 2.059 ns in the sign-off. At ten times the price it
+  adds fewer, and the repairs after it add hold cells instead (625 in all).
 
 Figures and their sources
 -------------------------
