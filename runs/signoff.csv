@@ -14,6 +14,21 @@ cae_lane,setup_slack_ns,0.903195
 cae_lane,synth_cells,5735
 cae_lane,timed_endpoints,14488
 cae_lane,wire_length_um,734645
+cae_lane_140mhz,bench_latency_cycles,6
+cae_lane_140mhz,bench_latency_spread_cycles,0
+cae_lane_140mhz,bench_pixels_per_cycle,32
+cae_lane_140mhz,cell_area_um2,232927
+cae_lane_140mhz,core_area_um2,921675
+cae_lane_140mhz,die_area_um2,972722
+cae_lane_140mhz,excepted_endpoints,0
+cae_lane_140mhz,exceptions,3
+cae_lane_140mhz,hold_slack_ns,0.105351
+cae_lane_140mhz,period_ns,7.14
+cae_lane_140mhz,power_mw,15.1361
+cae_lane_140mhz,setup_slack_ns,0.213046
+cae_lane_140mhz,synth_cells,5753
+cae_lane_140mhz,timed_endpoints,14488
+cae_lane_140mhz,wire_length_um,760165
 cae_top,bench_latency_cycles,6
 cae_top,bench_latency_spread_cycles,0
 cae_top,bench_pixels_per_cycle,32

@@ -1,5 +1,5 @@
-# The kit's extra DRC rules on release 1.3's top, in a run of its own: they take over ten minutes here
-include = ["signoff/cae_top_140mhz.toml"]
+# The kit's extra DRC rules on release 1.3's top, in a run of their own: they take over an hour here
+include = ["signoff/cae_top_140mhz.impl.toml"]
 name = "cae_top_140mhz"
 
 [decks]
