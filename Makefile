@@ -562,9 +562,6 @@ eco-extra-rules: $(ECO_RESULTS)/6_final.gds $(ECO_SRC)/applied
 r12-extra-rules: $(R12_RESULTS)/6_final.gds $(ECO_SRC)/applied
 	signoff run signoff/cae_top_r12_extra_rules.toml --only drc --out $(BUILD)/signoff-r12-extra-rules
 
-# The kit's extra DRC rules on release 1.3's top, once, in a run of its own
-r13-extra-rules: $(R13_RESULTS)/6_final.gds $(ECO_SRC)/applied
-	signoff run signoff/cae_top_140mhz_extra_rules.toml --only drc --out $(BUILD)/signoff-r13-extra-rules
 
 # Release 1.3: the 140 MHz grade of release 1.2. The lane is laid out again on release 1.0's
 # outline with its own constraints, pins and clock structure, and the top on release 1.0's
@@ -719,6 +716,10 @@ r13-picture: $(R13_LANE_RESULTS)/6_final.gds $(R13_RESULTS)/6_final.gds
 	    || { tail $(R13)/top_clock_picture.log; exit 1; }
 
 .PHONY: r13-picture
+
+# The kit's extra DRC rules on release 1.3's top, once, in a run of its own
+r13-extra-rules: $(R13_RESULTS)/6_final.gds $(ECO_SRC)/applied
+	signoff run signoff/cae_top_140mhz_extra_rules.toml --only drc --out $(BUILD)/signoff-r13-extra-rules
 
 # Flat timing of the 140 MHz grade over both levels
 r13-flat-timing: export CORE_PERIOD := $(R13_PERIOD)
