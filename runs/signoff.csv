@@ -46,6 +46,23 @@ cae_top,setup_slack_ns,0.931895
 cae_top,synth_cells,4410
 cae_top,timed_endpoints,21619
 cae_top,wire_length_um,1.17697e+06
+cae_top_140mhz,bench_latency_cycles,6
+cae_top_140mhz,bench_latency_spread_cycles,0
+cae_top_140mhz,bench_pixels_per_cycle,32
+cae_top_140mhz,cell_area_um2,289272
+cae_top_140mhz,core_area_um2,4.73513e+06
+cae_top_140mhz,die_area_um2,4.73798e+06
+cae_top_140mhz,excepted_endpoints,4070
+cae_top_140mhz,exceptions,15
+cae_top_140mhz,hold_slack_ns,0.093878
+cae_top_140mhz,latency_drift_cycles,0
+cae_top_140mhz,max_delays_ns,7.14
+cae_top_140mhz,period_ns,7.14
+cae_top_140mhz,power_mw,87.5534
+cae_top_140mhz,setup_slack_ns,0.70583
+cae_top_140mhz,synth_cells,4448
+cae_top_140mhz,timed_endpoints,21647
+cae_top_140mhz,wire_length_um,1.4122e+06
 cae_top_eco,bench_latency_cycles,6
 cae_top_eco,bench_latency_spread_cycles,0
 cae_top_eco,bench_pixels_per_cycle,32
