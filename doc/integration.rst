@@ -120,7 +120,7 @@ output 4.2 ns, 3.8 ns each way on the fetch port and 12.5 ns on the ring)
 count from the mean arrival of the clock at its registers, so the chip's
 clock must be balanced to the block's insertion delay. The sign-off command
 measured these mean arrivals at the top level of the block (release 1.0 in
-run 009, release 1.2 in run 014):
+run 009, release 1.2 in run 014, release 1.3 in run 018):
 
 ============== ========= ============ ============ ============
 clock          release   slow corner  typical      fast corner
@@ -129,6 +129,8 @@ clock          release   slow corner  typical      fast corner
 ``ring_clk``   1.0, 1.1  2.36 ns      1.51 ns      1.04 ns
 ``clk``        1.2       1.91 ns      1.23 ns      0.85 ns
 ``ring_clk``   1.2       3.02 ns      1.87 ns      1.23 ns
+``clk``        1.3       1.99 ns      1.27 ns      0.87 ns
+``ring_clk``   1.3       2.99 ns      1.84 ns      1.18 ns
 ============== ========= ============ ============ ============
 
 The registers of ``clk`` lie within 0.49 ns of each other in release 1.0 and
@@ -226,6 +228,12 @@ at the typical corner) the block draws 78.5 mW, of which each lane
 takes 13.2 mW, and the static drop is 0.275% in the top and
 0.063% in a lane (run 009). At 1.2 V that is about 65 mA.
 
+Release 1.3 at 140 MHz draws 87.6 mW on the same workload, 15.1 mW in each
+lane, with a static drop of 0.210% in the top and 0.075% in a lane (run 018).
+That is about 73 mA at 1.2 V. The power is read at the typical corner from
+the kit's Liberty, the SRAMs' included (they have slow, typical and fast
+views).
+
 The block is not filled. Metal fill and the kit's density rules are left to
 chip finishing, which fills the whole die at once; the sign-off runs the
 kit's decks without the density rules.
@@ -254,6 +262,11 @@ ports                                               budget  lane side
 ``seq_error*``                                      1.2 ns  7.02 ns
 ``scan_out*``                                       5.1 ns  3.12 ns
 =================================================== ======= ===================
+
+Release 1.3's lane has budgets of its own, given by corner for the minima,
+which the plan's section "Lane budgets of the 140 MHz grade" lists and derives.
+``make r13-budget-checks`` holds the routed top to them at both corners in
+all four lanes, and fails on any port over its budget.
 
 A change to the top's placement must be checked against these with ``make
 lane-budgets`` again, and with flat timing over both levels (``make
@@ -298,9 +311,11 @@ netlists, SPEF, plain SDC, flat timing, lane budgets and pin orders) is
 written from release 1.2's routed top in
 build/r12/flow/results/ihp-sg13g2/cae_top/base/, and for release 1.1 from the
 ECO'd top in build/eco/flow/results/ihp-sg13g2/cae_top/eco/, so on a clean
-checkout that top is built first. The lane's views are release 1.0's in every
-release. Releases 1.1 and 1.2 keep every pin where release 1.0 has it, so
-their pin orders match release 1.0's. MANIFEST.txt names
+checkout that top is built first. The lane's views are release 1.0's in
+releases 1.0 to 1.2, and release 1.3's own lane's in release 1.3, whose top
+views, flat timing and plain SDC are written at 7.14 ns. Releases 1.1 to 1.3
+keep every pin where release 1.0 has it, so their pin orders match release
+1.0's. MANIFEST.txt names
 the release in its title. Under ``make -n handoff`` a layout stage is listed
 only when its sources have changed.
 
@@ -324,6 +339,9 @@ sdc/         ``<level>.<mode>.<corner>.sdc``        constraints of each level in
                                                     ``shift`` mode, for the slow and the fast
                                                     corner
 budgets/     ``lane_budgets.txt``                   the top's side of each lane port group
+             (1.3: and ``flat_window.txt``)         (1.3: at both corners against the lane's
+                                                    budgets, and the port registers' window
+                                                    on flat timing)
 timing/      ``flat_summary_<corner>.txt``,         flat timing across both levels, with the
              ``flat_setup_<corner>.rpt``,           worst paths into and out of each lane
              ``flat_hold_<corner>.rpt``,
@@ -360,7 +378,7 @@ not compared in this way.
 The pin orders list 406 pins for the west neighbour (front end), 1,428 for
 the east (detector), 109 for the north (frame memory) and 46 for the south
 (ring and test), read from the routed DEF. The lane's pin assignment holds its
-519 pins. Note that ``make pin-orders`` on its own writes into
+519 pins (in release 1.3, 153 on the west edge and 366 on the east). Note that ``make pin-orders`` on its own writes into
 build/handoff/pins/ from the placed DEF, so ``make handoff`` should be run
 again after it.
 
@@ -398,6 +416,24 @@ of setup and +0.107 ns of hold. What is open in release 1.2:
 - The kit's extra DRC rules found nothing on release 1.2's top GDS in a run
   of their own (``make r12-extra-rules``), and the stricter antenna deck for
   partitions, run by hand in KLayout outside make, found no violation on it.
+
+Release 1.3's lane and top passed it in run 018 with their own
+configurations, the top's ``[frozen]`` table holding its pins, their order and
+the outline to release 1.0's. At 7.14 ns the lane keeps +0.213 ns of setup and
++0.105 ns of hold, the top +0.706 ns and +0.094 ns, and flat timing gives
++0.351 ns of setup and +0.119 ns of hold. The lane's budgets hold in all four
+lanes at both corners, and every port register of the top lies within 0.36 ns
+of flat timing's mean. What is open in release 1.3:
+
+- The run banks' reads keep 0.37 to 0.55 ns of setup at the slow corner and
+  their address paths about 1.0 ns, so a chip team that lays the lane out
+  again could clock the memories 0.3 ns later.
+- The top's mean arrival at the slow corner is 1.988 ns, 0.012 ns under its
+  aim, and the lane carries 551 hold cells that its budgets' minima and its
+  post-route repair ask for.
+- The kit's extra DRC rules run in a configuration of their own (``make
+  r13-extra-rules``, clean), and the stricter antenna deck for partitions
+  was run by hand on the top's GDS (run 018).
 
 What is open in releases 1.0 and 1.1:
 

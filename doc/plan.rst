@@ -1030,36 +1030,37 @@ path can give the 1.02 ns that it has only because the hold delay cells in
 front of it go: with the memory clocked early, hold into the memories gains
 the offset at the fast corner and needs no padding, so sram_hold.tcl is left
 out of this grade. The branch puts the run banks two ``sg13g2_buf_16`` from
-the pin and the threshold banks four, which gives these offsets at the first
-build's global routes:
+the pin and the threshold banks four, which gives these offsets in the lane
+that was signed off (run 018, on its global routes):
 
 ================= ========= =========== =========== =========== ===========
 memory            branch    clock, slow offset,     clock, fast offset,
                   buffers               slow                    fast
 ================= ========= =========== =========== =========== ===========
-run banks         3         0.47 ns     -1.09 ns    0.22 ns     -0.46 ns
-threshold banks   5         0.73 ns     -0.83 ns    0.35 ns     -0.33 ns
+run banks         3         0.48 ns     -1.00 ns    0.22 ns     -0.43 ns
+threshold banks   5         0.74 ns     -0.73 ns    0.35 ns     -0.30 ns
 ================= ========= =========== =========== =========== ===========
 
 The offset is the memory's clock arrival less the mean arrival of the lane's
-2,596 registers (1.56 ns slow, 0.68 ns fast), early and late averaged.
+2,596 registers (1.48 ns slow, 0.65 ns fast), early and late averaged.
 Against its registers each memory then keeps this slack (ns, setup at the
 slow corner and hold at the fast one, worst pin of each group):
 
 ================= ========== ========== ========== ========== ===========
 memory            address    data in    write en   enable     data out
 ================= ========== ========== ========== ========== ===========
-run bank 0        1.10/0.57  4.15/0.55  2.92/0.65  1.32/0.70  0.57/1.73
-run bank 1        1.41/0.41  4.33/0.43  2.76/0.53  1.57/0.59  0.63/1.72
-threshold bank 0  4.64/0.31  5.08/0.13  4.16/0.42  1.65/0.48  1.53/1.40
-threshold bank 1  3.64/0.33  5.66/0.11  3.50/0.41  1.87/0.47  1.87/1.40
+run bank 0        1.02/0.42  5.31/0.21  2.53/0.59  1.40/0.62  0.55/1.74
+run bank 1        1.06/0.35  4.82/0.28  3.39/0.60  1.87/0.59  0.37/1.75
+threshold bank 0  4.53/0.20  4.61/0.31  4.28/0.47  1.73/0.53  1.43/1.47
+threshold bank 1  4.60/0.29  4.10/0.43  4.22/0.49  1.69/0.54  1.75/1.45
 ================= ========== ========== ========== ========== ===========
 
 ``make r13-sram-clock`` gives these tables on a saved stage. The run banks'
-reads keep 0.57 and 0.63 ns and their address paths 1.10 and 1.41 ns, so a
-later offset would balance them better, and the threshold banks have more
-than a nanosecond on every side. The data outputs lose the offset on hold
-and keep more than 1.3 ns, since the memories' fastest read is 1.84 ns.
+reads keep 0.55 and 0.37 ns and their address paths about 1.0 ns, so an
+offset 0.3 ns smaller would balance them better, and the threshold banks
+have more than a nanosecond on every side but hold. The data outputs lose
+the offset on hold and keep more than 1.4 ns, since the memories' fastest
+read is 1.84 ns.
 
 The tree cells trade power against insertion. Trial builds at the clock
 tree (run 017) gave, with the kit's typical Liberty and a default activity:
@@ -1212,4 +1213,15 @@ release 1.2 flat timing             +0.910 ns, +0.107 ns      ``make r12-flat-ti
 release 1.2 hold cells, power,      471, 74.24 mW, 1.91 ns    ``make hold-groups`` and the sign-off, run 014
 insertion
 release 1.2 strip routing use       west Metal2 96.5%         ``make strip-route-use``, run 014
+release 1.2 at 7.14 ns              flat -0.420 ns            run 016
+memory clock offsets, 1.3           see `Lane clock           ``make r13-sram-clock``, run 018
+                                    structure`_
+lane budgets, 1.3                   see `Lane budgets of the  ``make r13-budget-checks``, runs 017 and 018
+                                    140 MHz grade`_
+release 1.3 lane and top timing     +0.213, +0.105 ns; +0.706 sign-off, run 018
+                                    ns, +0.094 ns
+release 1.3 flat timing             +0.351 ns, +0.119 ns      ``make r13-flat-timing``, run 018
+release 1.3 hold cells, power,      625, 87.55 mW, 1.988 ns   ``make hold-groups`` and the sign-off, run 018
+insertion
+release 1.3 strip routing use       west Metal4 88.9%         ``make r13-release-targets``, run 018
 =================================== ========================= ==================================================

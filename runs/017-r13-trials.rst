@@ -77,13 +77,23 @@ pass   change                                         flat setup,  flat      bud
        behind lane outputs
 5      east branches on the root; scan strobe at a    +0.529       +0.108    ``pix_out_*`` minimum at the fast
        quarter of 7.14 ns                                                    corner, 0.023 ns over
-6      post-route hold repair in the lane;            +0.518       +0.087    ``scan_en``, 0.14 ns over
-       ``pix_out_*`` minimum -0.1 ns at the fast corner
+6      post-route hold repair in the lane; minimum    +0.518       +0.087    ``scan_en``, 0.14 ns over
+       of ``pix_out_*`` -0.1 ns at the fast corner
 7      post-route hold margin at the top back to      +0.518       +0.108    ``scan_en``, 0.14 ns over
        0.12 ns
 8      maxima with room where the lane has it; the    +0.351       +0.099    none; window -0.277 to +0.259 ns
        window's early side 0.3 ns
+9      the lane's post-route hold margin 0.12 ns      +0.351       +0.088    none
+10     the top's post-route repair in four rounds at  +0.351       +0.104    none; 804 hold cells; the top's
+       0.13 ns                                                               sign-off missed its insertion goal
+11, 12 the top's mean priced above 1.82, then 1.70 ns +0.351       +0.104    none; the same build as pass 10
+13     the top's mean priced three times as high      +0.351       +0.105    none; 483 hold cells
+14     six times as high                              +0.351       +0.106    none; 528 hold cells
+15     ten times as high                              +0.351       +0.119    none; 625 hold cells (run 018)
 ====== ============================================== ============ ========= =====================================
+
+Passes 10 to 15 kept the lane of pass 9 and built the top alone. Pass 15 is
+the build that was signed off.
 
 What each pass decided:
 
@@ -99,8 +109,16 @@ What each pass decided:
   window holds, but flat hold is 0.0987 ns at the fast corner on the lane's
   own paths (``u_expander.stage_mask``, ``u_join.stage_next_record``), which
   the lane alone had at its repair's margin of 0.1 ns. The lane's post-route
-  repair margin went to 0.12 ns for the next build.
+  repair margin went to 0.12 ns for the next build, which put them at
+  0.119 ns.
+* In pass 9 the top's own repair ended short of its target in two rounds, and
+  flat hold was 0.088 ns on the west stations' port paths. Four rounds at
+  0.12 ns gave 0.095 ns and four at 0.13 ns 0.104 ns (pass 10).
+* The top's mean arrival is run 018's story: a higher price point changed
+  nothing (passes 11 and 12), and a steeper price brought the mean down
+  (passes 13 to 15).
 
-Not run here: the sign-off's whole run (its timing group ran on passes 3, 5
-and 7, and gave the top's own timing and the lane's, in both modes, as met on
-pass 7), DRC and LVS.
+Not run here: the sign-off's whole run on the passes before 10 (its timing
+group ran on passes 3, 5 and 7, and gave the top's own timing and the lane's,
+in both modes, as met on pass 7), DRC and LVS. The first whole run of the
+top, on pass 10, is in run 018.

@@ -25,14 +25,23 @@ run   RTL       level     stage reached         WNS       TNS      hold         
 013   1.1       cae_top   trials, global route  n/a       n/a      n/a           0          n/a       release 1.2's trials; 267 to 2,185 hold cells
 014   1.1       cae_top   SIGNOFF PASS          +0.925    0.000    +0.090        0          0         88.1% (b), 11,734 placed, release 1.2
 015   1.2       both      release, PASS         as 014    0.000    as 014        0          0         as 009 and 014, e157957 from a clean clone
+016   1.1       both      timing at 7.14 ns     -0.420    n/a      +0.107 (c)    n/a        n/a       release 1.2's layouts as they stand
+017   1.1       both      trials, routed        +0.351    0.000    +0.070 (c)    0 (e)      n/a       release 1.3's passes, (c) ranges
+                                                                                                      to +0.529 and +0.119
+018   1.1       cae_lane  SIGNOFF PASS (1.3)    +0.213    0.000    +0.105        0          0         53.3%, 9,717 placed
+018   1.1       cae_top   SIGNOFF PASS (1.3)    +0.706    0.000    +0.094        0          0         88.3% (b), 12,128 placed
 ===== ========= ========= ===================== ========= ======== ============= ========== ========= ===========================
 
 (a) Before the clock tree and hold repair. The misses are into the SRAMs'
 ``A_DIN`` pins, which hold repair after the tree takes care of.
 (b) With the lanes counted as macros.
+(c) Flat timing over both levels at 7.14 ns. (e) Trial 4a of run 017 stopped
+in global routing with congestion; every other build routed.
 Run 011 is release 1.0's routed top with the ECO of release 1.1 (RTL 3bd96a4
 and eco/rtl.patch); the lane is release 1.0's. Runs 013 and 014 lay the same
-RTL out again as release 1.2, on release 1.0's floorplan, pins and lane.
+RTL out again as release 1.2, on release 1.0's floorplan, pins and lane. Runs
+016 to 018 are release 1.3, the 140 MHz grade of the same RTL, with a lane
+of its own.
 
 Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
 `003, trial placement of the lane <003-lane-placement.rst>`_,
@@ -46,4 +55,7 @@ Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
 `012, release 1.1 <012-release.rst>`_,
 `013, release 1.1's hold cells and power by group, and release 1.2's trials <013-r12-trials.rst>`_,
 `014, release 1.2's top signed off <014-r12-signoff.rst>`_,
-`015, release 1.2 <015-release.rst>`_.
+`015, release 1.2 <015-release.rst>`_,
+`016, release 1.2 timed at 7.14 ns <016-r12-at-140mhz.rst>`_,
+`017, trial builds of the 140 MHz grade <017-r13-trials.rst>`_,
+`018, release 1.3 signed off at 140 MHz <018-r13-signoff.rst>`_.
