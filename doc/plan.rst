@@ -1077,7 +1077,12 @@ leaf cells of the register tree              mean insertion  clock network
 The top balances its registers to the lanes' registers and must keep its
 own mean arrival within 2.0 ns at the slow corner, which release 1.2 met with
 1.91 ns on a lane of 1.55 ns (flat clock report, run 009). The smallest
-cells would put the top near 2.2 ns, so the leaves are ``sg13g2_buf_4``.
+cells would put the top near 2.2 ns, so the leaves are ``sg13g2_buf_4``. The
+signed-off lane's registers sit 1.58 ns after its pin at the slow corner and
+0.66 ns at the fast one (the sign-off's mean arrival, run 018), and its
+timing view gives the longest clock path as about 1.35 and 0.52 ns without
+derates, which is what the top's scripts read. The top then came to 1.988 ns
+(run 018).
 
 Listed offsets
 ~~~~~~~~~~~~~~
@@ -1099,7 +1104,11 @@ release 1.2. The west edge keeps ``pix_in_*``, the write port ``wr_*``,
 A first trial also moved the write port east (run 017). The top then placed
 the write hops beside the lanes' east edges and its spine turned the north
 east corner beside lane 0, where global routing stopped at 661% of capacity,
-so the write port stays west. The top's own pins do not move.
+so the write port stays west. The top's own pins do not move. With the
+sequencer's ports east, the west strip's worst layer is Metal4 at 88.9% of
+the global router's adjusted capacity and Metal2 at 82.7%, and the east
+strip's worst is Metal2 at 79.3% (run 018), against release 1.2's 96.5%
+west and 45.1% east.
 
 Lane budgets of the 140 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -62,3 +62,5 @@ flat-window-fault: | $(BUDGET_FAULT_FILES)
 	$(call budget_fault,flat_window,$(BUDGET_FAULT)/flat_window.log)
 	grep -m1 '^WINDOW FAIL u_west1\.out_data\[[0-9]*\]\$$_DFF_P_ -0\.5504$$' $(BUDGET_FAULT)/flat_window.log
 	test $$(grep -c '^WINDOW FAIL u_west1\.out_data\[' $(BUDGET_FAULT)/flat_window.log) -eq 96
+
+check-own-faults: lane-budgets-fault flat-window-fault
