@@ -13,8 +13,15 @@ figures stand in runs/signoff.csv::
 
 The top's configuration runs the kit's extra DRC rules as at a release: on
 its GDS they ran for over 35 minutes without ending, twice, inside a whole
-run. They run in a configuration of their own (``make r13-extra-rules``);
-run 019 gives their result.
+run, and both runs were stopped. They run in a configuration of their own
+(``make r13-extra-rules``), which passed alone in 620 s on the same GDS::
+
+   PASS  drc          3 of 3 items passed, 620 s
+
+The stricter antenna deck for partitions (the kit's antenna deck with a diode
+counted only where one of over 0.16 um2 is on the net itself, as the
+sign-off's notes give it) was run by hand in KLayout on the top's GDS, outside
+make, and found no violation (0 items, 478 s).
 
 The top's first sign-off
 ------------------------
@@ -117,5 +124,5 @@ release's targets (``make r13-release-targets``), all passing::
    PASS flat hold at fast: 0.119 ns, at least 0.10
    PASS ROUTE_USE_WORST west Metal4 adjusted 88.9% use 75.6% under the limit of 90%
 
-Not run here: the stricter antenna deck for partitions, and fill and the
-kit's density rules, which are left to chip finishing.
+Not run here: fill and the kit's density rules, which are left to chip
+finishing ("density was not checked" at both levels).
