@@ -22,7 +22,7 @@ release          commit     what it is
                             registers REV (0x2B) and LANE_MASK (0x2C)
 1.2              e157957    release 1.1's function with the top laid out again: fewer hold
                             cells, less power and area, a shorter clock insertion
-1.3              see README the 140 MHz grade of release 1.2: the same function, outline
+1.3              23d63b3    the 140 MHz grade of release 1.2: the same function, outline
                             and pins, with the lane laid out again for 7.14 ns
 ================ ========== ===========================================================
 

@@ -30,6 +30,7 @@ run   RTL       level     stage reached         WNS       TNS      hold         
                                                                                                       to +0.529 and +0.119
 018   1.1       cae_lane  SIGNOFF PASS (1.3)    +0.213    0.000    +0.105        0          0         53.3%, 9,717 placed
 018   1.1       cae_top   SIGNOFF PASS (1.3)    +0.706    0.000    +0.094        0          0         88.3% (b), 12,128 placed
+019   1.3       both      release, PASS         as 018    0.000    as 018        0          0         as 009 to 018, 23d63b3 from a clean clone
 ===== ========= ========= ===================== ========= ======== ============= ========== ========= ===========================
 
 (a) Before the clock tree and hold repair. The misses are into the SRAMs'
@@ -58,4 +59,5 @@ Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
 `015, release 1.2 <015-release.rst>`_,
 `016, release 1.2 timed at 7.14 ns <016-r12-at-140mhz.rst>`_,
 `017, trial builds of the 140 MHz grade <017-r13-trials.rst>`_,
-`018, release 1.3 signed off at 140 MHz <018-r13-signoff.rst>`_.
+`018, release 1.3 signed off at 140 MHz <018-r13-signoff.rst>`_,
+`019, release 1.3 <019-release.rst>`_.
