@@ -761,4 +761,191 @@ r13-budget-checks: $(R13_LANE_SPEF) $(R13_SPEF) $(R13_LANE_RESULTS)/cae_lane_tim
 
 .PHONY: r13-budget-checks
 
+# Release 1.4: release 1.3's function and grade with spare cells in both levels. The lane is laid
+# out again from release 1.3's synthesized lane with spare clusters, its output registers clocked
+# after its mean and the run banks' offset centred; the top is laid out again on it.
+R14 := $(BUILD)/r14
+
+R14_LANE_CONFIG  := $(CURDIR)/flow/cae_lane/config_r14.mk
+R14_LANE_FLOW    := $(CURDIR)/$(R14)/lane/flow
+R14_LANE_RESULTS := $(R14_LANE_FLOW)/results/ihp-sg13g2/cae_lane/base
+R14_LANE_REPORTS := $(R14_LANE_FLOW)/reports/ihp-sg13g2/cae_lane/base
+R14_LANE_NETLIST := $(R13_LANE_SYNTH)/cae_lane.v
+R14_LANE_SDC     := constraints/cae_lane_r14.func.sdc
+R14_LANE_FLOW_FILES := $(R13_LANE_FLOW_FILES) $(R14_LANE_SDC) flow/cae_lane/config_r14.mk flow/cae_lane/post_gpl_r14.tcl flow/spares.tcl
+
+$(R14_LANE_RESULTS)/2_floorplan.odb: $(R14_LANE_NETLIST) $(call content,r14_lane_flow,$(R14_LANE_FLOW_FILES))
+	rm -rf $(R14_LANE_FLOW)
+	$(call flow,$(R14_LANE_CONFIG),$(R14_LANE_FLOW),$(R14_LANE_RESULTS),$(R14_LANE_NETLIST),$(R14_LANE_SDC),floorplan)
+
+$(R14_LANE_RESULTS)/3_place.odb: $(R14_LANE_RESULTS)/2_floorplan.odb
+	rm -f $(R14_LANE_RESULTS)/[3456]_*
+	$(call flow,$(R14_LANE_CONFIG),$(R14_LANE_FLOW),$(R14_LANE_RESULTS),$(R14_LANE_NETLIST),$(R14_LANE_SDC),place)
+
+$(R14_LANE_RESULTS)/4_cts.odb: $(R14_LANE_RESULTS)/3_place.odb $(call content,r14_lane_cts,flow/cts_repair.tcl \
+    flow/cae_lane/sram_clock_detach.tcl flow/cae_lane/sram_clock.tcl flow/cae_lane/post_cts_r14.tcl flow/cae_lane/port_clock_delay.tcl)
+	rm -f $(R14_LANE_RESULTS)/[456]_*
+	$(call flow,$(R14_LANE_CONFIG),$(R14_LANE_FLOW),$(R14_LANE_RESULTS),$(R14_LANE_NETLIST),$(R14_LANE_SDC),cts)
+
+$(R14_LANE_RESULTS)/5_1_grt.odb: $(R14_LANE_RESULTS)/4_cts.odb $(call content,r14_lane_grt,flow/antenna_repair.tcl flow/fastroute.tcl)
+	rm -f $(R14_LANE_RESULTS)/5_* $(R14_LANE_RESULTS)/6_*
+	$(call flow,$(R14_LANE_CONFIG),$(R14_LANE_FLOW),$(R14_LANE_RESULTS),$(R14_LANE_NETLIST),$(R14_LANE_SDC),grt)
+
+$(R14_LANE_RESULTS)/5_route.odb: $(R14_LANE_RESULTS)/5_1_grt.odb $(call content,r14_lane_route,flow/cae_lane/post_route_r14.tcl)
+	rm -f $(R14_LANE_RESULTS)/5_2_* $(R14_LANE_RESULTS)/5_3_* $(R14_LANE_RESULTS)/5_route.* $(R14_LANE_RESULTS)/6_*
+	$(call flow,$(R14_LANE_CONFIG),$(R14_LANE_FLOW),$(R14_LANE_RESULTS),$(R14_LANE_NETLIST),$(R14_LANE_SDC),route)
+
+$(R14_LANE_RESULTS)/6_final.gds: $(R14_LANE_RESULTS)/5_route.odb
+	rm -f $(R14_LANE_RESULTS)/6_*
+	$(call flow,$(R14_LANE_CONFIG),$(R14_LANE_FLOW),$(R14_LANE_RESULTS),$(R14_LANE_NETLIST),$(R14_LANE_SDC),finish)
+
+R14_LANE_SPEF  := $(foreach corner,slow typ fast,$(R14_LANE_RESULTS)/cae_lane_$(corner).spef)
+R14_LANE_VIEWS := $(R14_LANE_RESULTS)/cae_lane.lef $(foreach corner,slow typ fast,$(R14_LANE_RESULTS)/cae_lane_$(corner).lib)
+
+$(R14_LANE_SPEF) &: $(R14_LANE_RESULTS)/6_final.gds $(call content,r14_lane_spef,flow/write_spef.tcl)
+	$(call flow_script,$(R14_LANE_CONFIG),$(R14_LANE_FLOW),$(CURDIR)/flow/write_spef.tcl,spef)
+
+$(R14_LANE_VIEWS) &: $(R14_LANE_SPEF) $(call content,r14_lane_views,flow/write_views.tcl)
+	$(call flow_script,$(R14_LANE_CONFIG),$(R14_LANE_FLOW),$(CURDIR)/flow/write_views.tcl,views_slow CORNERS=slow VIEW_STAGE=6_final)
+	$(call flow_script,$(R14_LANE_CONFIG),$(R14_LANE_FLOW),$(CURDIR)/flow/write_views.tcl,views_typ CORNERS=typ VIEW_STAGE=6_final)
+	$(call flow_script,$(R14_LANE_CONFIG),$(R14_LANE_FLOW),$(CURDIR)/flow/write_views.tcl,views_fast CORNERS=fast VIEW_STAGE=6_final)
+
+$(R14_LANE_RESULTS)/cae_lane_timing.v: $(R14_LANE_RESULTS)/6_final.gds $(call content,r14_lane_netlist,flow/write_netlist.tcl)
+	$(call flow_script,$(R14_LANE_CONFIG),$(R14_LANE_FLOW),$(CURDIR)/flow/write_netlist.tcl,netlist)
+
+.PHONY: r14-lane-place r14-lane-cts r14-lane-grt r14-lane-route r14-lane-final r14-lane-views r14-sram-clock hold-causes
+r14-lane-place: $(R14_LANE_RESULTS)/3_place.odb
+r14-lane-cts: $(R14_LANE_RESULTS)/4_cts.odb
+r14-lane-grt: $(R14_LANE_RESULTS)/5_1_grt.odb
+r14-lane-route: $(R14_LANE_RESULTS)/5_route.odb
+r14-lane-final: $(R14_LANE_RESULTS)/6_final.gds
+r14-lane-views: $(R14_LANE_VIEWS) $(R14_LANE_SPEF) $(R14_LANE_RESULTS)/cae_lane_timing.v
+
+# Memory clock offsets of a saved stage of release 1.4's lane (R14_STAGE) at both corners
+R14_STAGE ?= 5_1_grt
+
+r14-sram-clock:
+	$(MAKE) --no-print-directory r13-sram-clock R13_LANE_CONFIG=$(R14_LANE_CONFIG) R13_LANE_FLOW=$(R14_LANE_FLOW) R13_STAGE=$(R14_STAGE)
+
+# Hold cells of a routed lane by endpoint group, cause and the stage that placed them, at the fast
+# corner (HOLD_LANE: r13 or r14)
+HOLD_LANE ?= r14
+HOLD_LANE_CONFIG = $(if $(filter r13,$(HOLD_LANE)),$(R13_LANE_CONFIG),$(R14_LANE_CONFIG))
+HOLD_LANE_FLOW   = $(if $(filter r13,$(HOLD_LANE)),$(R13_LANE_FLOW),$(R14_LANE_FLOW))
+HOLD_CAUSES      = $(BUILD)/hold-causes-$(HOLD_LANE)
+
+hold-causes:
+	mkdir -p $(HOLD_CAUSES)
+	$(call flow_script,$(HOLD_LANE_CONFIG),$(HOLD_LANE_FLOW),$(CURDIR)/scripts/hold_causes.tcl,hold_list_cts HOLD_LIST_STAGE=4_cts)
+	grep '^HOLDNAME' $(HOLD_LANE_FLOW)/hold_list_cts.log > $(HOLD_CAUSES)/cts.txt || true
+	$(call flow_script,$(HOLD_LANE_CONFIG),$(HOLD_LANE_FLOW),$(CURDIR)/scripts/hold_causes.tcl,hold_list_grt HOLD_LIST_STAGE=5_1_grt)
+	grep '^HOLDNAME' $(HOLD_LANE_FLOW)/hold_list_grt.log > $(HOLD_CAUSES)/grt.txt || true
+	$(call flow_script,$(HOLD_LANE_CONFIG),$(HOLD_LANE_FLOW),$(CURDIR)/scripts/hold_causes.tcl,hold_causes \
+	    HOLD_CTS_LIST=$(CURDIR)/$(HOLD_CAUSES)/cts.txt HOLD_GRT_LIST=$(CURDIR)/$(HOLD_CAUSES)/grt.txt VERBOSE=1)
+	grep -E '^HOLD(CELL|GROUP|CAUSE|ROW|TOTAL)' $(HOLD_LANE_FLOW)/hold_causes.log > $(HOLD_CAUSES)/causes.txt
+	grep -E '^HOLD(GROUP|CAUSE|TOTAL)' $(HOLD_CAUSES)/causes.txt
+	grep -q '^HOLDTOTAL' $(HOLD_CAUSES)/causes.txt
+
+# Top of release 1.4, on release 1.4's lane, from release 1.3's synthesized top
+R14_TOP_CONFIG  := $(CURDIR)/flow/cae_top/config_r14.mk
+R14_TOP_FLOW    := $(CURDIR)/$(R14)/top/flow
+R14_RESULTS     := $(R14_TOP_FLOW)/results/ihp-sg13g2/cae_top/base
+R14_REPORTS     := $(R14_TOP_FLOW)/reports/ihp-sg13g2/cae_top/base
+R14_NETLIST     := $(R13_NETLIST)
+R14_TOP_FLOW_FILES := $(R13_TOP_FLOW_FILES) flow/cae_top/config_r14.mk flow/cae_top/post_gpl_r14.tcl flow/spares.tcl
+
+$(R14_RESULTS)/2_floorplan.odb: $(R14_NETLIST) $(R14_LANE_VIEWS) $(R12_PINS_FROM) $(call content,r14_top_flow,$(R14_TOP_FLOW_FILES))
+	rm -rf $(R14_TOP_FLOW)
+	$(call flow,$(R14_TOP_CONFIG),$(R14_TOP_FLOW),$(R14_RESULTS),$(R14_NETLIST),constraints/cae_top.func.sdc,floorplan)
+
+$(R14_RESULTS)/3_place.odb: $(R14_RESULTS)/2_floorplan.odb
+	rm -f $(R14_RESULTS)/[3456]_*
+	$(call flow,$(R14_TOP_CONFIG),$(R14_TOP_FLOW),$(R14_RESULTS),$(R14_NETLIST),constraints/cae_top.func.sdc,place)
+
+$(R14_RESULTS)/4_cts.odb: $(R14_RESULTS)/3_place.odb $(call content,r14_cts,flow/cts_repair.tcl flow/cae_top/clock_trunk.tcl \
+    flow/cae_top/clock_ahead.tcl flow/cae_top/clock_fanout.tcl flow/cae_top/lane_arrival.tcl flow/cae_top/post_cts_r12.tcl \
+    flow/cae_top/post_cts_r14.tcl)
+	rm -f $(R14_RESULTS)/[456]_*
+	$(call flow,$(R14_TOP_CONFIG),$(R14_TOP_FLOW),$(R14_RESULTS),$(R14_NETLIST),constraints/cae_top.func.sdc,cts)
+
+$(R14_RESULTS)/5_1_grt.odb: $(R14_RESULTS)/4_cts.odb \
+    $(call content,r14_grt,flow/cae_top/lane_antennas.tcl flow/cae_top/post_grt.tcl flow/cae_top/post_grt_r12.tcl \
+    flow/cae_top/clock_offsets.tcl flow/cae_top/lane_arrival.tcl flow/cae_top/lane_outputs.tcl flow/antenna_repair.tcl flow/fastroute.tcl)
+	rm -f $(R14_RESULTS)/5_* $(R14_RESULTS)/6_*
+	$(call flow,$(R14_TOP_CONFIG),$(R14_TOP_FLOW),$(R14_RESULTS),$(R14_NETLIST),constraints/cae_top.func.sdc,grt)
+
+$(R14_RESULTS)/5_route.odb: $(R14_RESULTS)/5_1_grt.odb $(call content,r14_route,flow/cae_top/post_route_r12.tcl flow/cae_top/lane_arrival.tcl)
+	rm -f $(R14_RESULTS)/5_2_* $(R14_RESULTS)/5_3_* $(R14_RESULTS)/5_route.* $(R14_RESULTS)/6_*
+	$(call flow,$(R14_TOP_CONFIG),$(R14_TOP_FLOW),$(R14_RESULTS),$(R14_NETLIST),constraints/cae_top.func.sdc,route)
+
+$(R14_RESULTS)/6_final.gds: $(R14_RESULTS)/5_route.odb $(R14_LANE_RESULTS)/6_final.gds
+	rm -f $(R14_RESULTS)/6_*
+	$(call flow,$(R14_TOP_CONFIG),$(R14_TOP_FLOW),$(R14_RESULTS),$(R14_NETLIST),constraints/cae_top.func.sdc,finish)
+
+R14_SPEF := $(foreach corner,slow typ fast,$(R14_RESULTS)/cae_top_$(corner).spef)
+
+$(R14_SPEF) &: $(R14_RESULTS)/6_final.gds $(call content,r14_spef,flow/write_spef.tcl)
+	$(call flow_script,$(R14_TOP_CONFIG),$(R14_TOP_FLOW),$(CURDIR)/flow/write_spef.tcl,spef)
+
+$(R14_RESULTS)/cae_top_timing.v: $(R14_RESULTS)/6_final.gds $(call content,r14_netlist,flow/write_netlist.tcl)
+	$(call flow_script,$(R14_TOP_CONFIG),$(R14_TOP_FLOW),$(CURDIR)/flow/write_netlist.tcl,netlist)
+
+.PHONY: r14-place r14-cts r14-grt r14-route r14-final r14-views r14-flat-timing r14-budget-checks
+r14-place: $(R14_RESULTS)/3_place.odb
+r14-cts: $(R14_RESULTS)/4_cts.odb
+r14-grt: $(R14_RESULTS)/5_1_grt.odb
+r14-route: $(R14_RESULTS)/5_route.odb
+r14-final: $(R14_RESULTS)/6_final.gds
+r14-views: $(R14_SPEF) $(R14_RESULTS)/cae_top_timing.v
+
+# Flat timing of release 1.4 over both levels, and the lane budgets and port registers' window
+r14-flat-timing: export CORE_PERIOD := $(R13_PERIOD)
+r14-flat-timing: $(R14_LANE_SPEF) $(R14_SPEF) $(R14_LANE_RESULTS)/cae_lane_timing.v $(R14_RESULTS)/cae_top_timing.v
+	$(call flat_timing,$(R14)/flat,$(R14_RESULTS),$(R14_LANE_RESULTS))
+
+r14-budget-checks: $(R14_LANE_SPEF) $(R14_SPEF) $(R14_LANE_RESULTS)/cae_lane_timing.v $(R14_RESULTS)/cae_top_timing.v
+	$(call budget_checks,$(R14)/budgets,$(R14_LANE_RESULTS),$(R14_RESULTS),$(R14_LANE_SDC),$(R13_PERIOD))
+
+# Spare cells of release 1.4's routed levels: count by kind, share of placed cells, the distance
+# rule and the ties, with the spare list for the hand-off, and the check's fault inputs (a lane
+# without one cluster fails the count, a top without a west strip cluster the distance rule)
+include scripts/spares.mk
+
+R14_SPARES := $(R14)/spares
+
+.PHONY: r14-spares r14-spares-fault
+r14-spares: $(R14_LANE_RESULTS)/6_final.gds $(R14_RESULTS)/6_final.gds
+	$(call spare_check,$(R14_SPARES),lane,$(R14_LANE_RESULTS)/6_final.def,24)
+	$(call spare_check,$(R14_SPARES),top,$(R14_RESULTS)/6_final.def,37)
+
+r14-spares-fault: | $(R14_LANE_RESULTS)/6_final.def $(R14_RESULTS)/6_final.def
+	$(call spare_fault,$(R14_SPARES)/faults,lane,$(R14_LANE_RESULTS)/6_final.def,24,07,^SPARES FAIL count 23 complete clusters)
+	$(call spare_fault,$(R14_SPARES)/faults,top,$(R14_RESULTS)/6_final.def,37,02,^SPARES FAIL distance .* limit 300 um)
+
+# Metal-only rehearsals on copies of release 1.4's routed levels: a spare inverter pair put into
+# one live net with metal and via edits alone, then the variant's report and GDS. Each is signed
+# off by a configuration of its own whose [frozen] table holds every cell, the base layers, the
+# pins and the outline to the release.
+include scripts/rehearsal.mk
+
+R14_LANE_REHEARSAL := $(R14_LANE_FLOW)/results/ihp-sg13g2/cae_lane/rehearsal
+R14_TOP_REHEARSAL  := $(R14_TOP_FLOW)/results/ihp-sg13g2/cae_top/rehearsal
+
+# The live nets: a lookahead FIFO entry's output in the lane, with 3.6 ns of setup at the slow
+# corner, beside cluster 7; a station register's output at the top beside its cluster
+R14_LANE_REHEARSAL_NET     := u_fifo.gen_entry\[36\].entry\[20\]
+R14_LANE_REHEARSAL_CLUSTER := spare_c07
+R14_TOP_REHEARSAL_NET      ?= TOP_NET
+R14_TOP_REHEARSAL_CLUSTER  ?= TOP_CLUSTER
+
+$(R14_LANE_REHEARSAL)/6_final.gds: $(R14_LANE_RESULTS)/6_final.gds $(call content,r14_lane_rehearsal,flow/rehearsal.tcl scripts/rehearsal.mk)
+	$(call rehearsal,$(R14_LANE_CONFIG),$(R14_LANE_FLOW),$(R14_LANE_REHEARSAL),$(R14_LANE_RESULTS),$(R14_LANE_NETLIST),$(R14_LANE_SDC),$(R14_LANE_REHEARSAL_NET),$(R14_LANE_REHEARSAL_CLUSTER))
+
+$(R14_TOP_REHEARSAL)/6_final.gds: $(R14_RESULTS)/6_final.gds $(call content,r14_top_rehearsal,flow/rehearsal.tcl scripts/rehearsal.mk)
+	$(call rehearsal,$(R14_TOP_CONFIG),$(R14_TOP_FLOW),$(R14_TOP_REHEARSAL),$(R14_RESULTS),$(R14_NETLIST),constraints/cae_top.func.sdc,$(R14_TOP_REHEARSAL_NET),$(R14_TOP_REHEARSAL_CLUSTER))
+
+.PHONY: r14-rehearsal-lane r14-rehearsal-top
+r14-rehearsal-lane: $(R14_LANE_REHEARSAL)/6_final.gds
+r14-rehearsal-top: $(R14_TOP_REHEARSAL)/6_final.gds
+
 include scripts/handoff.mk

@@ -313,3 +313,95 @@ and the memories' offsets worked through. Rows D1 to D5 are its findings.
        (lane_arrival.tcl), as it did. The integration notes say how to read
        the view.
      - Flat timing of release 1.3 at both corners (run 018).
+
+Release 1.4 puts spare clusters into both levels and changes the lane's clock
+at its output registers (the plan's "Release 1.4: spare cells and the lane's
+hold cells"). Before they were built into the layouts that were signed off,
+the spare registers' clock pins and the output registers' clock were reviewed
+the same way, with release 1.3's routed lane and top timed one corner at a
+time in OpenSTA and the kit's Liberty tables. Run 021 records the builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - case
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - E1
+     - A delay cell of 0.105 ns (fast) in front of the output registers'
+       leaves moves their hold cells onto the paths into them: the 357 D pins
+       had 0.146 to 0.252 ns of hold, and 355 of them fall under the repair's
+       margin, so about 463 cells replace 396. Per bit, the hold of the path
+       into the register and of the path to the pin add up to 0.163 ns or
+       more, which no clock position alone splits into two full margins.
+     - serious
+     - No delay cell. The output registers' own leaf cells become
+       ``sg13g2_buf_2`` (about 0.05 ns later at the fast corner), and the
+       flow repairs the port paths to their budgets, which hold the flat
+       margin already, with 0.02 ns over them, where it used to add its full
+       margin of 0.12 ns on top (``LANE_PORT_HOLD_CREDIT``).
+     - ``make hold-causes`` on the trial builds and the signed-off lane
+       (run 021): a first build with a delay cell gave 840 hold cells, 424 of
+       them on the paths into the output registers.
+   * - E2
+     - The step that finds the output registers drops every register whose
+       output reaches anything but a buffer. Every output register also
+       drives the next register's scan input, so the step finds none and the
+       build goes on with only an information line.
+     - serious
+     - The scan input of the next register is not counted, and the step
+       stops with an error when it finds no output register.
+     - The step's log line in every lane build (357 output registers on 47
+       leaves, run 021).
+   * - E3
+     - A later output register becomes the lane view's longest clock path,
+       which the top reads as the lanes' insertion, so the top's offsets step
+       would place flat timing's mean about 0.04 ns (fast) and 0.11 ns (slow)
+       later than it is, with a delay cell of 0.105 ns.
+     - minor
+     - The delay is halved by E1's fix. The top's mean arrival and the port
+       registers' window are measured on flat timing, not on the estimate.
+     - The sign-off's goal on the top's mean arrival and ``make
+       r14-budget-checks`` (window at both corners), run 022.
+   * - E4
+     - The plan placed the spare clusters before global placement. The scan
+       stitcher takes every register with scan pins, so a spare register
+       would join a chain with its scan enable tied low and cut it in shift
+       mode.
+     - minor
+     - The clusters are placed right after the chains are stitched, and the
+       plan says so.
+     - The scan shift simulation through every chain of both levels (``make
+       r14-own-checks``, run 022).
+   * - E5
+     - The lowest row of lane clusters (y = 172 um) lay on the run banks,
+       which reach y = 202.68 um, so the placement script would stop.
+     - minor
+     - The rows are at y = 245 to 485 um, above the run banks.
+     - The placement step and ``make r14-spares`` (distance rule).
+   * - E6
+     - The plan put the ``ring_clk`` spare registers in the top's south band,
+       but the ring node's registers lie in the north band, so an ECO with
+       such a register needs two wires of over 2 mm.
+     - serious
+     - The two ``ring_clk`` clusters are the north band's two western ones,
+       over the ring node.
+     - The spare list that ``make r14-spares`` writes, with each register's
+       clock in the plan.
+   * - E7
+     - All 352 gated output registers sit behind one clock gate, so one
+       delay cell there would serve 44 leaves.
+     - minor
+     - Not taken: no delay cell is used (E1).
+     - Run 021.
+   * - E8
+     - The run banks' new offset was quoted against a mean that the output
+       registers' delay also moves.
+     - minor
+     - The run banks' extra buffer was dropped, since the trial showed that
+       a later memory clock moves slack from the reads to the address paths
+       (plan, "Run banks' offset").
+     - ``make r14-sram-clock`` on the routed lane (run 021).

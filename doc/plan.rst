@@ -1190,6 +1190,168 @@ these settings of its own (flow/cae_top/config_140mhz.mk):
   build's mean came out at 2.059 ns in the sign-off. At ten times the price it
   adds fewer, and the repairs after it add hold cells instead (625 in all).
 
+Release 1.4: spare cells and the lane's hold cells
+--------------------------------------------------
+
+Release 1.4 is the 140 MHz grade of release 1.3 with spare cells in both
+levels, so that a bug found after the masks are made can be fixed by a
+change of the metal and via layers alone. The function, grade, outline and
+pins stay as in release 1.3. Since the lane is laid out again, its hold
+cells are also fixed at their cause.
+
+Hold cells of release 1.3's lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed lane of release 1.3 holds 551 hold cells. ``make hold-causes``
+follows the worst hold path through each cell at the fast corner with the
+lane's extracted parasitics, and takes the cell's own delay off the path's
+slack to find the bare slack that the endpoint would have without it (run
+020). A cell whose endpoint would miss hold bare is put down to the port's
+minimum budget, or to the memories' offset, the tree's skew or a short path
+inside the lane. A cell whose endpoint would meet hold bare, but not the
+repair's margin, is put down to the margin:
+
+================================ ======= ================= =============== =========
+endpoint group                   cells   port budget       repair margin   estimate
+                                         (misses bare)     (meets bare)    (a)
+================================ ======= ================= =============== =========
+outputs ``pix_out_*``            396     177               219
+inputs ``wr_*``                  90      90
+scan (``SCD``, ``scan_in``)      30      2                 28
+internal, register to register   22                        22
+inputs ``pix_in_*``              5                         5
+``seq_*`` inputs and outputs     4       2                 2
+memory inputs                    4                                         4
+================================ ======= ================= =============== =========
+
+(a) The routed endpoint meets even the margin without the cell, which the
+tree stage's repair placed on the placement's estimate.
+
+No cell is due to the memories' offset or to skew between leaf clusters.
+396 cells were placed by the tree stage's repair, 96 by the repair after
+global routing and 59 by the post-route repair. Seven cells in ten sit on
+the outputs. There the budget asks the lane to hold each output until
+0.15 ns after its mean arrival (the minimum of -0.1 ns and the hold
+uncertainty), which already holds the top's need at the worst lane
+(0.056 ns, run 018) and the flat margin of 0.10 ns. The repair then adds its
+own margin of 0.10 ns (0.12 ns after routing) on top of that, and the output
+registers, clocked about 0.04 ns before the lane's mean at the fast corner,
+put their data on the pins about 0.1 ns after it. The write port's 90 cells
+come from its minimum of -0.2 ns at the fast corner, which also holds the
+top's need and a guard (the top's write hops launched between -0.098 and
++0.012 ns of the lane's mean in the fifteen builds of run 017), with the
+repair's margin on top.
+
+The fix is in two parts, and both were needed (run 021):
+
+* The flow repairs every port whose minimum is given by corner to its
+  budget, with 0.02 ns over it, where it used to add its full margin on
+  top. Its constraints see each such minimum eased by the tree stage's
+  margin of 0.10 ns (``LANE_PORT_HOLD_CREDIT``), so the post-route margin of
+  0.12 ns leaves 0.02 ns. The sign-off and every session of one corner read
+  the budgets themselves. The post-route repair picks the budgets' reference
+  register again on the extracted wires before its last round, as the
+  sign-off does: with the first pick alone, the write port's valid missed
+  hold by 0.002 ns in the sign-off.
+* The output registers are clocked about 0.05 ns later at the fast corner.
+  Their 44 leaf cells of their own become ``sg13g2_buf_2``, and the five
+  output registers on mixed leaves move to an ``sg13g2_buf_2`` behind their
+  leaf. A larger delay moves the hold cells onto the paths into them: a
+  delay cell of 0.15 ns gave 840 hold cells, 424 of them there, since per
+  bit the hold of the path into the register and of the path to the pin add
+  up to as little as 0.16 ns (design review E1). Their setup budget keeps
+  over 2 ns.
+
+Run banks' offset
+~~~~~~~~~~~~~~~~~
+
+In release 1.3 the run banks are clocked 1.00 ns before the lane's
+registers at the slow corner, their reads keep 0.37 to 0.55 ns and their
+address paths 1.02 to 1.06 ns. The plan of release 1.3 proposed a smaller
+offset, but a later memory clock moves slack the other way. A trial with
+one more buffer in the run banks' branch (run 021) took the offset to
+-0.78 ns, and the reads fell to 0.28 to 0.31 ns while the address paths rose
+to 1.29 to 1.33 ns, on the global routes. Centring them needs the run banks
+about 0.25 ns earlier, at an offset of about -1.25 ns, and their branch is
+already a root buffer and two repeaters from the lane's pin over some
+600 um, with 0.48 ns of insertion at the slow corner. Release 1.4 keeps
+release 1.3's branch, and the offset stays as it is.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries clusters of spare cells from the kit's library, all named
+``spare_c<NN>_<kind>_<k>``. A cluster is the smallest set from which the
+usual metal-only fixes can be made (an inverted or missed term, a changed
+enable, a delayed or added register):
+
+================== ==================== ======= ========================================
+kind               cell                 count   use
+================== ==================== ======= ========================================
+inverter           ``sg13g2_inv_1``     2       polarity, inverter pairs for delay
+NAND2              ``sg13g2_nand2_1``   1       AND and OR terms with the inverters
+NOR2               ``sg13g2_nor2_1``    1
+AOI21              ``sg13g2_a21oi_1``   1       a term added to an existing one
+OAI21              ``sg13g2_o21ai_1``   1
+MUX2               ``sg13g2_mux2_1``    1       a select, or an enable on a spare
+                                                register
+XOR2               ``sg13g2_xor2_1``    1       a comparison or a parity term
+buffer             ``sg13g2_buf_2``     1       a repeater for a longer ECO wire
+flip-flop          ``sg13g2_sdfrbpq_1`` 1       the design's own register kind, with
+                                                scan and reset
+tie low            ``sg13g2_tielo``     3       ties every spare input
+tie high           ``sg13g2_tiehi``     1       holds the spare register's reset off
+================== ==================== ======= ========================================
+
+That is 10 spare gates and registers and 4 tie cells a cluster, stacked in
+three rows of at most 20 um. Every input is tied through a tie cell and none
+to a supply rail, so that a metal edit can cut an input loose and connect it
+elsewhere. A tie cell drives at most 7 pins, under the library's fanout
+limit of 8. Outputs are left open.
+
+The lane has 24 clusters, in 4 rows and 6 columns over its logic band: rows
+at y = 245, 325, 405 and 485 um, above the run banks, which reach
+y = 202.68 um, and columns 295 um apart from x = 157 um. The registers in
+the pocket above the threshold banks are the farthest, about 255 um from a
+cluster's centre. That is 240 spare gates and registers and 96 tie cells,
+2.5% of the lane's placed cells. The top has 37 clusters: 6 in each of the
+west and east strips, 420 um apart from y = 200 um, and 5 in each of the
+north and south bands and of the three channels between lanes, 350 um apart
+from x = 250 um. That is 370 spare gates and registers, about 2.9% of the
+top's placed cells.
+
+The clusters are placed by script right after the scan chains are stitched
+on the first global placement, so that no chain takes a spare register, at
+their grid points, snapped to the rows and marked FIXED, so that the placers
+and legalizers work around them. A point on a macro stops the script. The
+spare gates, tie cells and tie nets are set dont_touch, so that the resizer
+and the repairs neither size, buffer nor remove them. The registers get
+dont_touch once the clock tree is built, since the tree builder stops on a
+dont_touch sink. The fill step fills only free sites. The sign-off's
+structure check finds nothing in the clusters to list (run 021), and a listed
+name that matches nothing fails, so they are not listed.
+
+The spare register's clock pin is on the functional clock of its place,
+connected before the tree is built, so that it is a sink of the tree like
+any register: ``clk`` in the lane and at the top, and ``ring_clk`` for the
+two western clusters of the top's north band, over the ring node. A
+metal-only ECO then needs no edit of the clock network, whose leaves already
+drive up to the library's fanout limit and whose balance a hand-routed clock
+wire would upset. The register's D, SCD and SCE are tied low and its reset
+is held off through a tie cell, so it has no timed data path and is in no
+scan chain. Its cost is one more clock pin on the tree per cluster, 24 in a
+lane of 2,596 registers and 37 at the top. Design review rows E1 to E8 give
+the cases that this choice and the output registers' clock were tested
+with.
+
+A metal-only ECO on this block is made on a copy of the routed database: the
+nearest cluster's cells are cut from their tie nets and connected into the
+live nets, and only the touched nets' wires are taken out and routed again.
+``make r14-rehearsal-lane`` and ``make r14-rehearsal-top`` do this at each
+level with a spare inverter pair put into one live net, and their sign-off
+configurations hold every cell, the base layers, the pins and the outline to
+the release's database.
+
 Figures and their sources
 -------------------------
 
