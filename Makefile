@@ -91,9 +91,9 @@ eco-difference: $(ECO_SRC)/rtl.applied $(ECO_LOGIC)
 # through placement and its checks, the equivalence proof of its placed netlist, the fault inputs
 # of the flow's checks, the early sign-off of both levels and the four-state check of the RTL,
 # then release 1.1's testbench, coverage, mutants, early sign-off and fault input, and the early
-# sign-off of releases 1.2 and 1.3
+# sign-off of releases 1.2, 1.3 and 1.4
 ci: ci-model ci-function ci-lane-place ci-lane-equiv check-faults early-lane early-top four-state-rtl bench-fault-cut-beat prove-mutants \
-    ci-eco bench-fault-mask early-r12 early-r13
+    ci-eco bench-fault-mask early-r12 early-r13 early-r14
 
 # Reference model: unit tests and the lookahead depth check over the accepted range
 ci-model:
@@ -516,7 +516,8 @@ clean-lane:
 	rm -rf $(BUILD)/cae_lane
 
 # Sign-off: both levels of release 1.0 rebuilt to GDS from the checkout, the ECO of release 1.1
-# on its top, release 1.2's top and both levels of release 1.3, the sign-off command at each level
+# on its top, release 1.2's top, both levels of releases 1.3 and 1.4 and release 1.4's metal-only
+# rehearsals, the sign-off command at each level
 # of each release, flat timing and our own checks of every release. Every step runs, and the target
 # fails if any of them failed.
 ifneq ($(wildcard scripts/checks.mk),)
@@ -524,7 +525,8 @@ include scripts/checks.mk
 OWN_CHECKS := own-checks
 endif
 
-signoff: lane-views top-final eco-views r12-views r13-lane-views r13-views $(ECO_SRC)/applied
+signoff: lane-views top-final eco-views r12-views r13-lane-views r13-views r14-lane-views r14-views \
+    $(R14_LANE_REHEARSAL)/6_final.gds $(R14_TOP_REHEARSAL)/6_final.gds $(ECO_SRC)/applied
 	rm -f $(BUILD)/signoff.failed
 	signoff run signoff/cae_lane.toml || touch $(BUILD)/signoff.failed
 	signoff run signoff/cae_top.toml || touch $(BUILD)/signoff.failed
@@ -540,6 +542,12 @@ signoff: lane-views top-final eco-views r12-views r13-lane-views r13-views $(ECO
 	signoff run signoff/cae_top_140mhz.toml || touch $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory r13-flat-timing r13-budget-checks r13-release-targets || touch $(BUILD)/signoff.failed
 	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory r13-own-checks || touch $(BUILD)/signoff.failed)
+	signoff run signoff/cae_lane_r14.toml || touch $(BUILD)/signoff.failed
+	signoff run signoff/cae_top_r14.toml || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory r14-flat-timing r14-budget-checks r14-release-targets r14-spares || touch $(BUILD)/signoff.failed
+	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory r14-own-checks || touch $(BUILD)/signoff.failed)
+	signoff run signoff/cae_lane_r14_rehearsal.toml || touch $(BUILD)/signoff.failed
+	signoff run signoff/cae_top_r14_rehearsal.toml || touch $(BUILD)/signoff.failed
 	! test -e $(BUILD)/signoff.failed
 
 # The north-west corner of the top, where the ring node's logic lies, before and after the ECO,
@@ -947,5 +955,63 @@ $(R14_TOP_REHEARSAL)/6_final.gds: $(R14_RESULTS)/6_final.gds $(call content,r14_
 .PHONY: r14-rehearsal-lane r14-rehearsal-top
 r14-rehearsal-lane: $(R14_LANE_REHEARSAL)/6_final.gds
 r14-rehearsal-top: $(R14_TOP_REHEARSAL)/6_final.gds
+
+# Our own checks on release 1.4's levels, on the patched RTL
+R14_CHECKS := $(R14)/checks
+
+r14-own-checks: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory own-checks CHECKS=$(R14_CHECKS) TOP_RESULTS=$(R14_RESULTS) \
+	    LANE_RESULTS=$(R14_LANE_RESULTS) TOP_SIGNOFF_REPORT=build/signoff/cae_top_r14/report.json \
+	    LANE_SIGNOFF_REPORT=build/signoff/cae_lane_r14/report.json \
+	    CHECK_RTL="$(addprefix $(ECO_SRC)/,$(sort $(LANE_RTL) $(TOP_RTL)))" \
+	    TOP_SYNTH_NETLIST=$(R14_NETLIST) LANE_SYNTH_NETLIST=$(R14_LANE_NETLIST) \
+	    PIN_ORDER_DIR=$(R14_CHECKS)/pins
+
+# Release 1.4's targets that the sign-off does not give: hold cells under 300 in the lane and
+# under 1,000 at the top, flat setup met at the slow corner, flat hold of at least 0.10 ns and the
+# strips' routing use. The fault input is release 1.3's lane, with 551 hold cells.
+r14-release-targets: r14-flat-timing
+	TARGETS_KEY=r14-targets SETUP_FLOOR=0.00 LANE_DEF=$(R14_LANE_RESULTS)/6_final.def LANE_HOLD_LIMIT=300 \
+	    scripts/check_release_targets $(R14_RESULTS) $(R14_LANE_RESULTS)/cae_lane.lef $(R14)/flat
+
+r14-release-targets-fault: | $(R13_LANE_RESULTS)/6_final.def
+	mkdir -p $(R14)/faults
+	! TARGETS_KEY=r14-targets SETUP_FLOOR=0.00 LANE_DEF=$(R13_LANE_RESULTS)/6_final.def LANE_HOLD_LIMIT=300 \
+	    scripts/check_release_targets $(R14_RESULTS) $(R14_LANE_RESULTS)/cae_lane.lef $(R14)/flat \
+	    > $(R14)/faults/release_targets.log 2>&1
+	grep '^FAIL lane hold cells: 551, not under 300$$' $(R14)/faults/release_targets.log
+
+# The fault inputs of release 1.4's own checks
+r14-own-faults: r14-spares-fault r14-release-targets-fault
+
+# Release 1.4's RTL and testbench are release 1.1's, so CI adds only the early sign-off of both
+# levels on their synthesized netlists, which are release 1.3's
+early-r14: $(R14_LANE_NETLIST) $(R14_NETLIST)
+	signoff run signoff/cae_lane_r14.toml --early $(R14_LANE_NETLIST) --out $(BUILD)/signoff-early-cae_lane_r14
+	signoff run signoff/cae_top_r14.toml --early $(R14_NETLIST) --out $(BUILD)/signoff-early-cae_top_r14
+
+# The kit's extra DRC rules on release 1.4's top, once, in a run of its own
+r14-extra-rules: $(R14_RESULTS)/6_final.gds $(ECO_SRC)/applied
+	signoff run signoff/cae_top_r14_extra_rules.toml --only drc --out $(BUILD)/signoff-r14-extra-rules
+
+# Pictures of release 1.4's routed lane and top
+r14-picture: $(R14_LANE_RESULTS)/6_final.gds $(R14_RESULTS)/6_final.gds
+	DEF_FILE=$(R14_LANE_RESULTS)/6_final.def PNG_FILE=$(R14)/lane_final.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit -threads $(THREADS) scripts/save_picture.tcl \
+	    > $(R14)/lane_picture.log 2>&1 || { tail $(R14)/lane_picture.log; exit 1; }
+	DEF_FILE=$(R14_RESULTS)/6_final.def PNG_FILE=$(R14)/top_final.png EXTRA_LEFS=$(R14_LANE_RESULTS)/cae_lane.lef \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) scripts/save_picture.tcl \
+	    > $(R14)/top_picture.log 2>&1 || { tail $(R14)/top_picture.log; exit 1; }
+
+.PHONY: r14-own-checks r14-release-targets r14-release-targets-fault r14-own-faults early-r14 r14-extra-rules r14-picture
+
+check-own-faults: r14-own-faults
+
+# Sign-off of release 1.4's rehearsals, each after the level that it starts from
+r14-rehearsal-signoff: $(R14_LANE_REHEARSAL)/6_final.gds $(R14_TOP_REHEARSAL)/6_final.gds
+	signoff run signoff/cae_lane_r14_rehearsal.toml
+	signoff run signoff/cae_top_r14_rehearsal.toml
+
+.PHONY: r14-rehearsal-signoff
 
 include scripts/handoff.mk

@@ -29,6 +29,21 @@ cae_lane_140mhz,setup_slack_ns,0.213046
 cae_lane_140mhz,synth_cells,5753
 cae_lane_140mhz,timed_endpoints,14488
 cae_lane_140mhz,wire_length_um,760165
+cae_lane_r14,bench_latency_cycles,6
+cae_lane_r14,bench_latency_spread_cycles,0
+cae_lane_r14,bench_pixels_per_cycle,32
+cae_lane_r14,cell_area_um2,231351
+cae_lane_r14,core_area_um2,921675
+cae_lane_r14,die_area_um2,972722
+cae_lane_r14,excepted_endpoints,0
+cae_lane_r14,exceptions,3
+cae_lane_r14,hold_slack_ns,0.011215
+cae_lane_r14,period_ns,7.14
+cae_lane_r14,power_mw,15.1339
+cae_lane_r14,setup_slack_ns,0.38307
+cae_lane_r14,synth_cells,5753
+cae_lane_r14,timed_endpoints,14488
+cae_lane_r14,wire_length_um,752953
 cae_top,bench_latency_cycles,6
 cae_top,bench_latency_spread_cycles,0
 cae_top,bench_pixels_per_cycle,32

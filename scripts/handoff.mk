@@ -1,11 +1,12 @@
 # Hand-off views of one release, gathered into its own folder with a manifest
 
 # Release
-# Release 1.3, the 140 MHz grade, is gathered unless HANDOFF_RELEASE names another. It has a lane
-# and a top of its own, and every session that reads the top's constraints runs at its period.
+# Release 1.4, the 140 MHz grade with spare cells, is gathered unless HANDOFF_RELEASE names another.
+# Releases 1.3 and 1.4 have a lane and a top of their own, and every session that reads the top's
+# constraints runs at their period. Release 1.4 adds the spare list.
 # Release 1.1 is release 1.0's routed top with the ECO on it and release 1.2 the patched RTL laid
 # out again, both on release 1.0's lane. Each release writes its views in a work folder of its own.
-HANDOFF_RELEASE ?= 1.3
+HANDOFF_RELEASE ?= 1.4
 
 # Release 1.0's lane, constraints and core period, unless the release sets its own
 HANDOFF_LANE_RESULTS   := $(LANE_RESULTS)
@@ -18,6 +19,7 @@ HANDOFF_LANE_TARGETS   := lane
 HANDOFF_TOP_CONFIG     := $(TOP_CONFIG)
 HANDOFF_PERIOD         :=
 HANDOFF_BUDGET_CHECKS  :=
+HANDOFF_SPARES         :=
 
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF                := $(BUILD)/handoff-1.0
@@ -41,7 +43,7 @@ HANDOFF_TOP_RUN        := release 1.2's routed top
 HANDOFF_TOP_GDS_WRITER := the flow's finish stage of release 1.2 (make r12-final)
 HANDOFF_TOP_PIN_SOURCE := release 1.2's 6_final.def (every pin placed as in release 1.0)
 else ifeq ($(HANDOFF_RELEASE),1.3)
-HANDOFF                := $(BUILD)/handoff
+HANDOFF                := $(BUILD)/handoff-1.3
 HANDOFF_TOP_RESULTS    := $(R13_RESULTS)
 HANDOFF_TOP_VARIANT    := base
 HANDOFF_TOP_CONFIG     := $(R13_TOP_CONFIG)
@@ -57,8 +59,26 @@ HANDOFF_LANE_FUNC_NOTE := , each minimum budget given by corner taken at this co
 HANDOFF_LANE_TARGETS   := r13-lane
 HANDOFF_PERIOD         := $(R13_PERIOD)
 HANDOFF_BUDGET_CHECKS  := yes
+else ifeq ($(HANDOFF_RELEASE),1.4)
+HANDOFF                := $(BUILD)/handoff
+HANDOFF_TOP_RESULTS    := $(R14_RESULTS)
+HANDOFF_TOP_VARIANT    := base
+HANDOFF_TOP_CONFIG     := $(R14_TOP_CONFIG)
+HANDOFF_TOP_RUN        := release 1.4's routed top
+HANDOFF_TOP_GDS_WRITER := the flow's finish stage of release 1.4 (make r14-final)
+HANDOFF_TOP_PIN_SOURCE := release 1.4's 6_final.def (every pin placed as in release 1.0)
+HANDOFF_LANE_RESULTS   := $(R14_LANE_RESULTS)
+HANDOFF_LANE_CONFIG    := $(R14_LANE_CONFIG)
+HANDOFF_LANE_VIEWS     := $(R14_LANE_VIEWS)
+HANDOFF_LANE_SPEF      := $(R14_LANE_SPEF)
+HANDOFF_LANE_FUNC_SDC  := $(R14_LANE_SDC)
+HANDOFF_LANE_FUNC_NOTE := , each minimum budget given by corner taken at this corner (CORNERS)
+HANDOFF_LANE_TARGETS   := r14-lane
+HANDOFF_PERIOD         := $(R13_PERIOD)
+HANDOFF_BUDGET_CHECKS  := yes
+HANDOFF_SPARES         := yes
 else
-$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2 or 1.3, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4, not $(HANDOFF_RELEASE))
 endif
 
 # Core period of the top's constraints
@@ -232,6 +252,19 @@ $(HANDOFF_GDS_CHECK): $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF_LANE_RESULTS)
 	    RM_IHPSG13_1P_512x32_c2_bm_bist=2 RM_IHPSG13_1P_256x32_c2_bm_bist=2 > $@.lane || { cat $@.lane; exit 1; }
 	cat $@.top $@.lane > $@
 
+# Spare cells of both levels, release 1.4
+HANDOFF_SPARE_DIR   := $(HANDOFF_WORK)/spares
+HANDOFF_SPARE_FILES := $(if $(HANDOFF_SPARES),$(HANDOFF_SPARE_DIR)/spares_lane.csv $(HANDOFF_SPARE_DIR)/spares_top.csv)
+
+$(HANDOFF_SPARE_DIR)/spares_lane.csv $(HANDOFF_SPARE_DIR)/spares_top.csv &: $(HANDOFF_LANE_RESULTS)/6_final.gds \
+        $(HANDOFF_TOP_RESULTS)/6_final.gds scripts/check_spares.py
+	$(call spare_check,$(HANDOFF_SPARE_DIR),lane,$(HANDOFF_LANE_RESULTS)/6_final.def,24)
+	$(call spare_check,$(HANDOFF_SPARE_DIR),top,$(HANDOFF_TOP_RESULTS)/6_final.def,37)
+
+HANDOFF_SPARE_VIEWS = $(if $(HANDOFF_SPARES), \
+    $(call handoff_view,spares/cae_lane_spares.csv,$(HANDOFF_SPARE_DIR)/spares_lane.csv,every spare cell of the lane: instance$(comma) cell$(comma) level$(comma) x and y of its origin (um) and cluster,scripts/check_spares.py on the lane's 6_final.def) \
+    $(call handoff_view,spares/cae_top_spares.csv,$(HANDOFF_SPARE_DIR)/spares_top.csv,every spare cell of the top: instance$(comma) cell$(comma) level$(comma) x and y of its origin (um) and cluster,scripts/check_spares.py on the top's 6_final.def))
+
 # View list: file in the release's folder | source | what it holds | what wrote it
 define handoff_newline
 
@@ -256,6 +289,7 @@ HANDOFF_VIEWS := \
     $(foreach level,cae_top cae_lane,$(foreach mode,func shift,$(foreach corner,slow fast, \
         $(call handoff_view,sdc/$(level).$(mode).$(corner).sdc,$(HANDOFF_WORK)/sdc/$(level).$(mode).$(corner).sdc,$(call handoff_sdc_source,$(level),$(mode))$(if $(filter cae_top,$(level)),$(HANDOFF_PERIOD_NOTE)) with plain port delays for the $(corner) corner$(if $(filter cae_lane.func,$(level).$(mode)),$(HANDOFF_LANE_FUNC_NOTE)),flow/write_plain_sdc.tcl: the helper evaluated on the routed $(level) with its $(corner) SPEF in a layout session with one corner loaded and the clock arrival at its reference register added into each port delay (late for -max and early for -min))))) \
     $(HANDOFF_BUDGET_VIEWS) \
+    $(HANDOFF_SPARE_VIEWS) \
     $(foreach corner,slow fast, \
         $(call handoff_view,timing/flat_summary_$(corner).txt,$(HANDOFF_FLAT)/summary_$(corner).txt,worst setup and hold slack of the block and into and out of each lane at the $(corner) corner,scripts/handoff_flat_timing.tcl in sta on both routed netlists and their $(corner) SPEF$(HANDOFF_PERIOD_NOTE)) \
         $(call handoff_view,timing/flat_setup_$(corner).rpt,$(HANDOFF_FLAT)/setup_$(corner).rpt,ten worst setup paths of each path group at the $(corner) corner,scripts/handoff_flat_timing.tcl) \
@@ -269,7 +303,7 @@ HANDOFF_VIEWS := \
     $(call handoff_view,pins/cae_top_south_ring_and_test.order,$(HANDOFF_WORK)/pins/cae_top_south_ring_and_test.order,pin order on the south edge for the register ring and test (west to east),make pin-orders)
 
 HANDOFF_SOURCES := $(ROUTED_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS) $(HANDOFF_FLAT_REPORTS) \
-                   $(HANDOFF_BUDGET_FILES) $(addprefix $(HANDOFF_WORK)/pins/,$(HANDOFF_PIN_FILES)) $(HANDOFF_GDS_CHECK)
+                   $(HANDOFF_BUDGET_FILES) $(HANDOFF_SPARE_FILES) $(addprefix $(HANDOFF_WORK)/pins/,$(HANDOFF_PIN_FILES)) $(HANDOFF_GDS_CHECK)
 HANDOFF_NOTES := $(strip $(HANDOFF_GDS_CHECK) $(addsuffix .note,$(HANDOFF_SDCS)) $(HANDOFF_BUDGET_NOTES))
 
 # Gathering

@@ -22,7 +22,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/post_gpl_r14.tcl
 # Clock tree
 export POST_CTS_TCL = $(TOP_DIR)/post_cts_r14.tcl
 
+# Global route
+# The post-route repair undid its rounds on the crowded strips and left the west stations' port
+# paths at 0.075 ns of flat hold, so the repair after global routing already holds every end to
+# the post-route margin of 0.13 ns.
+export HOLD_SLACK_MARGIN = 0.13
+
 # Detailed route
-# With the spare clusters in the east strip, the post-route repair's third and fourth rounds at
-# 0.13 ns were undone and left the top's hold at 0.060 ns (flat 0.066 ns); six rounds
 export POST_ROUTE_ROUNDS = 6
