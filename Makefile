@@ -940,11 +940,12 @@ R14_LANE_REHEARSAL := $(R14_LANE_FLOW)/results/ihp-sg13g2/cae_lane/rehearsal
 R14_TOP_REHEARSAL  := $(R14_TOP_FLOW)/results/ihp-sg13g2/cae_top/rehearsal
 
 # The live nets: a lookahead FIFO entry's output in the lane, with 3.6 ns of setup at the slow
-# corner, beside cluster 7; a station register's output at the top beside its cluster
+# corner, beside cluster 7; at the top, a ring node staging register's output in the ring_clk
+# domain (25 ns), beside cluster 12 in the north band
 R14_LANE_REHEARSAL_NET     := u_fifo.gen_entry\[36\].entry\[20\]
 R14_LANE_REHEARSAL_CLUSTER := spare_c07
-R14_TOP_REHEARSAL_NET      ?= TOP_NET
-R14_TOP_REHEARSAL_CLUSTER  ?= TOP_CLUSTER
+R14_TOP_REHEARSAL_NET      := u_ring.g_staging\[14\].value\[1\]
+R14_TOP_REHEARSAL_CLUSTER  := spare_c12
 
 $(R14_LANE_REHEARSAL)/6_final.gds: $(R14_LANE_RESULTS)/6_final.gds $(call content,r14_lane_rehearsal,flow/rehearsal.tcl scripts/rehearsal.mk)
 	$(call rehearsal,$(R14_LANE_CONFIG),$(R14_LANE_FLOW),$(R14_LANE_REHEARSAL),$(R14_LANE_RESULTS),$(R14_LANE_NETLIST),$(R14_LANE_SDC),$(R14_LANE_REHEARSAL_NET),$(R14_LANE_REHEARSAL_CLUSTER))
@@ -956,11 +957,12 @@ $(R14_TOP_REHEARSAL)/6_final.gds: $(R14_RESULTS)/6_final.gds $(call content,r14_
 r14-rehearsal-lane: $(R14_LANE_REHEARSAL)/6_final.gds
 r14-rehearsal-top: $(R14_TOP_REHEARSAL)/6_final.gds
 
-# Our own checks on release 1.4's levels, on the patched RTL
+# Our own checks on release 1.4's levels, on the patched RTL. The spare registers stay off every
+# scan chain.
 R14_CHECKS := $(R14)/checks
 
 r14-own-checks: $(ECO_SRC)/applied
-	$(MAKE) --no-print-directory own-checks CHECKS=$(R14_CHECKS) TOP_RESULTS=$(R14_RESULTS) \
+	SCAN_OFF_CHAIN='spare_*' $(MAKE) --no-print-directory own-checks CHECKS=$(R14_CHECKS) TOP_RESULTS=$(R14_RESULTS) \
 	    LANE_RESULTS=$(R14_LANE_RESULTS) TOP_SIGNOFF_REPORT=build/signoff/cae_top_r14/report.json \
 	    LANE_SIGNOFF_REPORT=build/signoff/cae_lane_r14/report.json \
 	    CHECK_RTL="$(addprefix $(ECO_SRC)/,$(sort $(LANE_RTL) $(TOP_RTL)))" \
@@ -994,7 +996,7 @@ early-r14: $(R14_LANE_NETLIST) $(R14_NETLIST)
 r14-extra-rules: $(R14_RESULTS)/6_final.gds $(ECO_SRC)/applied
 	signoff run signoff/cae_top_r14_extra_rules.toml --only drc --out $(BUILD)/signoff-r14-extra-rules
 
-# Pictures of release 1.4's routed lane and top
+# Pictures of release 1.4's routed lane and top, and of each with its spare clusters highlighted
 r14-picture: $(R14_LANE_RESULTS)/6_final.gds $(R14_RESULTS)/6_final.gds
 	DEF_FILE=$(R14_LANE_RESULTS)/6_final.def PNG_FILE=$(R14)/lane_final.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit -threads $(THREADS) scripts/save_picture.tcl \
@@ -1002,6 +1004,12 @@ r14-picture: $(R14_LANE_RESULTS)/6_final.gds $(R14_RESULTS)/6_final.gds
 	DEF_FILE=$(R14_RESULTS)/6_final.def PNG_FILE=$(R14)/top_final.png EXTRA_LEFS=$(R14_LANE_RESULTS)/cae_lane.lef \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) scripts/save_picture.tcl \
 	    > $(R14)/top_picture.log 2>&1 || { tail $(R14)/top_picture.log; exit 1; }
+	DEF_FILE=$(R14_LANE_RESULTS)/6_final.def PNG_FILE=$(CURDIR)/$(R14)/lane_spares.png QT_QPA_PLATFORM=offscreen \
+	    openroad -gui scripts/save_spare_picture.tcl > $(R14)/lane_spares_picture.log 2>&1 && test -s $(R14)/lane_spares.png \
+	    || { tail $(R14)/lane_spares_picture.log; exit 1; }
+	DEF_FILE=$(R14_RESULTS)/6_final.def PNG_FILE=$(CURDIR)/$(R14)/top_spares.png EXTRA_LEFS=$(R14_LANE_RESULTS)/cae_lane.lef \
+	    QT_QPA_PLATFORM=offscreen openroad -gui scripts/save_spare_picture.tcl > $(R14)/top_spares_picture.log 2>&1 \
+	    && test -s $(R14)/top_spares.png || { tail $(R14)/top_spares_picture.log; exit 1; }
 
 .PHONY: r14-own-checks r14-release-targets r14-release-targets-fault r14-own-faults early-r14 r14-extra-rules r14-picture
 

@@ -44,6 +44,21 @@ cae_lane_r14,setup_slack_ns,0.38307
 cae_lane_r14,synth_cells,5753
 cae_lane_r14,timed_endpoints,14488
 cae_lane_r14,wire_length_um,752953
+cae_lane_r14_rehearsal,bench_latency_cycles,6
+cae_lane_r14_rehearsal,bench_latency_spread_cycles,0
+cae_lane_r14_rehearsal,bench_pixels_per_cycle,32
+cae_lane_r14_rehearsal,cell_area_um2,231351
+cae_lane_r14_rehearsal,core_area_um2,921675
+cae_lane_r14_rehearsal,die_area_um2,972722
+cae_lane_r14_rehearsal,excepted_endpoints,0
+cae_lane_r14_rehearsal,exceptions,3
+cae_lane_r14_rehearsal,hold_slack_ns,0.011215
+cae_lane_r14_rehearsal,period_ns,7.14
+cae_lane_r14_rehearsal,power_mw,15.1339
+cae_lane_r14_rehearsal,setup_slack_ns,0.38307
+cae_lane_r14_rehearsal,synth_cells,5753
+cae_lane_r14_rehearsal,timed_endpoints,14488
+cae_lane_r14_rehearsal,wire_length_um,752981
 cae_top,bench_latency_cycles,6
 cae_top,bench_latency_spread_cycles,0
 cae_top,bench_pixels_per_cycle,32
