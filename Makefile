@@ -996,7 +996,8 @@ early-r14: $(R14_LANE_NETLIST) $(R14_NETLIST)
 r14-extra-rules: $(R14_RESULTS)/6_final.gds $(ECO_SRC)/applied
 	signoff run signoff/cae_top_r14_extra_rules.toml --only drc --out $(BUILD)/signoff-r14-extra-rules
 
-# Pictures of release 1.4's routed lane and top, and of each with its spare clusters highlighted
+# Pictures of release 1.4's routed lane and top, and of each with its spare clusters highlighted,
+# reduced in size for the run records
 r14-picture: $(R14_LANE_RESULTS)/6_final.gds $(R14_RESULTS)/6_final.gds
 	DEF_FILE=$(R14_LANE_RESULTS)/6_final.def PNG_FILE=$(R14)/lane_final.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit -threads $(THREADS) scripts/save_picture.tcl \
@@ -1010,6 +1011,8 @@ r14-picture: $(R14_LANE_RESULTS)/6_final.gds $(R14_RESULTS)/6_final.gds
 	DEF_FILE=$(R14_RESULTS)/6_final.def PNG_FILE=$(CURDIR)/$(R14)/top_spares.png EXTRA_LEFS=$(R14_LANE_RESULTS)/cae_lane.lef \
 	    QT_QPA_PLATFORM=offscreen openroad -gui scripts/save_spare_picture.tcl > $(R14)/top_spares_picture.log 2>&1 \
 	    && test -s $(R14)/top_spares.png || { tail $(R14)/top_spares_picture.log; exit 1; }
+	convert $(R14)/lane_spares.png -resize 600x -colors 64 $(R14)/021-lane-spares.png
+	convert $(R14)/top_spares.png -resize 400x -colors 64 $(R14)/022-top-spares.png
 
 .PHONY: r14-own-checks r14-release-targets r14-release-targets-fault r14-own-faults early-r14 r14-extra-rules r14-picture
 

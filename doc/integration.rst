@@ -24,6 +24,8 @@ release          commit     what it is
                             cells, less power and area, a shorter clock insertion
 1.3              23d63b3    the 140 MHz grade of release 1.2: the same function, outline
                             and pins, with the lane laid out again for 7.14 ns
+1.4              RELEASE14  release 1.3 with spare cells in both levels for metal-only
+                            ECOs, laid out again on the same function, outline and pins
 ================ ========== ===========================================================
 
 Release 1.1 changes the register map and nothing else. REV reads 0x11, and
@@ -110,6 +112,56 @@ The lane's timing view gives the memory branch as its shortest clock path
 the middle of the two, so a flow that balances to the view must read the
 longest clock path.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+Release 1.4 is release 1.3 laid out again with spare cells, so that a bug
+found after the masks are made can be fixed by a change of the metal and via
+layers alone. To the chip it is release 1.3: the same function (REV reads
+0x11), grade, outline, pins and their order, supply straps, port delays and
+latency. Its views are its own and must not be mixed with release 1.3's.
+The mean arrival of ``clk`` at the top's registers is 1.93 ns at the slow
+corner (table below), so the chip's clock must be balanced to it again.
+
+Each lane holds 24 spare clusters and the top 37, 14 cells each: two
+inverters, a NAND2, a NOR2, an AOI21, an OAI21, a MUX2, an XOR2, a buffer and
+a scan flip-flop of the design's own kind (``sg13g2_sdfrbpq_1``), with three
+tie-low cells and a tie-high cell that tie every input. The spare registers'
+clock pins are on the clock tree: ``clk`` everywhere but the two western
+clusters of the top's north band, over the ring node, which are on
+``ring_clk``. Their reset is held off through the tie-high cell, and they are
+in no scan chain. Every register of either level lies within 254 um of a
+cluster. The hand-off's spares/ folder lists each spare cell with its cell,
+level, position and cluster (generated from the routed DEFs by
+scripts/check_spares.py).
+
+A metal-only ECO is made on a copy of the released routed database of the
+level that holds the bug, the top or the lane (a lane fix goes into all four
+lanes at once, since the lane is one macro):
+
+1. Write the change as gates of the cluster kinds, and pick the cluster
+   nearest the logic that it touches.
+2. Cut the spare cells' inputs loose from their tie nets, connect them into
+   the live nets, and move the loads that change onto the spare outputs. A
+   spare register needs no clock edit, and its D can take a spare MUX2 for an
+   enable.
+3. Take out the wires of the touched nets alone and route them again, with
+   global routing in incremental mode and the detailed router, and repair an
+   antenna violation with jumpers, never with a diode (a new cell).
+4. Sign the result off with a configuration whose ``[frozen]`` table keeps
+   ``base_layers``, ``pins``, ``outline`` and ``logic`` against the released
+   database, and re-run flat timing, the lane budgets and, for a lane fix,
+   the top's sign-off on the new lane views.
+
+``make r14-rehearsal-lane`` and ``make r14-rehearsal-top`` (flow/rehearsal.tcl)
+do steps 2 and 3 for a spare inverter pair, which release 1.4 used to prove
+the spares at each level: four nets rerouted, no cell moved, added or
+removed, and SIGNOFF PASS with the base layers, pins, outline and logic
+frozen (runs 021 and 022). The rehearsals are not releases.
+
+The spare cells draw 0.79 mW of the block's 88.5 mW on the sign-off's
+workload at 140 MHz, mostly in the spare registers' clock pins (run 022).
+
 Clocks and resets
 -----------------
 
@@ -120,7 +172,8 @@ output 4.2 ns, 3.8 ns each way on the fetch port and 12.5 ns on the ring)
 count from the mean arrival of the clock at its registers, so the chip's
 clock must be balanced to the block's insertion delay. The sign-off command
 measured these mean arrivals at the top level of the block (release 1.0 in
-run 009, release 1.2 in run 014, release 1.3 in run 018):
+run 009, release 1.2 in run 014, release 1.3 in run 018, release 1.4 in run
+022):
 
 ============== ========= ============ ============ ============
 clock          release   slow corner  typical      fast corner
@@ -131,6 +184,8 @@ clock          release   slow corner  typical      fast corner
 ``ring_clk``   1.2       3.02 ns      1.87 ns      1.23 ns
 ``clk``        1.3       1.99 ns      1.27 ns      0.87 ns
 ``ring_clk``   1.3       2.99 ns      1.84 ns      1.18 ns
+``clk``        1.4       1.93 ns      1.22 ns      0.83 ns
+``ring_clk``   1.4       2.64 ns      1.64 ns      1.06 ns
 ============== ========= ============ ============ ============
 
 The registers of ``clk`` lie within 0.49 ns of each other in release 1.0 and
@@ -230,9 +285,10 @@ takes 13.2 mW, and the static drop is 0.275% in the top and
 
 Release 1.3 at 140 MHz draws 87.6 mW on the same workload, 15.1 mW in each
 lane, with a static drop of 0.210% in the top and 0.075% in a lane (run 018).
-That is about 73 mA at 1.2 V. The power is read at the typical corner from
-the kit's Liberty, the SRAMs' included (they have slow, typical and fast
-views).
+That is about 73 mA at 1.2 V. Release 1.4 draws 88.5 mW, 15.1 mW in each
+lane, with a static drop of 0.209% in the top and 0.068% in a lane (run 022).
+The power is read at the typical corner from the kit's Liberty, the SRAMs'
+included (they have slow, typical and fast views).
 
 The block is not filled. Metal fill and the kit's density rules are left to
 chip finishing, which fills the whole die at once; the sign-off runs the
@@ -301,19 +357,19 @@ are, without looking at their sources. The target fails when a view is missing,
 empty or older than the routed database it comes from, and ``make
 check-handoff-fault`` shows it failing on a missing abstract.
 
-Each release is gathered on its own. ``make handoff`` gathers release 1.3
-into build/handoff/, and ``make handoff HANDOFF_RELEASE=1.2``, ``1.1`` or
-``1.0`` gathers that release into build/handoff-1.2/, build/handoff-1.1/ or
-build/handoff-1.0/, each through a work folder of its own
-(build/handoff-work-1.3/ and so on).
+Each release is gathered on its own. ``make handoff`` gathers release 1.4
+into build/handoff/, and ``make handoff HANDOFF_RELEASE=1.3``, ``1.2``,
+``1.1`` or ``1.0`` gathers that release into build/handoff-1.3/ and so on,
+each through a work folder of its own (build/handoff-work-1.4/ and so on).
+Release 1.4 adds the spare list of both levels (spares/).
 For release 1.2 every view that depends on the top (GDS, abstract, Liberty,
 netlists, SPEF, plain SDC, flat timing, lane budgets and pin orders) is
 written from release 1.2's routed top in
 build/r12/flow/results/ihp-sg13g2/cae_top/base/, and for release 1.1 from the
 ECO'd top in build/eco/flow/results/ihp-sg13g2/cae_top/eco/, so on a clean
 checkout that top is built first. The lane's views are release 1.0's in
-releases 1.0 to 1.2, and release 1.3's own lane's in release 1.3, whose top
-views, flat timing and plain SDC are written at 7.14 ns. Releases 1.1 to 1.3
+releases 1.0 to 1.2, and each release's own lane's in releases 1.3 and 1.4, whose top
+views, flat timing and plain SDC are written at 7.14 ns. Releases 1.1 to 1.4
 keep every pin where release 1.0 has it, so their pin orders match release
 1.0's. MANIFEST.txt names
 the release in its title. Under ``make -n handoff`` a layout stage is listed
@@ -349,6 +405,8 @@ timing/      ``flat_summary_<corner>.txt``,         flat timing across both leve
 pins/        ``cae_top_pins.csv``,                  each pin's name, direction, edge, layer
              ``cae_lane_pins.csv``,                 and centre, and the order of the pins on
              ``cae_top_<edge>_<neighbour>.order``   each edge of the block
+spares/      ``cae_top_spares.csv``,                (1.4) each spare cell's instance, cell,
+             ``cae_lane_spares.csv``                level, origin (x, y in um) and cluster
 ============ ====================================== ============================================
 
 Each timing view is written in a session with only its own corner loaded,
@@ -426,14 +484,32 @@ lanes at both corners, and every port register of the top lies within 0.36 ns
 of flat timing's mean. What is open in release 1.3:
 
 - The run banks' reads keep 0.37 to 0.55 ns of setup at the slow corner and
-  their address paths about 1.0 ns, so a chip team that lays the lane out
-  again could clock the memories 0.3 ns later.
+  their address paths about 1.0 ns. Centring them needs the memories clocked
+  earlier, not later (run 021).
 - The top's mean arrival at the slow corner is 1.988 ns, 0.012 ns under its
   aim, and the lane carries 551 hold cells that its budgets' minima and its
   post-route repair ask for.
 - The kit's extra DRC rules run in a configuration of their own (``make
   r13-extra-rules``, clean), and the stricter antenna deck for partitions
   was run by hand on the top's GDS (run 018).
+
+Release 1.4's lane, top and both metal-only rehearsals passed the sign-off
+command in runs 021 and 022, with flat timing (+0.220 ns of setup at the slow
+corner, +0.109 ns of hold at the fast one), the lane budgets and the port
+registers' window at both corners, the spare check and every check of our
+own passing. What is open in release 1.4:
+
+- The lane alone keeps +0.011 ns of hold at the fast corner on a port path,
+  since its ports are repaired to their budgets, which hold the flat margin.
+  The top and flat timing give the margin.
+- The port registers use 0.493 ns of the sign-off's 0.5 ns window at the
+  slow corner (a west station), and the lane budgets keep 0.011 ns on
+  ``scan_en``'s maximum.
+- The run banks' offset stays as in release 1.3. Centring the reads against
+  the address paths would need the memories about 0.25 ns earlier, not later
+  as release 1.3's notes said (run 021).
+- The kit's extra DRC rules run in a configuration of their own (``make
+  r14-extra-rules``).
 
 What is open in releases 1.0 and 1.1:
 

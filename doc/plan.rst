@@ -1395,4 +1395,13 @@ release 1.3 flat timing             +0.351 ns, +0.119 ns      ``make r13-flat-ti
 release 1.3 hold cells, power,      625, 87.55 mW, 1.988 ns   ``make hold-groups`` and the sign-off, run 018
 insertion
 release 1.3 strip routing use       west Metal4 88.9%         ``make r13-release-targets``, run 018
+hold cells of release 1.3's lane    551 by group and cause    ``make hold-causes HOLD_LANE=r13``, run 020
+release 1.4 lane and top timing     +0.383, +0.011 ns; +0.311 sign-off, runs 021 and 022
+                                    ns, +0.096 ns
+release 1.4 flat timing             +0.220 ns, +0.109 ns      ``make r14-flat-timing``, run 022
+release 1.4 hold cells, power,      206 a lane, 797 top,      ``make hold-causes``, ``make hold-groups``
+insertion                           88.52 mW, 1.926 ns        and the sign-off, runs 021 and 022
+spare cells, share and distance     see `Spare cells`_        ``make r14-spares``, run 022
+metal-only rehearsals               4 nets each, no cell      ``make r14-rehearsal-lane`` and
+                                    changed                   ``r14-rehearsal-top``, runs 021 and 022
 =================================== ========================= ==================================================

@@ -31,6 +31,11 @@ run   RTL       level     stage reached         WNS       TNS      hold         
 018   1.1       cae_lane  SIGNOFF PASS (1.3)    +0.213    0.000    +0.105        0          0         53.3%, 9,717 placed
 018   1.1       cae_top   SIGNOFF PASS (1.3)    +0.706    0.000    +0.094        0          0         88.3% (b), 12,128 placed
 019   1.3       both      release, PASS         as 018    0.000    as 018        0          0         as 009 to 018, 23d63b3 from a clean clone
+020   1.1       cae_lane  hold cells of 018     n/a       n/a      n/a           n/a        n/a       551 hold cells by group and cause
+021   1.1       cae_lane  SIGNOFF PASS (1.4)    +0.383    0.000    +0.011        0          0         53.1%, 9,595 placed, 206 hold cells;
+                                                                                                      8 trial builds; rehearsal PASS
+022   1.1       cae_top   SIGNOFF PASS (1.4)    +0.311    0.000    +0.096        0          0         88.4% (b), 12,478 placed, 797 hold
+                                                                                                      cells; 3 trial builds; rehearsal PASS
 ===== ========= ========= ===================== ========= ======== ============= ========== ========= ===========================
 
 (a) Before the clock tree and hold repair. The misses are into the SRAMs'
@@ -42,7 +47,8 @@ Run 011 is release 1.0's routed top with the ECO of release 1.1 (RTL 3bd96a4
 and eco/rtl.patch); the lane is release 1.0's. Runs 013 and 014 lay the same
 RTL out again as release 1.2, on release 1.0's floorplan, pins and lane. Runs
 016 to 018 are release 1.3, the 140 MHz grade of the same RTL, with a lane
-of its own.
+of its own, and runs 020 to 022 release 1.4, both levels of release 1.3 laid
+out again with spare cells.
 
 Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
 `003, trial placement of the lane <003-lane-placement.rst>`_,
@@ -60,4 +66,7 @@ Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
 `016, release 1.2 timed at 7.14 ns <016-r12-at-140mhz.rst>`_,
 `017, trial builds of the 140 MHz grade <017-r13-trials.rst>`_,
 `018, release 1.3 signed off at 140 MHz <018-r13-signoff.rst>`_,
-`019, release 1.3 <019-release.rst>`_.
+`019, release 1.3 <019-release.rst>`_,
+`020, hold cells of release 1.3's lane <020-r13-lane-hold-cells.rst>`_,
+`021, release 1.4's lane <021-r14-lane.rst>`_,
+`022, release 1.4's top <022-r14-top.rst>`_.

@@ -127,3 +127,37 @@ cae_top_r12,setup_slack_ns,0.925359
 cae_top_r12,synth_cells,4444
 cae_top_r12,timed_endpoints,21647
 cae_top_r12,wire_length_um,1.20937e+06
+cae_top_r14,bench_latency_cycles,6
+cae_top_r14,bench_latency_spread_cycles,0
+cae_top_r14,bench_pixels_per_cycle,32
+cae_top_r14,cell_area_um2,297177
+cae_top_r14,core_area_um2,4.73513e+06
+cae_top_r14,die_area_um2,4.73798e+06
+cae_top_r14,excepted_endpoints,4070
+cae_top_r14,exceptions,15
+cae_top_r14,hold_slack_ns,0.096408
+cae_top_r14,latency_drift_cycles,0
+cae_top_r14,max_delays_ns,7.14
+cae_top_r14,period_ns,7.14
+cae_top_r14,power_mw,88.5248
+cae_top_r14,setup_slack_ns,0.311386
+cae_top_r14,synth_cells,4448
+cae_top_r14,timed_endpoints,21647
+cae_top_r14,wire_length_um,1.41279e+06
+cae_top_r14_rehearsal,bench_latency_cycles,6
+cae_top_r14_rehearsal,bench_latency_spread_cycles,0
+cae_top_r14_rehearsal,bench_pixels_per_cycle,32
+cae_top_r14_rehearsal,cell_area_um2,297177
+cae_top_r14_rehearsal,core_area_um2,4.73513e+06
+cae_top_r14_rehearsal,die_area_um2,4.73798e+06
+cae_top_r14_rehearsal,excepted_endpoints,4070
+cae_top_r14_rehearsal,exceptions,15
+cae_top_r14_rehearsal,hold_slack_ns,0.096408
+cae_top_r14_rehearsal,latency_drift_cycles,0
+cae_top_r14_rehearsal,max_delays_ns,7.14
+cae_top_r14_rehearsal,period_ns,7.14
+cae_top_r14_rehearsal,power_mw,88.5248
+cae_top_r14_rehearsal,setup_slack_ns,0.311386
+cae_top_r14_rehearsal,synth_cells,4448
+cae_top_r14_rehearsal,timed_endpoints,21647
+cae_top_r14_rehearsal,wire_length_um,1.41283e+06
