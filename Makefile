@@ -983,8 +983,16 @@ r14-release-targets-fault: | $(R13_LANE_RESULTS)/6_final.def
 	    > $(R14)/faults/release_targets.log 2>&1
 	grep '^FAIL lane hold cells: 551, not under 300$$' $(R14)/faults/release_targets.log
 
+# The scan trace without the spare registers named must fail on them
+r14-scan-off-chain-fault: | $(R14_LANE_RESULTS)/6_final.gds
+	mkdir -p $(R14)/faults/scan
+	$(MAKE) --no-print-directory $(R14_CHECKS)/cells/netlist_cells.v CHECKS=$(R14_CHECKS)
+	! env -u SCAN_OFF_CHAIN SCAN_SYNC_FIRST_STAGES='*stage1*' scripts/scan_shift $(R14)/faults/scan \
+	    $(R14_CHECKS)/cells/netlist_cells.v "0:clk 1:clk" $(R14_LANE_RESULTS)/6_final.v > $(R14)/faults/scan/chains.txt
+	grep '^FAIL clk: 2620 flops, 2596 of them on its chains$$' $(R14)/faults/scan/chains.txt
+
 # The fault inputs of release 1.4's own checks
-r14-own-faults: r14-spares-fault r14-release-targets-fault
+r14-own-faults: r14-spares-fault r14-release-targets-fault r14-scan-off-chain-fault
 
 # Release 1.4's RTL and testbench are release 1.1's, so CI adds only the early sign-off of both
 # levels on their synthesized netlists, which are release 1.3's
@@ -1014,7 +1022,7 @@ r14-picture: $(R14_LANE_RESULTS)/6_final.gds $(R14_RESULTS)/6_final.gds
 	convert $(R14)/lane_spares.png -resize 600x -colors 64 $(R14)/021-lane-spares.png
 	convert $(R14)/top_spares.png -resize 400x -colors 64 $(R14)/022-top-spares.png
 
-.PHONY: r14-own-checks r14-release-targets r14-release-targets-fault r14-own-faults early-r14 r14-extra-rules r14-picture
+.PHONY: r14-own-checks r14-release-targets r14-release-targets-fault r14-scan-off-chain-fault r14-own-faults early-r14 r14-extra-rules r14-picture
 
 check-own-faults: r14-own-faults
 

@@ -154,8 +154,8 @@ chain: ``off chain: 37 flops of cae_top``, 24 of each lane), the four-state
 run on the RTL and on the synthesized and routed netlists, the TopMetal2
 spacing check, the floorplan and IR split targets and the pin orders, all
 passing. Without the spare registers named, the scan trace fails on them
-(``FAIL clk: 2620 flops, 2596 of them on its chains``, in the lane), as it
-must.
+(``make r14-scan-off-chain-fault``: ``FAIL clk: 2620 flops, 2596 of them on
+its chains``, in the lane), as it must.
 
 Metal-only rehearsal
 --------------------
