@@ -526,7 +526,7 @@ OWN_CHECKS := own-checks
 endif
 
 signoff: lane-views top-final eco-views r12-views r13-lane-views r13-views r14-lane-views r14-views \
-    $(R14_LANE_REHEARSAL)/6_final.gds $(R14_TOP_REHEARSAL)/6_final.gds $(ECO_SRC)/applied
+    r14-rehearsal-lane r14-rehearsal-top $(ECO_SRC)/applied
 	rm -f $(BUILD)/signoff.failed
 	signoff run signoff/cae_lane.toml || touch $(BUILD)/signoff.failed
 	signoff run signoff/cae_top.toml || touch $(BUILD)/signoff.failed
