@@ -61,6 +61,11 @@ blocks that their own run checked)::
            note: black boxes, not checked inside: cae_lane (passed in build/signoff/cae_lane_r14/report.json)
            note: density was not checked
 
+The stricter antenna deck for partitions (the kit's antenna deck with a diode
+counted only where one of over 0.16 um2 is on the net itself, as the
+sign-off's notes give it) was run by hand in KLayout on the same GDS, outside
+make, and found no violation (0 items, 421 s).
+
 Figures
 -------
 
