@@ -1235,7 +1235,7 @@ the outputs. There the budget asks the lane to hold each output until
 uncertainty), which already holds the top's need at the worst lane
 (0.056 ns, run 018) and the flat margin of 0.10 ns. The repair then adds its
 own margin of 0.10 ns (0.12 ns after routing) on top of that, and the output
-registers, clocked about 0.04 ns before the lane's mean at the fast corner,
+registers, clocked up to 0.07 ns before the lane's mean at the fast corner,
 put their data on the pins about 0.1 ns after it. The write port's 90 cells
 come from its minimum of -0.2 ns at the fast corner, which also holds the
 top's need and a guard (the top's write hops launched between -0.098 and
@@ -1317,8 +1317,9 @@ cluster's centre. That is 240 spare gates and registers and 96 tie cells,
 2.5% of the lane's placed cells. The top has 37 clusters: 6 in each of the
 west and east strips, 420 um apart from y = 200 um, and 5 in each of the
 north and south bands and of the three channels between lanes, 350 um apart
-from x = 250 um. That is 370 spare gates and registers, about 2.9% of the
-top's placed cells.
+from x = 250 um. That is 370 spare gates and registers, 3.0% of the top's
+placed cells, and every register of the top lies within 241 um of a cluster
+(run 022).
 
 The clusters are placed by script right after the scan chains are stitched
 on the first global placement, so that no chain takes a spare register, at
