@@ -24,7 +24,7 @@ release          commit     what it is
                             cells, less power and area, a shorter clock insertion
 1.3              23d63b3    the 140 MHz grade of release 1.2: the same function, outline
                             and pins, with the lane laid out again for 7.14 ns
-1.4              RELEASE14  release 1.3 with spare cells in both levels for metal-only
+1.4              e381f94    release 1.3 with spare cells in both levels for metal-only
                             ECOs, laid out again on the same function, outline and pins
 ================ ========== ===========================================================
 
@@ -494,7 +494,8 @@ of flat timing's mean. What is open in release 1.3:
   was run by hand on the top's GDS (run 018).
 
 Release 1.4's lane, top and both metal-only rehearsals passed the sign-off
-command in runs 021 and 022, with flat timing (+0.220 ns of setup at the slow
+command in runs 021 and 022, and again in the release run 023 from a clean
+checkout of e381f94 (with ``--release`` on both levels), with flat timing (+0.220 ns of setup at the slow
 corner, +0.109 ns of hold at the fast one), the lane budgets and the port
 registers' window at both corners, the spare check and every check of our
 own passing. What is open in release 1.4:
