@@ -494,9 +494,10 @@ of flat timing's mean. What is open in release 1.3:
   was run by hand on the top's GDS (run 018).
 
 Release 1.4's lane, top and both metal-only rehearsals passed the sign-off
-command in runs 021 and 022, and again in the release run 023 from a clean
-checkout of e381f94 (with ``--release`` on both levels), with flat timing (+0.220 ns of setup at the slow
-corner, +0.109 ns of hold at the fast one), the lane budgets and the port
+command in runs 021 and 022, and again in the release run 024 from a clean
+checkout, in one ``make signoff`` (with ``--release`` on both levels after
+it), with flat timing (+0.220 ns of setup at the slow corner, +0.109 ns of
+hold at the fast one), the lane budgets and the port
 registers' window at both corners, the spare check and every check of our
 own passing. What is open in release 1.4:
 
