@@ -337,11 +337,11 @@ address              name       access  content
 ``0x23``             SNAPSHOT   W       any write requests a copy of the swath count; reads 0
 ``0x24``, ``0x25``   SWATH_CNT  R       swath starts since the core reset, from the last snapshot
 ``0x26``             STATUS     R       bit 0 READY, 1 COMMIT_PENDING, 2 SNAPSHOT_PENDING, 3 FILL_BUSY
-``0x27``             FLAGS      R/W1C   bit 0 OVERRUN, 1 CORE_RESET, 2 FETCH_ERROR
+``0x27``             FLAGS      R/W1C   bit 0 OVERRUN, 1 CORE_RESET, 2 FETCH_ERROR, 3 MASKED (from release 1.5)
 ``0x28``             LANE_ERR0  R/W1C   lane 0 flags in bits 3:0, lane 1 in bits 7:4
 ``0x29``             LANE_ERR1  R/W1C   lane 2 flags in bits 3:0, lane 3 in bits 7:4
 ``0x2A``             ID         R       ``0xCA``
-``0x2B``             REV        R       ``0x11``, the register map's revision; from release 1.1
+``0x2B``             REV        R       the register map's revision: ``0x11`` from release 1.1, ``0x15`` from release 1.5
 ``0x2C``             LANE_MASK  RW      bit k masks lane k's flags (bits 3:0); bits 7:4 read 0; from release 1.1
 ==================== ========== ======= ===========================================================
 
@@ -383,9 +383,29 @@ returns to 0 while lane k's level is still 1, the flag is set again at the
 next ring edge, one cycle after the write. Bits 7:4 of a write are dropped,
 and a write to REV changes nothing.
 
-REV gives the revision of the register map, not of the layout. Release 1.2
-keeps release 1.1's map and reads ``0x11``, and the value changes only with a
-release that changes what this section specifies.
+MASKED (FLAGS bit 3, from release 1.5) tells that a masked lane's level was
+up, so that software sees that something was suppressed without unmasking the
+lane. It is set at every ring edge at which, for some lane k, LANE_MASK bit k
+is 1 and at least one of lane k's four synchronized levels is 1. The mask
+that counts is the one that stood before the edge, as for LANE_ERR. It is
+sticky and cleared by writing 1, like bits 0 to 2, and a set in the cycle of
+the clear wins, so a clear while a masked lane's level is still 1 leaves it
+set. The ring reset clears it, and a core reset leaves it as it is. Bits 7:4
+of FLAGS read 0.
+
+For example, let lane 2's first synchronized level be 1 at every ring edge
+from edge n on, with LANE_MASK at 0 until a write of ``0x4`` takes effect at
+edge m > n. LANE_ERR1 bit 0 is set at edge n, and at edge m too, since the
+levels sampled there meet the old mask. MASKED stays 0 through edge m and is
+set at edge m + 1 and at every edge after it. If a write of ``0x0`` to
+LANE_MASK then takes effect at edge p while the level is still 1, MASKED is
+set for the last time at edge p, and a write of 1 to FLAGS bit 3 after that
+clears it for good, while LANE_ERR1 bit 0 is set again from edge p + 1 on.
+
+REV gives the revision of the register map, not of the layout. Releases 1.2
+to 1.4 keep release 1.1's map and read ``0x11``. Release 1.5 adds MASKED and
+reads ``0x15``. The value changes only with a release that changes what this
+section specifies.
 
 Write spine and sequencer (lane ports)
 --------------------------------------
@@ -426,4 +446,6 @@ and ``scan_in[i]`` shifts through chain i to ``scan_out[i]``. Chains 0 to 7
 are the lanes' (lane k holds chains 2k and 2k + 1, its own ``scan_in[0]`` and
 ``scan_in[1]``), chains 8 to 10 hold the top's ``clk`` flops by region, and
 chain 11 holds the ``ring_clk`` flops. In the RTL the scan outputs are 0; the
-chains are stitched in the layout.
+chains are stitched in the layout. From release 1.5 the MASKED register is in
+no chain: its value is not loaded or observed by shift, and it is cleared by
+the ring reset.
