@@ -91,9 +91,9 @@ eco-difference: $(ECO_SRC)/rtl.applied $(ECO_LOGIC)
 # through placement and its checks, the equivalence proof of its placed netlist, the fault inputs
 # of the flow's checks, the early sign-off of both levels and the four-state check of the RTL,
 # then release 1.1's testbench, coverage, mutants, early sign-off and fault input, and the early
-# sign-off of releases 1.2, 1.3 and 1.4
+# sign-off of releases 1.2, 1.3 and 1.4, and release 1.5's lock, testbench and early sign-off
 ci: ci-model ci-function ci-lane-place ci-lane-equiv check-faults early-lane early-top four-state-rtl bench-fault-cut-beat prove-mutants \
-    ci-eco bench-fault-mask early-r12 early-r13 early-r14
+    ci-eco bench-fault-mask early-r12 early-r13 early-r14 ci-r15
 
 # Reference model: unit tests and the lookahead depth check over the accepted range
 ci-model:
@@ -516,8 +516,8 @@ clean-lane:
 	rm -rf $(BUILD)/cae_lane
 
 # Sign-off: both levels of release 1.0 rebuilt to GDS from the checkout, the ECO of release 1.1
-# on its top, release 1.2's top, both levels of releases 1.3 and 1.4 and release 1.4's metal-only
-# rehearsals, the sign-off command at each level
+# on its top, release 1.2's top, both levels of releases 1.3 and 1.4, release 1.4's metal-only
+# rehearsals and release 1.5's ECO on release 1.4's top, the sign-off command at each level
 # of each release, flat timing and our own checks of every release. Every step runs, and the target
 # fails if any of them failed.
 ifneq ($(wildcard scripts/checks.mk),)
@@ -526,7 +526,7 @@ OWN_CHECKS := own-checks
 endif
 
 signoff: lane-views top-final eco-views r12-views r13-lane-views r13-views r14-lane-views r14-views \
-    r14-rehearsal-lane r14-rehearsal-top $(ECO_SRC)/applied
+    r14-rehearsal-lane r14-rehearsal-top r15-views $(ECO_SRC)/applied $(R15_SRC)/applied
 	rm -f $(BUILD)/signoff.failed
 	signoff run signoff/cae_lane.toml || touch $(BUILD)/signoff.failed
 	signoff run signoff/cae_top.toml || touch $(BUILD)/signoff.failed
@@ -548,6 +548,10 @@ signoff: lane-views top-final eco-views r12-views r13-lane-views r13-views r14-l
 	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory r14-own-checks || touch $(BUILD)/signoff.failed)
 	signoff run signoff/cae_lane_r14_rehearsal.toml || touch $(BUILD)/signoff.failed
 	signoff run signoff/cae_top_r14_rehearsal.toml || touch $(BUILD)/signoff.failed
+	signoff run signoff/cae_top_r15.toml || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory r15-flat-timing r15-budget-checks r15-eco-paths r15-release-targets r15-spares r15-masks \
+	    || touch $(BUILD)/signoff.failed
+	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory r15-own-checks || touch $(BUILD)/signoff.failed)
 	! test -e $(BUILD)/signoff.failed
 
 # The north-west corner of the top, where the ring node's logic lies, before and after the ECO,
@@ -1033,4 +1037,5 @@ r14-rehearsal-signoff: $(R14_LANE_REHEARSAL)/6_final.gds $(R14_TOP_REHEARSAL)/6_
 
 .PHONY: r14-rehearsal-signoff
 
+include scripts/r15.mk
 include scripts/handoff.mk

@@ -1353,6 +1353,157 @@ level with a spare inverter pair put into one live net, and their sign-off
 configurations hold every cell, the base layers, the pins and the outline to
 the release's database.
 
+Release 1.5: MASKED from spare cells
+------------------------------------
+
+Release 1.5 adds MASKED (FLAGS bit 3) to the ring node and makes REV read
+``0x15`` (interface specification, "Register ring"). It is made as a change
+of release 1.4's routed top after masks would be: spare cells are cut from
+their tie nets and wired into live nets by metal and via edits alone, on a
+copy of the database. No cell is added, removed, moved or resized, the lanes
+are release 1.4's, and the pins, their order, the outline and the clock tree
+stay as they are. The RTL change is a short patch on release 1.1's ring node,
+and the ECO is proved against it.
+
+The function to add is small. With ``level[4k + j]`` the synchronized levels of
+lane k (``u_ring.u_status_sync.stage2[4 + 4k + j]``):
+
+* set = OR over k of (LANE_MASK[k] AND (OR over j of level[4k + j])),
+* clear = (FLAGS written) AND ``ring_in_data[3]``,
+* MASKED next = (MASKED AND NOT clear) OR set, reset by the ring reset,
+* FLAGS bit 3 of the read data ORs MASKED in where the address is 0x27, and
+  REV's bit 2 is ORed in where it is 0x2B. Both bits read 0 there in release
+  1.4, so no term of the old read data has to be taken out.
+
+Live nets that the change taps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each net was found in release 1.4's routed netlist by simulating the ring
+node's cone over random register states and matching every net against the
+wanted function, and the whole change is proved by the sign-off's ``equiv``
+and ``rtl`` checks against the patched RTL (run 025). Places are the
+driver's, in um.
+
+=========================== =============================== =====================================
+function                    net (driver)                    where
+=========================== =============================== =====================================
+lane 0 levels 0 and 1,      ``_02070_``, ``_02074_``        (1031, 2344), (1048, 2344)
+inverted                    (inverters on ``stage2[4]``,
+                            ``stage2[5]``)
+lane 0 levels 2 and 3       ``stage2[6]``, ``stage2[7]``    (1065, 2340), (1023, 2340)
+lane 1 levels 0 to 3        ``stage2[8]``, ``stage2[9]``,   north band over the ring node;
+                            ``net4475`` (a buffer on        ``stage2[10]`` sits in the west
+                            ``stage2[10]``), ``stage2[11]`` strip and its buffer at (172, 2332)
+lane 2 levels 0 to 3        ``net4476``, ``_02103_``        buffered or inverted copies that
+                            (inverted), ``net4477``,        run up the west strip at x = 47 to
+                            ``_02109_`` (inverted)          52 um from the synchronizers at
+                                                            y = 903 to 930 um
+lane 3 levels 0 to 3        ``net4479``, ``net6019``,       the same, from y = 53 to 714 um
+                            ``_02119_`` (inverted),
+                            ``_02122_`` (inverted)
+LANE_MASK bits 0 to 3       ``u_ring.lane_mask[k]``         (864 to 927, 2336 to 2347); bits 2
+                                                            and 3 already reach the north-west
+                                                            corner
+FLAGS written               ``_02643_`` (``_03859_``,       (938, 2359)
+                            write_now and address 0x27)
+``ring_in_data[3]``         ``net4528`` (a buffered copy)   (554, 2347) to (919, 2351)
+address is 0x27             ``_01793_`` (``_03009_``)       (921, 2370)
+FLAGS bit 3 of the read     ``_01929_`` (``_03145_``) into  (404, 2419) and (400, 2374)
+data, low active            ``_03146_`` pin A2
+address is 0x2B             ``_01788_`` (``_03004_``)       (951, 2385)
+REV bit 2 of the read       ``_01899_`` (``_03115_``) into  (647, 2415) and (643, 2362)
+data, low active            ``_03116_`` pin A2
+ring reset                  ``clknet_leaf_5__01554_``       (325, 2366), 7 loads before and 8
+                                                            after
+=========================== =============================== =====================================
+
+The read data's bit 3 is ``_03146_`` = NOT(``_01918_`` AND ``_01929_``) while
+``read_now`` is 1, so ``_01929_`` AND NOT(address 0x27 AND MASKED) in place of
+``_01929_`` ORs MASKED into exactly the read of FLAGS. REV's bit 2 works the
+same way through ``_01899_``. The reset leaf is the only one of the ring
+reset's tree in the north band with a load free under the library's fanout
+limit of 8. The core reset reaches no pin of the change.
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane's term needs a three-input gate (an OAI21 with the mask bit as B1
+and two pair ORs as A1 and A2) and two two-input gates for the pairs. A
+cluster has one OAI21, so the four lanes take four clusters. A MUX2 with A1
+moved to the cluster's tie high is an OR, and one with A0 left on its tie low
+is an AND of S and A1; an AOI21 with B1 left on its tie low is a NAND2, and an
+XOR2 with B on the tie high is an inverter.
+
+============ ============== ================================================================
+cluster      place (um)     cells
+============ ============== ================================================================
+``c08``      (28, 1880),    lane 3: MUX2 as OR of two levels, NAND2 of the two inverted
+             west strip     ones, OAI21 with LANE_MASK[3] (low when lane 3 is masked and up)
+``c10``      (28, 2300),    lane 2 the same way with LANE_MASK[2]; AOI21 as NAND2 of lanes
+             north-west     2 and 3 (high when either is masked and up)
+``c14``      (949, 2394),   lane 0: NAND2 of two inverted levels, MUX2 as OR of two, OAI21
+             north band     with LANE_MASK[0]; AOI21 as NAND2 of lanes 0 and 1
+``c15``      (1299, 2394),  lane 1: MUX2 as OR of two levels, NOR2 and an inverter for the
+             north band     other two, OAI21 with LANE_MASK[1]
+``c13``      (599, 2394),   NOR2 of the two halves (set, low active); NAND2 of FLAGS written
+             north band,    and ``ring_in_data[3]`` and an inverter (clear); an inverter on
+             ``ring_clk``   MASKED and an OAI21 for the next state; the register; XOR2 as an
+                            inverter of ``_01929_`` and AOI21 for FLAGS bit 3; MUX2 with A1
+                            on its tie low for REV bit 2
+============ ============== ================================================================
+
+That is 23 gates and one register from five clusters, with no repeater. The
+register is ``spare_c13_dff_0``, already a sink of ``ring_clk`` (design
+review E6); its output net is named ``u_ring.masked``. Cluster 13 lies 50 um
+from the REV term, 195 um from the FLAGS term and 270 um from the reset leaf,
+and between the halves of the set term. The west strip's clusters sit on
+lanes 2 and 3's level wires, which pass them on their way to the lane flags
+in the north-west corner, and clusters 14 and 15 lie 100 to 330 um from
+lanes 0 and 1's synchronizers. The longest new wires are the lanes 2 and 3
+half to cluster 13 (685 um), lane 3's term to cluster 10 (492 um), the lanes
+0 and 1 half to cluster 13 (378 um) and lane 1's term to cluster 14 (362 um),
+in the first build (run 025). At 25 ns none needs a repeater: the x1 gates
+drive them within the library's limits of 0.3 pF and 2.5 ns.
+
+Timing
+~~~~~~
+
+Every path of the change is in ``ring_clk`` (25 ns in functional mode, 40 ns
+in shift mode). In flat timing of the first build (``make r15-eco-paths``,
+run 025) the worst setup path is ``ring_in_frame`` through the frame decode
+and the clear into the register, +6.46 ns at the slow corner in functional
+mode, since the ring ports' input delay takes half the period. The worst hold
+path is the register's own loop through the inverter and the OAI21, +0.26 ns
+at the fast corner in both modes; from the synchronizers and the mask the
+least is +0.54 ns, and into ``ring_out_data[2]`` and ``[3]`` +0.67 and
++0.78 ns. No hold cell is needed.
+
+Scan
+~~~~
+
+The register stays off every chain, as every spare register is. Joining
+chain 11 by metal edits would need its SCE on a leaf of the ``scan_en`` tree,
+its SCD on its neighbour's Q and the next register's SCD moved to it, which
+makes chain 11 one register longer, so that the test program's patterns and
+the scan check's chain table change. Left off, the test program loses the
+register's load and unload by shift: stuck-at faults in the 23 gates and the
+register are reached only by functional patterns, a ring write of LANE_MASK
+and reads of FLAGS and REV with a lane's error level up, which the chip's
+test program must add for them. In shift mode the register captures its D at
+each ``ring_clk`` edge and feeds no chain. The chains and their lengths stay
+as in release 1.4.
+
+Spares left
+~~~~~~~~~~~
+
+346 of the 370 spare gates and registers are left, and 32 of the 37 clusters
+still hold every kind. Clusters 8, 10, 13, 14 and 15 keep their inverters,
+buffers, NOR2s, XOR2s and registers where unused, but with three clusters
+of the north band partly used, 810 of the top's registers now lie farther than
+300 um from a complete cluster, the worst 711.5 um (``make r15-spares``, run
+025). The limits of 2% and 300 um were release 1.4's and are not judged after
+an ECO, but a second ECO in the north band would need repeaters.
+
 Figures and their sources
 -------------------------
 

@@ -9,12 +9,12 @@ SPARE_MAX_DISTANCE ?= 300
 spare_check_run = timeout $(SPARE_TIMEOUT) $(SPARE_PYTHON) scripts/check_spares.py $(1) --level $(2) \
     --clusters $(3) --min-share $(SPARE_MIN_SHARE) --max-distance $(SPARE_MAX_DISTANCE) $(5) > $(4) 2>&1
 
-# $(call spare_check,OUT_DIR,LEVEL,DEF,CLUSTERS)
+# $(call spare_check,OUT_DIR,LEVEL,DEF,CLUSTERS[,EXTRA_OPTIONS])
 # The log keeps every miss; the console gets the summary and the first 20 misses.
 define spare_check
 	mkdir -p $(1)
 	status=0; \
-	$(call spare_check_run,$(3),$(2),$(4),$(1)/spares_$(2).log,--list $(1)/spares_$(2).csv) || status=1; \
+	$(call spare_check_run,$(3),$(2),$(4),$(1)/spares_$(2).log,--list $(1)/spares_$(2).csv $(5)) || status=1; \
 	grep -E '^SPARES [a-z]+:' $(1)/spares_$(2).log; \
 	grep -m 20 '^SPARES FAIL [a-z]* ' $(1)/spares_$(2).log; \
 	tail -n 1 $(1)/spares_$(2).log; \
