@@ -154,8 +154,8 @@ ci-r15: $(R15_SRC)/applied $(R15_NETLIST)
 
 .PHONY: r15-extra-rules ci-r15
 
--include scripts/r15_masks.mk
--include tests/r15.mk
+include scripts/r15_masks.mk
+include tests/r15.mk
 
 # Picture of the north-west of release 1.5's top with the used spares and the new nets
 # highlighted, reduced in size for the run record
@@ -169,3 +169,25 @@ r15-picture: $(R15_RESULTS)/6_final.gds
 	convert $(R15)/eco.png -resize 600x -colors 64 $(R15)/025-eco.png
 
 .PHONY: r15-picture
+
+# The live nets that the ECO taps, timed through in release 1.4 and in release 1.5 at both
+# corners in functional mode, for the run record's before and after
+R15_LIVE_NETS = $(shell grep -o '{[^}]*}' flow/cae_top/eco_r15_edits.tcl | tr -d '{}' | grep -v '^u_ring.masked$$' | sort -u)
+
+r15-live-paths: export CORE_PERIOD := $(R13_PERIOD)
+r15-live-paths: $(R14_LANE_SPEF) $(R14_SPEF) $(R15_SPEF) $(R14_RESULTS)/cae_top_timing.v $(R15_RESULTS)/cae_top_timing.v
+	rm -rf $(R15)/live_paths && mkdir -p $(R15)/live_paths/r14 $(R15)/live_paths/r15
+	status=0; \
+	for release in r14 r15; do \
+	    results=$$(test $$release = r14 && echo $(R14_RESULTS) || echo $(R15_RESULTS)); \
+	    for corner in slow fast; do \
+	        log=$(R15)/live_paths/$$release/$$corner.log; \
+	        FLAT_CORNER=$$corner FLAT_SDC=constraints/cae_top.func.sdc ECO_MODE=func ECO_OUT=$(R15)/live_paths/$$release \
+	        ECO_NETS='$(R15_LIVE_NETS)' LANE_RESULTS=$(R14_LANE_RESULTS) TOP_RESULTS=$$results \
+	        PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -exit scripts/eco_paths.tcl > $$log 2>&1 || status=1; \
+	        echo "$$release: $$(grep '^ECO_PATH' $$log | tr '\n' ' ')"; \
+	    done; \
+	done; \
+	exit $$status
+
+.PHONY: r15-live-paths

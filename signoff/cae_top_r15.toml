@@ -37,3 +37,12 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Fault inputs of release 1.5's testbench, on the patched copy in the build folder
+[[fault]]
+patch = "tests/faults/r15_masked_clear_wins.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/r15_masked_no_ring_reset.patch"
+fails = "bench:run/test=ring_reset"
