@@ -526,7 +526,7 @@ OWN_CHECKS := own-checks
 endif
 
 signoff: lane-views top-final eco-views r12-views r13-lane-views r13-views r14-lane-views r14-views \
-    r14-rehearsal-lane r14-rehearsal-top r15-views $(ECO_SRC)/applied $(R15_SRC)/applied
+    r14-rehearsal-lane r14-rehearsal-top r15-views r15-sources $(ECO_SRC)/applied
 	rm -f $(BUILD)/signoff.failed
 	signoff run signoff/cae_lane.toml || touch $(BUILD)/signoff.failed
 	signoff run signoff/cae_top.toml || touch $(BUILD)/signoff.failed

@@ -161,3 +161,20 @@ cae_top_r14_rehearsal,setup_slack_ns,0.311386
 cae_top_r14_rehearsal,synth_cells,4448
 cae_top_r14_rehearsal,timed_endpoints,21647
 cae_top_r14_rehearsal,wire_length_um,1.41283e+06
+cae_top_r15,bench_latency_cycles,6
+cae_top_r15,bench_latency_spread_cycles,0
+cae_top_r15,bench_pixels_per_cycle,32
+cae_top_r15,cell_area_um2,297177
+cae_top_r15,core_area_um2,4.73513e+06
+cae_top_r15,die_area_um2,4.73798e+06
+cae_top_r15,excepted_endpoints,4072
+cae_top_r15,exceptions,15
+cae_top_r15,hold_slack_ns,0.096408
+cae_top_r15,latency_drift_cycles,0
+cae_top_r15,max_delays_ns,7.14
+cae_top_r15,period_ns,7.14
+cae_top_r15,power_mw,88.528
+cae_top_r15,setup_slack_ns,0.311417
+cae_top_r15,synth_cells,4465
+cae_top_r15,timed_endpoints,21651
+cae_top_r15,wire_length_um,1.41962e+06

@@ -1,12 +1,13 @@
 # Hand-off views of one release, gathered into its own folder with a manifest
 
 # Release
-# Release 1.4, the 140 MHz grade with spare cells, is gathered unless HANDOFF_RELEASE names another.
-# Releases 1.3 and 1.4 have a lane and a top of their own, and every session that reads the top's
-# constraints runs at their period. Release 1.4 adds the spare list.
+# Release 1.5, release 1.4's top with MASKED made from its spare cells, is gathered unless
+# HANDOFF_RELEASE names another. Releases 1.3 and 1.4 have a lane and a top of their own, and
+# every session that reads the top's constraints runs at their period. Release 1.4 adds the spare
+# list, and release 1.5 marks the spares that its ECO used and lists the mask layers it changed.
 # Release 1.1 is release 1.0's routed top with the ECO on it and release 1.2 the patched RTL laid
 # out again, both on release 1.0's lane. Each release writes its views in a work folder of its own.
-HANDOFF_RELEASE ?= 1.4
+HANDOFF_RELEASE ?= 1.5
 
 # Release 1.0's lane, constraints and core period, unless the release sets its own
 HANDOFF_LANE_RESULTS   := $(LANE_RESULTS)
@@ -20,6 +21,8 @@ HANDOFF_TOP_CONFIG     := $(TOP_CONFIG)
 HANDOFF_PERIOD         :=
 HANDOFF_BUDGET_CHECKS  :=
 HANDOFF_SPARES         :=
+HANDOFF_SPARE_EDITS    :=
+HANDOFF_MASKS          :=
 
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF                := $(BUILD)/handoff-1.0
@@ -60,7 +63,7 @@ HANDOFF_LANE_TARGETS   := r13-lane
 HANDOFF_PERIOD         := $(R13_PERIOD)
 HANDOFF_BUDGET_CHECKS  := yes
 else ifeq ($(HANDOFF_RELEASE),1.4)
-HANDOFF                := $(BUILD)/handoff
+HANDOFF                := $(BUILD)/handoff-1.4
 HANDOFF_TOP_RESULTS    := $(R14_RESULTS)
 HANDOFF_TOP_VARIANT    := base
 HANDOFF_TOP_CONFIG     := $(R14_TOP_CONFIG)
@@ -77,8 +80,28 @@ HANDOFF_LANE_TARGETS   := r14-lane
 HANDOFF_PERIOD         := $(R13_PERIOD)
 HANDOFF_BUDGET_CHECKS  := yes
 HANDOFF_SPARES         := yes
+else ifeq ($(HANDOFF_RELEASE),1.5)
+HANDOFF                := $(BUILD)/handoff
+HANDOFF_TOP_RESULTS    := $(R15_RESULTS)
+HANDOFF_TOP_VARIANT    := eco
+HANDOFF_TOP_CONFIG     := $(R14_TOP_CONFIG)
+HANDOFF_TOP_RUN        := release 1.5's top, the ECO on release 1.4's routed top
+HANDOFF_TOP_GDS_WRITER := the flow's report and GDS stages on the ECO'd top (make r15-final)
+HANDOFF_TOP_PIN_SOURCE := release 1.5's 6_final.def (every pin kept from release 1.4)
+HANDOFF_LANE_RESULTS   := $(R14_LANE_RESULTS)
+HANDOFF_LANE_CONFIG    := $(R14_LANE_CONFIG)
+HANDOFF_LANE_VIEWS     := $(R14_LANE_VIEWS)
+HANDOFF_LANE_SPEF      := $(R14_LANE_SPEF)
+HANDOFF_LANE_FUNC_SDC  := $(R14_LANE_SDC)
+HANDOFF_LANE_FUNC_NOTE := , each minimum budget given by corner taken at this corner (CORNERS)
+HANDOFF_LANE_TARGETS   := r14-lane
+HANDOFF_PERIOD         := $(R13_PERIOD)
+HANDOFF_BUDGET_CHECKS  := yes
+HANDOFF_SPARES         := yes
+HANDOFF_SPARE_EDITS    := flow/cae_top/eco_r15_edits.tcl
+HANDOFF_MASKS          := yes
 else
-$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5, not $(HANDOFF_RELEASE))
 endif
 
 # Core period of the top's constraints
@@ -252,18 +275,28 @@ $(HANDOFF_GDS_CHECK): $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF_LANE_RESULTS)
 	    RM_IHPSG13_1P_512x32_c2_bm_bist=2 RM_IHPSG13_1P_256x32_c2_bm_bist=2 > $@.lane || { cat $@.lane; exit 1; }
 	cat $@.top $@.lane > $@
 
-# Spare cells of both levels, release 1.4
+# Spare cells of both levels from release 1.4 on, the top's used ones marked after an ECO, and
+# the mask layers that release 1.5's ECO changed
 HANDOFF_SPARE_DIR   := $(HANDOFF_WORK)/spares
 HANDOFF_SPARE_FILES := $(if $(HANDOFF_SPARES),$(HANDOFF_SPARE_DIR)/spares_lane.csv $(HANDOFF_SPARE_DIR)/spares_top.csv)
+HANDOFF_SPARE_USED  := $(if $(HANDOFF_SPARE_EDITS),$(comma) and whether release 1.5's ECO used it)
 
 $(HANDOFF_SPARE_DIR)/spares_lane.csv $(HANDOFF_SPARE_DIR)/spares_top.csv &: $(HANDOFF_LANE_RESULTS)/6_final.gds \
-        $(HANDOFF_TOP_RESULTS)/6_final.gds scripts/check_spares.py
+        $(HANDOFF_TOP_RESULTS)/6_final.gds scripts/check_spares.py $(HANDOFF_SPARE_EDITS)
 	$(call spare_check,$(HANDOFF_SPARE_DIR),lane,$(HANDOFF_LANE_RESULTS)/6_final.def,24)
-	$(call spare_check,$(HANDOFF_SPARE_DIR),top,$(HANDOFF_TOP_RESULTS)/6_final.def,37)
+	$(call spare_check,$(HANDOFF_SPARE_DIR),top,$(HANDOFF_TOP_RESULTS)/6_final.def,37,$(if $(HANDOFF_SPARE_EDITS),--eco-edits $(HANDOFF_SPARE_EDITS)))
 
 HANDOFF_SPARE_VIEWS = $(if $(HANDOFF_SPARES), \
     $(call handoff_view,spares/cae_lane_spares.csv,$(HANDOFF_SPARE_DIR)/spares_lane.csv,every spare cell of the lane: instance$(comma) cell$(comma) level$(comma) x and y of its origin (um) and cluster,scripts/check_spares.py on the lane's 6_final.def) \
-    $(call handoff_view,spares/cae_top_spares.csv,$(HANDOFF_SPARE_DIR)/spares_top.csv,every spare cell of the top: instance$(comma) cell$(comma) level$(comma) x and y of its origin (um) and cluster,scripts/check_spares.py on the top's 6_final.def))
+    $(call handoff_view,spares/cae_top_spares.csv,$(HANDOFF_SPARE_DIR)/spares_top.csv,every spare cell of the top: instance$(comma) cell$(comma) level$(comma) x and y of its origin (um) and cluster$(HANDOFF_SPARE_USED),scripts/check_spares.py on the top's 6_final.def))
+
+HANDOFF_MASK_FILES := $(if $(HANDOFF_MASKS),$(R15)/masks/changed_layers.txt)
+
+$(R15)/masks/changed_layers.txt: $(R14_RESULTS)/6_final.gds $(R15_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory r15-masks
+
+HANDOFF_MASK_VIEWS = $(if $(HANDOFF_MASKS), \
+    $(call handoff_view,masks/cae_top_changed_layers.txt,$(R15)/masks/changed_layers.txt,the GDS layers whose shapes differ between release 1.4's and release 1.5's top$(comma) lanes included,scripts/compare_gds_layers.py (make r15-masks)))
 
 # View list: file in the release's folder | source | what it holds | what wrote it
 define handoff_newline
@@ -290,6 +323,7 @@ HANDOFF_VIEWS := \
         $(call handoff_view,sdc/$(level).$(mode).$(corner).sdc,$(HANDOFF_WORK)/sdc/$(level).$(mode).$(corner).sdc,$(call handoff_sdc_source,$(level),$(mode))$(if $(filter cae_top,$(level)),$(HANDOFF_PERIOD_NOTE)) with plain port delays for the $(corner) corner$(if $(filter cae_lane.func,$(level).$(mode)),$(HANDOFF_LANE_FUNC_NOTE)),flow/write_plain_sdc.tcl: the helper evaluated on the routed $(level) with its $(corner) SPEF in a layout session with one corner loaded and the clock arrival at its reference register added into each port delay (late for -max and early for -min))))) \
     $(HANDOFF_BUDGET_VIEWS) \
     $(HANDOFF_SPARE_VIEWS) \
+    $(HANDOFF_MASK_VIEWS) \
     $(foreach corner,slow fast, \
         $(call handoff_view,timing/flat_summary_$(corner).txt,$(HANDOFF_FLAT)/summary_$(corner).txt,worst setup and hold slack of the block and into and out of each lane at the $(corner) corner,scripts/handoff_flat_timing.tcl in sta on both routed netlists and their $(corner) SPEF$(HANDOFF_PERIOD_NOTE)) \
         $(call handoff_view,timing/flat_setup_$(corner).rpt,$(HANDOFF_FLAT)/setup_$(corner).rpt,ten worst setup paths of each path group at the $(corner) corner,scripts/handoff_flat_timing.tcl) \
@@ -303,7 +337,7 @@ HANDOFF_VIEWS := \
     $(call handoff_view,pins/cae_top_south_ring_and_test.order,$(HANDOFF_WORK)/pins/cae_top_south_ring_and_test.order,pin order on the south edge for the register ring and test (west to east),make pin-orders)
 
 HANDOFF_SOURCES := $(ROUTED_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS) $(HANDOFF_FLAT_REPORTS) \
-                   $(HANDOFF_BUDGET_FILES) $(HANDOFF_SPARE_FILES) $(addprefix $(HANDOFF_WORK)/pins/,$(HANDOFF_PIN_FILES)) $(HANDOFF_GDS_CHECK)
+                   $(HANDOFF_BUDGET_FILES) $(HANDOFF_SPARE_FILES) $(HANDOFF_MASK_FILES) $(addprefix $(HANDOFF_WORK)/pins/,$(HANDOFF_PIN_FILES)) $(HANDOFF_GDS_CHECK)
 HANDOFF_NOTES := $(strip $(HANDOFF_GDS_CHECK) $(addsuffix .note,$(HANDOFF_SDCS)) $(HANDOFF_BUDGET_NOTES))
 
 # Gathering
