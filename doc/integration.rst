@@ -26,6 +26,9 @@ release          commit     what it is
                             and pins, with the lane laid out again for 7.14 ns
 1.4              e381f94    release 1.3 with spare cells in both levels for metal-only
                             ECOs, laid out again on the same function, outline and pins
+1.5              188c480    release 1.4 with FLAGS bit 3 (MASKED) and REV 0x15, a
+                            metal-only ECO on release 1.4's routed top made from its
+                            spare cells
 ================ ========== ===========================================================
 
 Release 1.1 changes the register map and nothing else. REV reads 0x11, and
@@ -161,6 +164,38 @@ frozen (runs 021 and 022). The rehearsals are not releases.
 
 The spare cells draw 0.79 mW of the block's 88.5 mW on the sign-off's
 workload at 140 MHz, mostly in the spare registers' clock pins (run 022).
+
+Release 1.5: MASKED
+-------------------
+
+Release 1.5 is release 1.4's routed top with one change of function, made
+as it would be after masks: the ring node's FLAGS register (0x27) gains bit
+3, MASKED, which is set while a masked lane's error level is 1, and REV
+(0x2B) reads ``0x15`` ("Contagem-CAE interface specification", section
+"Register ring"). Software can now see that a masked lane reported
+something without unmasking it. The host's firmware and the chip's register
+description must take the new bit and REV value in. Everything else is
+release 1.4's: the lanes, the grade (7.14 ns), the pins and their order, the
+outline, the supply straps, the clocks and their insertion, the port delays
+and the latency.
+
+The change is 23 spare gates and one spare register of the top's clusters
+8, 10, 13, 14 and 15, wired into live nets by metal and via edits alone
+("Contagem-CAE design plan", section "Release 1.5: MASKED from spare
+cells"). No cell was added, removed, moved or resized, so the base layers
+(every layer below Metal1, Cont included) are release 1.4's, and only Metal1
+and above and their vias change; the hand-off's masks/ folder lists the
+layers whose shapes differ between the two releases' GDS. The top's GDS,
+netlists, SPEF, abstract, Liberty and plain SDC are release 1.5's own and
+must replace release 1.4's; the lane's views are release 1.4's.
+
+The MASKED register is a spare register that was already on ``ring_clk``,
+and it is reset by the ring reset alone. It is in no scan chain, so the
+chains and their lengths are release 1.4's; its logic is reached only by
+functional patterns (a LANE_MASK write and reads of FLAGS and REV with a
+lane's error level up), which the chip's test program must add. 346 of the
+top's 370 spare gates and registers are left, in 32 clusters that still
+hold every kind; the hand-off's spare list marks the used ones.
 
 Clocks and resets
 -----------------
@@ -340,7 +375,8 @@ through chain i to ``scan_out[i]`` at 25 MHz. Chains 0 to 7 are the lanes'
 the top's ``clk`` flops (848 to 851 each) and chain 11 the 625 ``ring_clk``
 flops, so a full load takes 1,298 shifts, 52 us. No chain crosses a clock or
 ends on a synchronizer's first stage. ``make scan-shift`` traces and shifts
-every chain of the routed netlists of both levels. In functional mode
+every chain of the routed netlists of both levels. The spare registers are in
+no chain, and from release 1.5 that includes the one that holds MASKED. In functional mode
 ``test_mode`` must be 0, and ``scan_en`` is timed as an input at the core
 period so that the shift paths get hold repair.
 
@@ -357,11 +393,13 @@ are, without looking at their sources. The target fails when a view is missing,
 empty or older than the routed database it comes from, and ``make
 check-handoff-fault`` shows it failing on a missing abstract.
 
-Each release is gathered on its own. ``make handoff`` gathers release 1.4
-into build/handoff/, and ``make handoff HANDOFF_RELEASE=1.3``, ``1.2``,
-``1.1`` or ``1.0`` gathers that release into build/handoff-1.3/ and so on,
-each through a work folder of its own (build/handoff-work-1.4/ and so on).
-Release 1.4 adds the spare list of both levels (spares/).
+Each release is gathered on its own. ``make handoff`` gathers release 1.5
+into build/handoff/, and ``make handoff HANDOFF_RELEASE=1.4``, ``1.3``,
+``1.2``, ``1.1`` or ``1.0`` gathers that release into build/handoff-1.4/ and
+so on, each through a work folder of its own (build/handoff-work-1.5/ and so
+on). Release 1.4 adds the spare list of both levels (spares/), and release
+1.5 marks the top's spares that its ECO used and adds the list of changed
+mask layers (masks/).
 For release 1.2 every view that depends on the top (GDS, abstract, Liberty,
 netlists, SPEF, plain SDC, flat timing, lane budgets and pin orders) is
 written from release 1.2's routed top in
@@ -407,6 +445,9 @@ pins/        ``cae_top_pins.csv``,                  each pin's name, direction, 
              ``cae_top_<edge>_<neighbour>.order``   each edge of the block
 spares/      ``cae_top_spares.csv``,                (1.4) each spare cell's instance, cell,
              ``cae_lane_spares.csv``                level, origin (x, y in um) and cluster
+                                                    (1.5: and whether the ECO used it)
+masks/       ``cae_top_changed_layers.txt``         (1.5) the GDS layers whose shapes differ
+                                                    from release 1.4's top, lanes included
 ============ ====================================== ============================================
 
 Each timing view is written in a session with only its own corner loaded,
@@ -512,6 +553,25 @@ own passing. What is open in release 1.4:
   as release 1.3's notes said (run 021).
 - The kit's extra DRC rules run in a configuration of their own (``make
   r14-extra-rules``).
+
+Release 1.5's top passed the sign-off command in run 025 on release 1.4's
+lane, with its ``[frozen]`` table and goals (no cell added, removed, moved or
+resized), flat timing (+0.219 ns of setup at the slow corner, +0.109 ns of
+hold at the fast one), the lane budgets and the port registers' window at
+both corners, release 1.4's targets, the spare check after the ECO, the mask
+layer comparison and every check of our own passing. The release run from a
+clean checkout is run 026. What is open in release 1.5:
+
+- MASKED is in no scan chain (see `Release 1.5: MASKED`_), so the chip's
+  test program must reach its logic by functional patterns.
+- The testbench raises a lane's underrun and code levels only together, so
+  a fault that dropped one of them alone from MASKED would pass it.
+- With three clusters of the north band partly used, 810 of the top's
+  registers lie over 300 um from a complete spare cluster (711.5 um at
+  worst), so a further ECO in the north band needs spare buffers as
+  repeaters.
+- The lane budgets keep 0.008 ns on ``scan_en``'s maximum (release 1.4:
+  0.011 ns), and release 1.4's other open items carry over.
 
 What is open in releases 1.0 and 1.1:
 

@@ -1556,4 +1556,8 @@ insertion                           88.52 mW, 1.926 ns        and the sign-off, 
 spare cells, share and distance     see `Spare cells`_        ``make r14-spares``, run 022
 metal-only rehearsals               4 nets each, no cell      ``make r14-rehearsal-lane`` and
                                     changed                   ``r14-rehearsal-top``, runs 021 and 022
+release 1.5 ECO: spares, nets       24 spares, 129 nets       ``make r15-eco`` and ``make r15-spares``, run 025
+                                    rerouted (71 of its own)
+release 1.5 paths through the ECO   +6.463 ns, +0.260 ns      ``make r15-eco-paths``, run 025
+release 1.5 flat timing             +0.219 ns, +0.109 ns      ``make r15-flat-timing``, run 025
 =================================== ========================= ==================================================

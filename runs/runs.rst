@@ -38,6 +38,8 @@ run   RTL       level     stage reached         WNS       TNS      hold         
                                                                                                       cells; 3 trial builds; rehearsal PASS
 023   1.4       both      release, PASS         as 022    0.000    as 022        0          0         as 009 to 022, e381f94 from a clean clone
 024   1.4       both      release, PASS         as 022    0.000    as 022        0          0         as 009 to 022, e0601e8 in one run
+025   1.5       cae_top   ECO, SIGNOFF PASS     +0.311    0.000    +0.096        0          0         88.4% (b), 24 spares used, no cell
+                                                                                                      added, moved or resized
 ===== ========= ========= ===================== ========= ======== ============= ========== ========= ===========================
 
 (a) Before the clock tree and hold repair. The misses are into the SRAMs'
@@ -50,7 +52,9 @@ and eco/rtl.patch); the lane is release 1.0's. Runs 013 and 014 lay the same
 RTL out again as release 1.2, on release 1.0's floorplan, pins and lane. Runs
 016 to 018 are release 1.3, the 140 MHz grade of the same RTL, with a lane
 of its own, and runs 020 to 024 release 1.4, both levels of release 1.3 laid
-out again with spare cells.
+out again with spare cells. Run 025 is release 1.5, a metal-only ECO on
+release 1.4's routed top (RTL 3bd96a4 with eco/rtl.patch and
+eco/r15_rtl.patch); the lane is release 1.4's.
 
 Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
 `003, trial placement of the lane <003-lane-placement.rst>`_,
@@ -73,4 +77,5 @@ Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
 `021, release 1.4's lane <021-r14-lane.rst>`_,
 `022, release 1.4's top <022-r14-top.rst>`_,
 `023, release 1.4 <023-release.rst>`_,
-`024, release 1.4 in one run <024-release.rst>`_.
+`024, release 1.4 in one run <024-release.rst>`_,
+`025, release 1.5's ECO from spare cells <025-r15-eco.rst>`_.
