@@ -405,3 +405,61 @@ time in OpenSTA and the kit's Liberty tables. Run 021 records the builds.
        a later memory clock moves slack from the reads to the address paths
        (plan, "Run banks' offset").
      - ``make r14-sram-clock`` on the routed lane (run 021).
+
+Release 1.5 adds MASKED to the ring node by a metal-only ECO on release 1.4's
+top (the plan's "Release 1.5: MASKED from spare cells"). The plan was
+reviewed against the interface specification and the first build of the
+ECO, whose wires and timing the plan quotes: the ring node and the routed
+netlists were simulated through the specification's cases (the mask-write
+and unmask edges, a set and a clear in one cycle, a level still at 1 after a
+clear, each reset alone and in mid-frame), every address was read on both
+routed netlists side by side, and the build was extracted and timed again
+at both corners. Those cases held. Two faults were found, and run 025
+records the build that was signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - case
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - F1
+     - The plan left the register that holds MASKED off every chain so that
+       the test patterns would not change, but they change anyway: a read of
+       REV captures 0 into ``ring_out_data[2]`` on release 1.4 and 1 on 1.5,
+       and a read of FLAGS with MASKED set 0x00 against 0x08. A functional
+       register that shift can neither load nor unload goes against full
+       scan, and a pattern generator sees ``ring_out_data[3]`` as unknown in
+       a capture of a FLAGS read unless the ring reset has cleared MASKED.
+       The plan's list of lost faults was also too long: the REV MUX2, the
+       XOR2 and the AOI21 of the FLAGS term lie between chain 11's registers
+       and stay reachable by scan.
+     - minor
+     - Not taken in release 1.5, whose sign-off and release run had been
+       made on the build with the register off the chains. The plan now
+       gives the right reason and list: the register and the 20 gates of
+       the set, clear and hold terms are reached by functional patterns
+       alone. The fix for the next metal change is recorded in the plan: SCE
+       on ``clknet_leaf_333_scan_en`` (4 loads, 22 um away), SCD on
+       ``u_ring.lane_error[4]`` and ``u_ring.ring_out_data[6]/SCD`` moved to
+       ``u_ring.masked``, which makes chain 11 one register longer. The
+       exception to full scan is listed as open.
+     - The scan shift through every chain of release 1.5 (chains as in
+       release 1.4, ``make r15-own-checks``, run 025).
+   * - F2
+     - The four-state bench sends no ring frame, so it cannot see the new
+       register or the FLAGS and REV read paths. A copy of the routed
+       netlist with the register's reset put back on its tie cell still gave
+       "every control output known" over 890 samples, while a FLAGS read
+       after reset on the same copy returned ``0X``.
+     - low
+     - No change to the four-state bench, which is locked with release
+       1.0's testbench. A register whose reset is lost fails the sign-off's
+       ``equiv`` and ``rtl`` checks (their resets item), and the testbench
+       reads FLAGS exactly after each reset, also on the routed netlist from
+       random and all-ones starts (``gatesim``).
+     - The sign-off of release 1.5 (``equiv``, ``rtl`` and ``gatesim``, run
+       025). The four-state check's gap is listed in the README.

@@ -562,8 +562,11 @@ both corners, release 1.4's targets, the spare check after the ECO, the mask
 layer comparison and every check of our own passing. The release run from a
 clean checkout is run 026. What is open in release 1.5:
 
-- MASKED is in no scan chain (see `Release 1.5: MASKED`_), so the chip's
-  test program must reach its logic by functional patterns.
+- MASKED is in no scan chain (see `Release 1.5: MASKED`_), an exception to
+  full scan, so the chip's test program must reach its logic by functional
+  patterns. Three metal edits would join it to chain 11 in a later change
+  ("Contagem-CAE design plan", section "Release 1.5: MASKED from spare
+  cells").
 - The testbench raises a lane's underrun and code levels only together, so
   a fault that dropped one of them alone from MASKED would pass it.
 - With three clusters of the north band partly used, 810 of the top's

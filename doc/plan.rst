@@ -1481,17 +1481,26 @@ least is +0.54 ns, and into ``ring_out_data[2]`` and ``[3]`` +0.67 and
 Scan
 ~~~~
 
-The register stays off every chain, as every spare register is. Joining
-chain 11 by metal edits would need its SCE on a leaf of the ``scan_en`` tree,
-its SCD on its neighbour's Q and the next register's SCD moved to it, which
-makes chain 11 one register longer, so that the test program's patterns and
-the scan check's chain table change. Left off, the test program loses the
-register's load and unload by shift: stuck-at faults in the 23 gates and the
-register are reached only by functional patterns, a ring write of LANE_MASK
-and reads of FLAGS and REV with a lane's error level up, which the chip's
-test program must add for them. In shift mode the register captures its D at
-each ``ring_clk`` edge and feeds no chain. The chains and their lengths stay
-as in release 1.4.
+The register stays off every chain, as every spare register is, so chain 11
+and the scan check's chain table stay as in release 1.4. The test patterns
+must be generated again from release 1.5's netlist anyway, since the read
+data of FLAGS and REV change. Left off the chain, the register can be
+neither loaded nor unloaded by shift: it and the 20 gates of the set, clear
+and hold terms are reached by functional patterns alone (a LANE_MASK write
+and a FLAGS read with a lane's error level up), which the chip's test
+program must add, and a pattern generator sees FLAGS bit 3 as unknown
+unless the ring reset has cleared it first. The REV MUX2, the XOR2 and the
+AOI21 of the FLAGS term (but for its pin from the register) lie between
+chain 11's registers and stay reachable by scan. In shift mode the register
+captures its D at each ``ring_clk`` edge and feeds no chain. This is an
+exception to full scan (design review F1).
+
+The register can join chain 11 by metal edits alone in a later change: its
+SCE on ``clknet_leaf_333_scan_en`` (4 loads, 22 um away), its SCD on
+``u_ring.lane_error[4]``, and ``u_ring.ring_out_data[6]/SCD`` (75 um away,
+on the same ``ring_clk`` leaf) moved to ``u_ring.masked``. Chain 11 is then
+one register longer, and the new shift hop's hold at the fast corner must be
+timed, with cluster 13's buffer free for a delay.
 
 Spares left
 ~~~~~~~~~~~
