@@ -53,7 +53,7 @@ $(R15_RESULTS)/6_1_fill.odb: $(R14_RESULTS)/6_final.gds $(call content,r15_eco,f
 	cp $(R15_RESULTS)/eco_start.sdc $(R15_RESULTS)/6_1_fill.sdc
 	cat $(R15_REPORTS)/eco.txt
 
-$(R15_RESULTS)/6_final.gds: $(R15_RESULTS)/6_1_fill.odb $(R14_LANE_RESULTS)/6_final.gds
+$(R15_RESULTS)/6_final.gds: $(R15_RESULTS)/6_1_fill.odb $(R14_LANE_RESULTS)/6_final.gds $(R15_NETLIST)
 	rm -f $(R15_RESULTS)/6_final.*
 	$(call flow,$(R14_TOP_CONFIG),$(R15_TOP_FLOW),$(R15_RESULTS),$(R15_NETLIST),constraints/cae_top.func.sdc,do-6_report do-gds FLOW_VARIANT=eco)
 	cp $(R15_RESULTS)/eco_start.sdc $(R15_RESULTS)/6_final.sdc
