@@ -406,8 +406,10 @@ written from release 1.2's routed top in
 build/r12/flow/results/ihp-sg13g2/cae_top/base/, and for release 1.1 from the
 ECO'd top in build/eco/flow/results/ihp-sg13g2/cae_top/eco/, so on a clean
 checkout that top is built first. The lane's views are release 1.0's in
-releases 1.0 to 1.2, and each release's own lane's in releases 1.3 and 1.4, whose top
-views, flat timing and plain SDC are written at 7.14 ns. Releases 1.1 to 1.4
+releases 1.0 to 1.2, each release's own lane's in releases 1.3 and 1.4, and release
+1.4's in release 1.5; the top views, flat timing and plain SDC of releases 1.3 to 1.5
+are written at 7.14 ns. For release 1.5 every view that depends on the top is written
+from the ECO'd top in build/r15/top/flow/results/ihp-sg13g2/cae_top/eco/. Releases 1.1 to 1.5
 keep every pin where release 1.0 has it, so their pin orders match release
 1.0's. MANIFEST.txt names
 the release in its title. Under ``make -n handoff`` a layout stage is listed
