@@ -1498,9 +1498,12 @@ exception to full scan (design review F1).
 The register can join chain 11 by metal edits alone in a later change: its
 SCE on ``clknet_leaf_333_scan_en`` (4 loads, 22 um away), its SCD on
 ``u_ring.lane_error[4]``, and ``u_ring.ring_out_data[6]/SCD`` (75 um away,
-on the same ``ring_clk`` leaf) moved to ``u_ring.masked``. Chain 11 is then
-one register longer, and the new shift hop's hold at the fast corner must be
-timed, with cluster 13's buffer free for a delay.
+on the same ``ring_clk`` leaf) moved to ``u_ring.masked``. Chain 11 then
+holds 630 registers instead of 629. A trial build of these three edits on top
+of release 1.5's (outside make, run 025) routed with no violation, 127 nets
+with changed wires, and the new shift hop kept +0.217 ns of hold at the fast
+corner, so it needs no delay; the scan check then needs the register taken
+off its list of spare registers that stay off the chains.
 
 Spares left
 ~~~~~~~~~~~

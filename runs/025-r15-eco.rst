@@ -160,6 +160,18 @@ counted only where one of over 0.16 um2 is on the net itself) was run by hand
 in KLayout on the same GDS, outside make, and found no violation (0 items,
 615 s).
 
+Design review F1 found the register's place off the chains an exception
+to full scan. After the release run had started on this build, the fix that
+the review proposed was tried outside make on a copy: the same edits and
+three more (the register's SCE on ``clknet_leaf_333_scan_en``, its SCD on
+``u_ring.lane_error[4]`` and ``u_ring.ring_out_data[6]/SCD`` on
+``u_ring.masked``). It routed with no violation and 127 nets with changed
+wires, and the new shift hop keeps +0.217 ns of hold at the fast corner and
++0.625 ns at the slow one, so no delay is needed. The scan check traced
+chain 11 with 630 registers and failed, as it must, on ``spare_c13_dff_0``,
+which its list still names as a spare to stay off the chains. The trial was
+not signed off and is not release 1.5.
+
 .. image:: 025-eco.png
 
 The north-west of release 1.5's top, with the ECO's new nets highlighted:
