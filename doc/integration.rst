@@ -373,8 +373,8 @@ reset follow its pin. With ``scan_en`` at 1 as well, ``scan_in[i]`` shifts
 through chain i to ``scan_out[i]`` at 25 MHz. Chains 0 to 7 are the lanes'
 (lane k holds chains 2k and 2k + 1, 1,298 flops each), chains 8 to 10 hold
 the top's ``clk`` flops (848 to 851 each) and chain 11 the ``ring_clk`` flops
-(625 in releases 1.0 and 1.1, 629 from release 1.2 on, with release 1.1's
-ECO registers), so a full load takes 1,298 shifts, 52 us. No chain crosses a clock or
+(625 in release 1.0, and 629 from release 1.1 on, whose ECO stitched
+LANE_MASK's registers in), so a full load takes 1,298 shifts, 52 us. No chain crosses a clock or
 ends on a synchronizer's first stage. ``make scan-shift`` traces and shifts
 every chain of the routed netlists of both levels. The spare registers are in
 no chain, and from release 1.5 that includes the one that holds MASKED. In functional mode
