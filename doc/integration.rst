@@ -26,7 +26,7 @@ release          commit     what it is
                             and pins, with the lane laid out again for 7.14 ns
 1.4              e381f94    release 1.3 with spare cells in both levels for metal-only
                             ECOs, laid out again on the same function, outline and pins
-1.5              188c480    release 1.4 with FLAGS bit 3 (MASKED) and REV 0x15, a
+1.5              48bd0a1    release 1.4 with FLAGS bit 3 (MASKED) and REV 0x15, a
                             metal-only ECO on release 1.4's routed top made from its
                             spare cells
 ================ ========== ===========================================================
