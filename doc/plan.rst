@@ -1541,8 +1541,9 @@ east strip density                  about half                arithmetic (estima
 IR drop and strap sizing            0.275% + 0.063%           sign-off, run 009, against 1.5% + 1.5%
 release 1.1 ECO                     74 cells added, 0 moved   run 011; logic difference 51 cells
                                                               (``make eco-difference``)
-release 1.1's hold cells and power  see `Release 1.2 clock    ``make hold-groups`` and ``make power-groups``,
-by group                            structure`_               run 013
+release 1.1's hold cells and power  in the section on         ``make hold-groups`` and ``make power-groups``,
+by group                            release 1.2's clock       run 013
+                                    structure
 release 1.2 top timing              +0.925 ns, +0.090 ns      sign-off, run 014
 release 1.2 flat timing             +0.910 ns, +0.107 ns      ``make r12-flat-timing``, run 014
 release 1.2 hold cells, power,      471, 74.24 mW, 1.91 ns    ``make hold-groups`` and the sign-off, run 014
