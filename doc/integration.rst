@@ -562,8 +562,10 @@ lane, with its ``[frozen]`` table and goals (no cell added, removed, moved or
 resized), flat timing (+0.219 ns of setup at the slow corner, +0.109 ns of
 hold at the fast one), the lane budgets and the port registers' window at
 both corners, release 1.4's targets, the spare check after the ECO, the mask
-layer comparison and every check of our own passing. The release run from a
-clean checkout is run 026. What is open in release 1.5:
+layer comparison and every check of our own passing, and again in the
+release run 026 from a clean checkout of 48bd0a1, in one ``make signoff``
+for releases 1.0 to 1.5 (with ``--release`` after it). What is open in
+release 1.5:
 
 - MASKED is in no scan chain (see `Release 1.5: MASKED`_), an exception to
   full scan, so the chip's test program must reach its logic by functional

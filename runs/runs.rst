@@ -40,6 +40,7 @@ run   RTL       level     stage reached         WNS       TNS      hold         
 024   1.4       both      release, PASS         as 022    0.000    as 022        0          0         as 009 to 022, e0601e8 in one run
 025   1.5       cae_top   ECO, SIGNOFF PASS     +0.311    0.000    +0.096        0          0         88.4% (b), 24 spares used, no cell
                                                                                                       added, moved or resized
+026   1.5       both      release, PASS         as 025    0.000    as 025        0          0         as 009 to 025, 48bd0a1 from a clean clone
 ===== ========= ========= ===================== ========= ======== ============= ========== ========= ===========================
 
 (a) Before the clock tree and hold repair. The misses are into the SRAMs'
@@ -52,8 +53,8 @@ and eco/rtl.patch); the lane is release 1.0's. Runs 013 and 014 lay the same
 RTL out again as release 1.2, on release 1.0's floorplan, pins and lane. Runs
 016 to 018 are release 1.3, the 140 MHz grade of the same RTL, with a lane
 of its own, and runs 020 to 024 release 1.4, both levels of release 1.3 laid
-out again with spare cells. Run 025 is release 1.5, a metal-only ECO on
-release 1.4's routed top (RTL 3bd96a4 with eco/rtl.patch and
+out again with spare cells. Runs 025 and 026 are release 1.5, a metal-only
+ECO on release 1.4's routed top (RTL 3bd96a4 with eco/rtl.patch and
 eco/r15_rtl.patch); the lane is release 1.4's.
 
 Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
@@ -78,4 +79,5 @@ Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
 `022, release 1.4's top <022-r14-top.rst>`_,
 `023, release 1.4 <023-release.rst>`_,
 `024, release 1.4 in one run <024-release.rst>`_,
-`025, release 1.5's ECO from spare cells <025-r15-eco.rst>`_.
+`025, release 1.5's ECO from spare cells <025-r15-eco.rst>`_,
+`026, release 1.5 <026-release.rst>`_.
