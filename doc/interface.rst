@@ -8,6 +8,13 @@ the ports and registers of ``cae_top`` and of the lane partition ``cae_lane``,
 with enough detail to verify the design from it. Sizes and the floorplan are
 derived in the Contagem-CAE design plan.
 
+The 1K derivative (levels ``cae_lane_1k`` and ``cae_top_1k``, modules still
+``cae_lane`` and ``cae_top``) holds 1,024 words in each run-code bank, where
+the block holds 512, so that a die's map can be twice as long. It has release
+1.5's function, pins, clocks and modes, at 118 MHz only. Where it differs,
+this document says so in paragraphs marked "1K derivative": the run-code
+bank's size and wrap, the fill's requests, the lane's write address and REV.
+
 Clocks, resets and modes
 ------------------------
 
@@ -152,7 +159,8 @@ Run-code bank
 ~~~~~~~~~~~~~
 
 The map of one die, for one swath and one tap, is a list of 32-bit codes at
-word addresses 0 to 511 of the lane's run-code bank.
+word addresses 0 to 511 of the lane's run-code bank (0 to 1,023 in the 1K
+derivative).
 
 ======== ========== ========================================================================
 bits     field      meaning
@@ -175,6 +183,12 @@ repeat has N of at least 1. After an end
 of line or a repeat whose die_end bit is 1, and after every replay that the
 repeat asks for, decoding continues at address 0 for the next die. Otherwise
 it continues at the next address. Addresses wrap from 511 to 0.
+
+1K derivative: the bank holds 1,024 words, and addresses wrap from 1,023 to 0.
+A map may use every word, and a die may end with the code at address 1,023,
+after which the next die starts at address 0 as usual. A line whose codes run
+past address 1,023 continues at address 0, and a repeat of such a line plays
+it from its first code through the wrap.
 
 For example, a die of 2,000 lines of four runs each is coded in six words:
 
@@ -237,8 +251,8 @@ serial order, which means that the tag minus that number, modulo 65,536, is
 32,768 or more. That happens when a swath whose number equals the tag starts
 before the fill was swapped in, and when the host commits a tag that has
 already gone by. In the first case all four lanes flag that swath as missed.
-A passed fill still makes its eight requests and writes every word, it is
-never used, and the shadow banks are free once it has drained. The host then
+A passed fill still makes all its requests (eight, or twelve in the 1K
+derivative) and writes every word, it is never used, and the shadow banks are free once it has drained. The host then
 commits again for a later swath. A fill whose tag is later than the next swath
 number waits for its swath.
 
@@ -284,6 +298,17 @@ A fill makes eight requests, two for each lane, in an order that is free:
 256 beats (``fetch_req_len`` = 255) from the lane's run-map base for its
 run-code bank, and 128 beats (127) from its threshold-table base. Bits 2:0 of
 a base are ignored. Word w of a request is written to address w of the bank.
+
+1K derivative: a fill makes twelve requests, three for each lane, in an order
+that is free. Each lane's run-code bank takes two requests of 256 beats (255),
+the first from the lane's run-map base to words 0 to 511 and the second from
+the base plus 2,048 bytes to words 512 to 1,023, and its threshold bank one of
+128 beats (127) from its threshold-table base. Word w of the second run-code
+request is written to address 512 + w. The fetch error rules below apply to
+each of the twelve requests alike. A fill moves 5,120 words, so it takes at
+least 5,120 core cycles of write time plus each request's handshake and the
+controller's latency (the design plan gives the fill time and what it means
+for the host's commit).
 
 A response beat with ``fetch_rsp_last`` different from the port's own count,
 or a beat with no request outstanding, sets the core's fetch error level,
@@ -341,7 +366,8 @@ address              name       access  content
 ``0x28``             LANE_ERR0  R/W1C   lane 0 flags in bits 3:0, lane 1 in bits 7:4
 ``0x29``             LANE_ERR1  R/W1C   lane 2 flags in bits 3:0, lane 3 in bits 7:4
 ``0x2A``             ID         R       ``0xCA``
-``0x2B``             REV        R       the register map's revision: ``0x11`` from release 1.1, ``0x15`` from release 1.5
+``0x2B``             REV        R       the register map's revision: ``0x11`` from release 1.1, ``0x15`` from release 1.5,
+                                        ``0x20`` in the 1K derivative
 ``0x2C``             LANE_MASK  RW      bit k masks lane k's flags (bits 3:0); bits 7:4 read 0; from release 1.1
 ==================== ========== ======= ===========================================================
 
@@ -407,6 +433,9 @@ to 1.4 keep release 1.1's map and read ``0x11``. Release 1.5 adds MASKED and
 reads ``0x15``. The value changes only with a release that changes what this
 section specifies.
 
+1K derivative: REV reads ``0x20``, since the derivative's fill and map
+differ from release 1.5's. ID and every other register are release 1.5's.
+
 Write spine and sequencer (lane ports)
 --------------------------------------
 
@@ -421,7 +450,7 @@ port              dir    width   meaning
 ================= ====== ======= ===============================================================
 ``wr_valid``      in     1       a write to a shadow bank of this lane
 ``wr_bank``       in     1       0 run-code bank, 1 threshold bank (address bits 7:0)
-``wr_addr``       in     9       word address
+``wr_addr``       in     9       word address (10 bits in the 1K derivative)
 ``wr_data``       in     32      word
 ``wr_last``       in     1       last write of the fill to this bank: it sets the bank's full flag
 ``seq_swap``      in     1       one-cycle pulse: swap both pairs and decode from address 0
@@ -433,7 +462,12 @@ port              dir    width   meaning
 
 Every lane port but the clock, reset and test ports is registered on both
 sides of the boundary. A beat at the lane's ``pix_in_*`` ports in cycle n is
-at its ``pix_out_*`` ports in cycle n + 4. A swap also clears both full flags.
+at its ``pix_out_*`` ports in cycle n + 4.
+
+1K derivative: ``wr_addr`` is ``[9:0]``, and a run-code bank takes writes to
+all 1,024 addresses. The top sends a lane's two run-code requests in address
+order, and only the last write of the second one carries ``wr_last``, so the
+run-code shadow is marked full once all 1,024 words are written. A swap also clears both full flags.
 A lane that receives a swap during a swath applies it at once; the
 sequencer's 32-cycle limit and the front end's 64 idle cycles keep that from
 happening.
@@ -449,3 +483,6 @@ chain 11 holds the ``ring_clk`` flops. In the RTL the scan outputs are 0; the
 chains are stitched in the layout. From release 1.5 the MASKED register is in
 no chain: its value is not loaded or observed by shift, and it is cleared by
 the ring reset.
+
+1K derivative: the MASKED register is synthesized with the rest of the ring
+node and is in chain 11 with every other ``ring_clk`` flop.

@@ -1516,6 +1516,209 @@ of the north band partly used, 810 of the top's registers now lie farther than
 025). The limits of 2% and 300 um were release 1.4's and are not judged after
 an ECO, but a second ECO in the north band would need repeaters.
 
+1K derivative
+-------------
+
+The 1K derivative gives every lane 1,024 words in each run-code bank, so that
+a die's map can hold twice as many codes. It has release 1.5's function, pins,
+clocks, modes and port budgets' structure at 118 MHz, with the changes that
+"Contagem-CAE interface specification" marks "1K derivative": a bank of
+1,024 words that wraps from 1,023 to 0, a fill of twelve requests, one more
+``wr_addr`` bit at the lane, and REV ``0x20``. Its levels are ``cae_lane_1k``
+and ``cae_top_1k``, built from the same module names. Its RTL and testbench
+changes are patches applied after release 1.5's to a copy, and its layouts
+are new builds with release 1.4's scripts and settings of their own.
+
+There is no 140 MHz grade of the derivative. The 1024x32 macro reads in 7.25
+to 7.55 ns at the slow corner over its Liberty's table (7.34 ns at this
+design's slew and load, below), which with 5% OCV and 0.25 ns uncertainty is
+already more than the 7.14 ns period, whatever the clock offset, since the
+read has to fit between two edges of one memory clock and its register.
+
+Memories of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================ ================== ============== ============== ========== ============
+macro            size (kit's LEF)   access, slow   with 5% OCV    left of    access, fast
+                                                                  8.47 ns
+================ ================== ============== ============== ========== ============
+1024x32 run code 416.64 x 336.46 um 7.34 ns        7.70 ns        0.52 ns    2.70 ns
+512x32 (1.5)     416.64 x 191.34 um 6.46 ns        6.78 ns        1.44 ns    2.37 ns
+256x32 threshold 416.64 x 118.78 um 5.22 ns        5.48 ns        2.74 ns    unchanged
+================ ================== ============== ============== ========== ============
+
+The access times are the rising output's at 0.19 ns clock slew and 10 fF in
+the kit's slow and fast Liberty, as in `Memories`_, and "left" is 8.47 ns less
+the 0.25 ns setup uncertainty and the access with OCV. The 1024x32 has the
+512x32's pins on the same south edge, with ``A_ADDR[9:0]`` in place of
+``A_ADDR[8:0]``, and its Liberty gives the same setup and hold tables on every
+input. Only the read is slower, by 0.88 ns (0.92 ns with OCV). The wrapper
+``cae_sram_1024x32`` ties the same pins as ``cae_sram_512x32``.
+
+With the memories on the register tree, the read would keep 0.52 ns less the
+register's setup (about 0.1 ns) and the wire from the pin, and lose the tree's
+reconvergence credit, so it would close with a few tenths of a nanosecond at
+best. We therefore clock the memories ahead of the registers as release 1.3's
+lane does (`Lane clock structure`_), with release 1.4's branch unchanged. In
+release 1.3's signed-off lane that branch put the run banks 1.00 ns ahead at
+the slow corner, and at 7.14 ns their reads kept 0.37 to 0.55 ns and their
+address paths about 1.02 ns (run 018). At 8.47 ns both sides gain 1.33 ns and
+the read loses the 0.92 ns, so with an offset x (ns, the memory ahead of the
+registers' mean) the read keeps about x - 0.13 ns and the address path about
+3.35 - x ns:
+
+========== ============ ==============
+offset x   read, slow   address, slow
+========== ============ ==============
+0 (tree)   -0.13 ns     +3.35 ns
+0.50 ns    +0.37 ns     +2.85 ns
+1.00 ns    +0.87 ns     +2.35 ns
+1.74 ns    +1.61 ns     +1.61 ns
+========== ============ ==============
+
+These are estimates from run 018's paths and the Liberty. Release 1.4's
+branch, at about 1.0 ns, leaves both sides with more than 0.8 ns, so the read
+pipeline stays as it is: one read a cycle, the code registered at the
+macro's pins, 32 pixels a cycle, six cycles of latency and no stall at a
+rewind. At the fast corner the memory is also ahead (0.43 ns in run 018), so
+hold into its inputs gains the offset, and the data outputs keep the fastest
+read of 2.65 ns less the offset, about 2.2 ns, on hold.
+
+The decoder's address counters grow from 9 to 10 bits and wrap from 1,023 to
+0 by their own width, as the 9-bit ones wrap from 511. The address logic
+before the macro gains one bit of carry, inside a path with more than 2 ns
+to spare. The lookahead FIFO and its depth of 48 do not change: the depth
+check counts code cycles against beats, which the bank's size does not enter
+(`FIFO depth and why it does not stall`_).
+
+Fill and swap
+~~~~~~~~~~~~~
+
+A swath's maps are now 4 x (1,024 + 256) = 5,120 words, 2,560 beats in twelve
+requests. The arbiter takes the lanes' lower run-code halves first (lanes 0
+to 3, words 0 to 511 from the run-map base), then their upper halves (words
+512 to 1,023 from the base plus 2,048 bytes), then the threshold banks, so a
+lane's two run-code requests always come in address order. Each beat still
+becomes two writes on the spine, and ``wr_addr`` gains a top bit that is 1
+for the upper half. Only the final beat of a lane's upper request and of its
+threshold request carries ``wr_last``, so the lane marks its run-code shadow
+full only after all 1,024 words, with no change to the lane's full flags. The
+arbiter's job counter grows from 3 to 4 bits and counts to 11.
+
+  fill time = 5,120 + 12 (2 + L\ :sub:`m`) cycles = about 5,144 cycles + 12 L\ :sub:`m`
+
+That is 43.6 us plus twelve memory latencies at 8.47 ns (estimate), against
+26.0 us plus eight for release 1.5. A fill is in time only if it completes
+during the swath before its own (interface specification, "Swaths, fills
+and swaps"), so the host must commit at least that long before the previous
+swath ends. A swath of 2,000 lines of 16 beats lasts 32,000 cycles (271 us),
+so a commit in its first 80% is in time for L\ :sub:`m` up to about 100
+cycles. A swath shorter than about 5,144 + 12 L\ :sub:`m` cycles can't be
+followed by a swath with fresh maps, however early the host commits, since a
+commit is taken only once the shadow banks are free, which is at the swap.
+The swap rules, the 32-cycle limit and the timing of ``READY`` depend on when
+the fill ends, not on its length, so the tables of `Swath sequencing`_ hold
+for the derivative. A passed fill drains all twelve requests before the shadow
+banks are free again.
+
+Lane floorplan
+~~~~~~~~~~~~~~
+
+The lane keeps release 1.0's width and its row of four macros along the south
+edge of the core, west to east run bank 0, run bank 1, threshold bank 0 and
+threshold bank 1, 20 um apart and mirrored so that their pins face north.
+The data flow is unchanged: pixels and writes enter at the west edge, the
+decoder sits over the run banks with each bank's code register at its pins,
+and the FIFO, expander, lookup and join run east to the output registers at
+the east edge. A wider lane would only lengthen the pixel path and the top,
+and a narrower arrangement (the threshold banks stacked at the east end) would
+leave a lane of about 2:1. The row fixes the width, so the height follows from
+the area at 53% utilization.
+
+================================================ ===================================================
+quantity                                         value (estimate before trial synthesis)
+================================================ ===================================================
+SRAM area                                        2 x 416.64 x 336.46 + 2 x 416.64 x 118.78
+                                                 = 379,342 um\ :sup:`2`
+standard cells with scan, tree, repair and ties  229,960 um\ :sup:`2` (release 1.0's, `Lane`_)
+core at 53%                                      (379,342 + 229,960) / 0.53 = 1,149,626 um\ :sup:`2`
+core height at 1,766.88 um                       650.7 um, 173 rows of 3.78 um = 653.94 um
+lane                                             1,787.04 x 676.62 um, 2.64:1
+================================================ ===================================================
+
+The outline is 2.64:1 against the specification's "about 3:1", for the reason
+release 1.0's was 3.28:1: the row sets the width. At 3:1 the lane would be
+1,900 um wide with 75 um of cells beside the row's ends, far from the pins.
+The outline is fixed at the derivative's RTL freeze from its own synthesized
+area.
+
+The run banks' top edge lies at 11.34 + 336.46 = 347.80 um and the threshold
+banks' at 130.12 um, so the threshold banks are 217.68 um lower. The logic
+band above the run banks is about 317 um high, and the pocket over the
+threshold banks is 853.28 um wide and 217.68 um high, about
+185,700 um\ :sup:`2`, three times release 1.0's. The threshold data registers
+sit at those pins, at the pocket's floor, with the join above them, so the
+record address and data run up to about 220 um vertically inside a path with
+2.7 ns to spare. The lane's pins stay in the band above the run banks, on the
+west edge (154 pins with the new ``wr_addr`` bit) and the east edge (366), and
+``clk`` stays at the band's middle. The grid is release 1.0's: Metal5 straps at
+a 15 um pitch over each macro cross its upright Metal4 supply stripes over the
+taller run banks too, and TopMetal1 straps at 75.6 um run the lane's height.
+Spare clusters are placed over the band and in the pocket, at least 2% of the
+placed cells with every register within 300 um of a complete cluster, as in
+release 1.4.
+
+Top floorplan and paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps release 1.0's column, strips and channels around the taller
+lanes: 60 + 1,787.04 + 80.16 = 1,927.2 um wide and
+60.48 + 4 x 676.62 + 3 x 30.24 + 130 = 2,987.68 um high (estimate). Its pins
+are release 1.5's in name, width and order, placed by edge and beside each
+lane's band, with ``clk`` and ``rst_n`` in the middle channel. What the taller
+column changes, from `Top`_'s measured spans (run 009) with 132 um more per
+lane (estimates):
+
+==================================== ============== ============= ===============================
+path                                 release 1.0    derivative    what it leaves
+==================================== ============== ============= ===============================
+write spine, arbiter to hop 3        1,917 um       about 2,320   about 3.7 ns of 8.47 ns, one hop
+                                                    um            still enough
+ring input pins to the ring node     2,365 um       about 2,900   about 2.6 ns of the ring's
+                                                    um            12.5 ns budget
+clock trunk, pin to farthest tap     about 1,200 um about 1,460   a repeater more, about 0.1 ns
+                                                    um            more insertion
+==================================== ============== ============= ===============================
+
+The pixel path keeps its stations: one west station beside each lane's west
+pins, the lane's four cycles and one east station beside its east pins, six
+cycles on every tap. The stations follow their lane's band, which now lies
+higher in each lane. The lane budgets start from release 1.4's (the top's
+side of each port is mostly wire and station clocking), and are derived again
+from the derivative's routed top and held to it in all four lanes at both
+corners.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The derivative reads and writes as many words per cycle as release 1.2, the
+1024x32's clock energy in the kit's typical Liberty is that of the 512x32
+(0.53 against 0.54), and its leakage is small against the logic's, so the
+block should draw about release 1.2's 74.2 mW on the sustained workload, a
+little more for the taller trunk (estimate). The lane's TopMetal1 straps run
+132 um longer but are fed from the top's TopMetal2 every 50.4 um, and the top
+has 59 straps of each rail of the same length as before against 48, so the
+drops should stay near release 1.2's 0.063% and 0.195% (estimates), against
+1.5% in each level.
+
+Scan
+~~~~
+
+The derivative synthesizes the ring node with MASKED's register like every
+other register, so it is a scan flop in chain 11 with the rest of the
+``ring_clk`` flops (design review F1 does not apply). The scan shift check
+shows it there.
+
 Figures and their sources
 -------------------------
 
