@@ -19,10 +19,15 @@ set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 set_thread_count 8
 
-# Slow corner, macros last
+# Slow corner, macros last. A build with other memories names them in SYNTH_SRAMS.
+set srams {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+if {[info exists ::env(SYNTH_SRAMS)]} {
+    set srams $::env(SYNTH_SRAMS)
+}
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+foreach macro $srams {
+    read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
+}
 
 # Wires from the technology, not the library's wire-load model
 read_lef -tech $platform/lef/sg13g2_tech.lef
