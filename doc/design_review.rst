@@ -463,3 +463,92 @@ records the build that was signed off.
        random and all-ones starts (``gatesim``).
      - The sign-off of release 1.5 (``equiv``, ``rtl`` and ``gatesim``, run
        025). The four-state check's gap is listed in the README.
+
+The 1K derivative (the plan's "1K derivative") was reviewed against the
+requirements, the interface specification's "1K derivative" paragraphs, the
+kit's Liberty and LEF of the three memories and release 1.5's RTL, before the
+derivative's RTL was written. These cases held: the 1024x32 reads in 7.34 ns
+at the slow corner (0.88 ns slower than the 512x32 at every slew and load,
+with equal input tables), so the run banks' reads keep 0.78 to 0.96 ns and
+their address paths 2.35 to 2.54 ns on release 1.4's branch, and no 140 MHz
+grade exists; 10-bit address registers wrap from 1,023 to 0, and a line or a
+repeat across the wrap costs one bubble as at any die end; the bank's size
+enters neither the depth check nor the read credit, so depth 48 keeps its
+lowest fill of 14 and its 5-cycle prime; a wrong ``fetch_rsp_last`` in any of
+the twelve requests sets the fetch error and the fill still completes, a core
+reset clears both sides, a passed fill frees the banks only after job 11
+drains, and ``wr_last`` rides on jobs 4 to 11 alone; the fill takes
+5,144 + 12 L\ :sub:`m` cycles; the spine (about 2,355 um) and the ring (about
+2,894 um) keep their margins, the latency stays six cycles, and the pins fit
+their edges. Six faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - case
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - G1
+     - Every top since release 1.2 keeps its mean clock arrival at the slow
+       corner within 2.0 ns, and release 1.4's reads 1.926 ns. The plan's own
+       estimate of the taller trunk (about 0.1 ns more) puts the derivative
+       at about 2.03 ns, and the plan did not say whether the goal carries.
+     - minor
+     - The goal carries: signoff/cae_top_1k.toml holds the top's mean
+       arrival to 2.0 ns, and the offsets step keeps release 1.3's price on
+       every 10 ps over its aim (plan, "Top floorplan and paths").
+     - The top's sign-off goal ``clock_arrival_clk_func_slow_1p08V_125C_ns``.
+   * - G2
+     - At release 1.0's width the derived lane is 1,787.04 x 676.62 um,
+       2.64:1, against "about 3:1", and the plan's reasons against a wider
+       lane were wrong: the cells beside the row's ends lie under the pins,
+       and the stacked arrangement gives 1.5:1, not 2:1.
+     - minor
+     - The core is 48 um wider: the lane is 1,835.04 x 657.72 um, 2.79:1 at
+       52.9%, inside the 2.7 to 3.3 of the project's outline check. The
+       plan gives the cost of a full 3:1 (66 um more of top width).
+     - ``make 1k-own-checks`` (outline, aspect and utilization of the
+       routed lane).
+   * - G3
+     - REV reads ``0x20`` in the derivative, but the specification said the
+       value changes only with a release that changes the "Register ring"
+       section, which the derivative does not touch. A testbench written
+       from the specification could not meet both.
+     - low
+     - The rule now covers what the host programs and reads: the register
+       map, the map format and the fill. REV stays ``0x20``.
+     - The derivative testbench's ``registers`` run, which reads REV.
+   * - G4
+     - The plan's power estimate read the 1024x32's clock energy with the
+       memory disabled (0.53 against 0.54). A read costs 48.27 against 36.01
+       (34% more) and a write 58.92 against 42.32.
+     - low
+     - The estimate is redone from the access energies: up to about
+       75.7 mW for the block (plan, "Power and IR drop").
+     - The sign-off's power figure on the sustained workload.
+   * - G5
+     - The specification let the port hold ``fetch_rsp_ready`` low in any
+       cycle and gave only a lower bound on the fill, so neither the host
+       nor a testbench could tell whether a commit 6,400 cycles before a
+       swath's end with a latency of 100 cycles is in time (the plan says
+       it is).
+     - low
+     - The specification's 1K derivative paragraph under "Fetch port"
+       gives the port's rate (ready in every cycle but the one after a kept
+       beat) and the bound 5,120 + 12 (2 + L\ :sub:`m`) cycles, and cites
+       the plan's "Fill and swap".
+     - The derivative testbench's fill runs, whose memory model answers at
+       the port's rate.
+   * - G6
+     - The plan's offset table used the mean of the two run banks (the worse
+       keeps 0.78 ns at 1.00 ns of offset, not more than 0.8), took the
+       code register's setup as 0.1 ns (0.36 ns for its scan flop), the
+       data outputs' hold as 2.2 ns (2.07) and the fast access times as 2.70
+       and 2.37 ns (2.71 and 2.39).
+     - low
+     - The figures are corrected in the plan.
+     - ``make 1k-lane-sram-clock`` on the routed lane: each memory's offset
+       and the slack of every pin group at both corners.

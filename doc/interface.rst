@@ -305,10 +305,16 @@ the first from the lane's run-map base to words 0 to 511 and the second from
 the base plus 2,048 bytes to words 512 to 1,023, and its threshold bank one of
 128 beats (127) from its threshold-table base. Word w of the second run-code
 request is written to address 512 + w. The fetch error rules below apply to
-each of the twelve requests alike. A fill moves 5,120 words, so it takes at
-least 5,120 core cycles of write time plus each request's handshake and the
-controller's latency (the design plan gives the fill time and what it means
-for the host's commit).
+each of the twelve requests alike.
+
+1K derivative: the port holds ``fetch_rsp_ready`` at 1 in every cycle but
+the one after each beat that it keeps, so it takes at most one beat every
+other cycle. A fill moves 5,120 words in 2,560 beats. With a controller that
+takes each request at once, sends its first beat L\ :sub:`m` cycles later
+and then a beat in every cycle in which the port is ready, a fill completes
+within 5,120 + 12 (2 + L\ :sub:`m`) cycles of its start. A swath shorter than
+that can't be followed by fresh maps, since the next fill starts only at the
+swap before it ("Contagem-CAE design plan", section "Fill and swap").
 
 A response beat with ``fetch_rsp_last`` different from the port's own count,
 or a beat with no request outstanding, sets the core's fetch error level,
@@ -428,13 +434,14 @@ LANE_MASK then takes effect at edge p while the level is still 1, MASKED is
 set for the last time at edge p, and a write of 1 to FLAGS bit 3 after that
 clears it for good, while LANE_ERR1 bit 0 is set again from edge p + 1 on.
 
-REV gives the revision of the register map, not of the layout. Releases 1.2
-to 1.4 keep release 1.1's map and read ``0x11``. Release 1.5 adds MASKED and
-reads ``0x15``. The value changes only with a release that changes what this
-section specifies.
+REV gives the revision of what the host programs and reads, not of the
+layout. Releases 1.2 to 1.4 keep release 1.1's map and read ``0x11``. Release
+1.5 adds MASKED and reads ``0x15``. The value changes only with a release that
+changes what this section specifies, the map format or the fill.
 
-1K derivative: REV reads ``0x20``, since the derivative's fill and map
-differ from release 1.5's. ID and every other register are release 1.5's.
+1K derivative: REV reads ``0x20``, since the derivative's map format and
+fill differ from release 1.5's, so that host software can tell a 1,024-word
+map from a 512-word one. ID and every other register are release 1.5's.
 
 Write spine and sequencer (lane ports)
 --------------------------------------

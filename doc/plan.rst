@@ -1542,8 +1542,8 @@ Memories of the derivative
 macro            size (kit's LEF)   access, slow   with 5% OCV    left of    access, fast
                                                                   8.47 ns
 ================ ================== ============== ============== ========== ============
-1024x32 run code 416.64 x 336.46 um 7.34 ns        7.70 ns        0.52 ns    2.70 ns
-512x32 (1.5)     416.64 x 191.34 um 6.46 ns        6.78 ns        1.44 ns    2.37 ns
+1024x32 run code 416.64 x 336.46 um 7.34 ns        7.70 ns        0.52 ns    2.71 ns
+512x32 (1.5)     416.64 x 191.34 um 6.46 ns        6.78 ns        1.44 ns    2.39 ns
 256x32 threshold 416.64 x 118.78 um 5.22 ns        5.48 ns        2.74 ns    unchanged
 ================ ================== ============== ============== ========== ============
 
@@ -1552,20 +1552,21 @@ the kit's slow and fast Liberty, as in `Memories`_, and "left" is 8.47 ns less
 the 0.25 ns setup uncertainty and the access with OCV. The 1024x32 has the
 512x32's pins on the same south edge, with ``A_ADDR[9:0]`` in place of
 ``A_ADDR[8:0]``, and its Liberty gives the same setup and hold tables on every
-input. Only the read is slower, by 0.88 ns (0.92 ns with OCV). The wrapper
+input within 4 ps, and no minimum period. Only the read is slower, by 0.88 ns
+at every slew and load of the table (0.92 ns with OCV). The wrapper
 ``cae_sram_1024x32`` ties the same pins as ``cae_sram_512x32``.
 
 With the memories on the register tree, the read would keep 0.52 ns less the
-register's setup (about 0.1 ns) and the wire from the pin, and lose the tree's
-reconvergence credit, so it would close with a few tenths of a nanosecond at
-best. We therefore clock the memories ahead of the registers as release 1.3's
+register's setup (0.36 ns for the scan flop that holds the code) and the wire
+from the pin, and lose the tree's reconvergence credit, so it would not close. We therefore clock the memories ahead of the registers as release 1.3's
 lane does (`Lane clock structure`_), with release 1.4's branch unchanged. In
 release 1.3's signed-off lane that branch put the run banks 1.00 ns ahead at
 the slow corner, and at 7.14 ns their reads kept 0.37 to 0.55 ns and their
 address paths about 1.02 ns (run 018). At 8.47 ns both sides gain 1.33 ns and
 the read loses the 0.92 ns, so with an offset x (ns, the memory ahead of the
 registers' mean) the read keeps about x - 0.13 ns and the address path about
-3.35 - x ns:
+3.35 - x ns. These use the mean of the two run banks. The worse bank keeps
+0.09 ns less on its read, and 0.78 ns at x = 1.00:
 
 ========== ============ ==============
 offset x   read, slow   address, slow
@@ -1577,12 +1578,12 @@ offset x   read, slow   address, slow
 ========== ============ ==============
 
 These are estimates from run 018's paths and the Liberty. Release 1.4's
-branch, at about 1.0 ns, leaves both sides with more than 0.8 ns, so the read
-pipeline stays as it is: one read a cycle, the code registered at the
+routed branch puts the run banks 0.92 ns ahead, which leaves both sides of the
+worse bank with more than 0.7 ns, so the read pipeline stays as it is: one read a cycle, the code registered at the
 macro's pins, 32 pixels a cycle, six cycles of latency and no stall at a
 rewind. At the fast corner the memory is also ahead (0.43 ns in run 018), so
 hold into its inputs gains the offset, and the data outputs keep the fastest
-read of 2.65 ns less the offset, about 2.2 ns, on hold.
+read of 2.65 ns less the offset and the register's hold, about 2.07 ns.
 
 The decoder's address counters grow from 9 to 10 bits and wrap from 1,023 to
 0 by their own width, as the 9-bit ones wrap from 511. The address logic
@@ -1595,7 +1596,7 @@ Fill and swap
 ~~~~~~~~~~~~~
 
 A swath's maps are now 4 x (1,024 + 256) = 5,120 words, 2,560 beats in twelve
-requests. The arbiter takes the lanes' lower run-code halves first (lanes 0
+requests, and the write spine carries 47 bits. The arbiter takes the lanes' lower run-code halves first (lanes 0
 to 3, words 0 to 511 from the run-map base), then their upper halves (words
 512 to 1,023 from the base plus 2,048 bytes), then the threshold banks, so a
 lane's two run-code requests always come in address order. Each beat still
@@ -1632,29 +1633,34 @@ decoder sits over the run banks with each bank's code register at its pins,
 and the FIFO, expander, lookup and join run east to the output registers at
 the east edge. A wider lane would only lengthen the pixel path and the top,
 and a narrower arrangement (the threshold banks stacked at the east end) would
-leave a lane of about 2:1. The row fixes the width, so the height follows from
-the area at 53% utilization.
+leave a lane of about 1.5:1. The row's length and the aspect set the width,
+and the height follows from the area at 53% utilization.
 
 ================================================ ===================================================
-quantity                                         value (estimate before trial synthesis)
+quantity                                         value (trial synthesis)
 ================================================ ===================================================
 SRAM area                                        2 x 416.64 x 336.46 + 2 x 416.64 x 118.78
                                                  = 379,342 um\ :sup:`2`
-standard cells with scan, tree, repair and ties  229,960 um\ :sup:`2` (release 1.0's, `Lane`_)
-core at 53%                                      (379,342 + 229,960) / 0.53 = 1,149,626 um\ :sup:`2`
-core height at 1,766.88 um                       650.7 um, 173 rows of 3.78 um = 653.94 um
-lane                                             1,787.04 x 676.62 um, 2.64:1
+standard cells, without buffers                  154,452 um\ :sup:`2`
+scan swap (2,603 flops)                          + 37,783 um\ :sup:`2`
+clock tree, repair and ties                      + 20%, giving 230,682 um\ :sup:`2`
+core at 53%                                      (379,342 + 230,682) / 0.53 = 1,150,990 um\ :sup:`2`
+core                                             1,814.88 um (3,781 sites) x 635.04 um (168 rows),
+                                                 52.9%
+lane                                             1,835.04 x 657.72 um, 2.79:1
 ================================================ ===================================================
 
-The outline is 2.64:1 against the specification's "about 3:1", for the reason
-release 1.0's was 3.28:1: the row sets the width. At 3:1 the lane would be
-1,900 um wide with 75 um of cells beside the row's ends, far from the pins.
-The outline is fixed at the derivative's RTL freeze from its own synthesized
-area.
+At release 1.0's width the same area gives 173 rows and a lane of 2.64:1,
+under the 2.7 to 3.3 that the project's outline check (``make check-targets``)
+holds "about 3:1" to. We widen the core by 48 um instead, which puts 44 um of
+cells at each end of the row, under the west and east pins, where the input,
+write and output registers sit. A full 3:1 (1,901 x 634 um) would widen the
+top by another 66 um and lengthen every pixel-path wire by as much, for no
+gain in the lane. The outline is fixed at the derivative's RTL freeze.
 
 The run banks' top edge lies at 11.34 + 336.46 = 347.80 um and the threshold
 banks' at 130.12 um, so the threshold banks are 217.68 um lower. The logic
-band above the run banks is about 317 um high, and the pocket over the
+band above the run banks is about 299 um high, and the pocket over the
 threshold banks is 853.28 um wide and 217.68 um high, about
 185,700 um\ :sup:`2`, three times release 1.0's. The threshold data registers
 sit at those pins, at the pocket's floor, with the join above them, so the
@@ -1672,21 +1678,21 @@ Top floorplan and paths
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The top keeps release 1.0's column, strips and channels around the taller
-lanes: 60 + 1,787.04 + 80.16 = 1,927.2 um wide and
-60.48 + 4 x 676.62 + 3 x 30.24 + 130 = 2,987.68 um high (estimate). Its pins
+lanes: 60 + 1,835.04 + 80.16 = 1,975.2 um wide and
+60.48 + 4 x 657.72 + 3 x 30.24 + 130 = 2,912.08 um high. Its pins
 are release 1.5's in name, width and order, placed by edge and beside each
 lane's band, with ``clk`` and ``rst_n`` in the middle channel. What the taller
-column changes, from `Top`_'s measured spans (run 009) with 132 um more per
+column changes, from `Top`_'s measured spans (run 009) with 113 um more per
 lane (estimates):
 
 ==================================== ============== ============= ===============================
 path                                 release 1.0    derivative    what it leaves
 ==================================== ============== ============= ===============================
-write spine, arbiter to hop 3        1,917 um       about 2,320   about 3.7 ns of 8.47 ns, one hop
+write spine, arbiter to hop 3        1,917 um       about 2,270   about 3.7 ns of 8.47 ns, one hop
                                                     um            still enough
-ring input pins to the ring node     2,365 um       about 2,900   about 2.6 ns of the ring's
+ring input pins to the ring node     2,365 um       about 2,820   about 2.6 ns of the ring's
                                                     um            12.5 ns budget
-clock trunk, pin to farthest tap     about 1,200 um about 1,460   a repeater more, about 0.1 ns
+clock trunk, pin to farthest tap     about 1,200 um about 1,430   a repeater more, about 0.1 ns
                                                     um            more insertion
 ==================================== ============== ============= ===============================
 
@@ -1698,18 +1704,26 @@ side of each port is mostly wire and station clocking), and are derived again
 from the derivative's routed top and held to it in all four lanes at both
 corners.
 
+The top's mean clock arrival at the slow corner keeps release 1.2's goal of
+2.0 ns, which the derivative's sign-off configuration carries. Release 1.4's
+top read 1.926 ns, and the taller trunk adds about 0.1 ns, so the offsets step
+prices every 10 ps of the top's mean over its aim ten times, as release 1.3's
+does, at a cost in hold cells (run 017 traded 483 against 625 cells so).
+
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The derivative reads and writes as many words per cycle as release 1.2, the
-1024x32's clock energy in the kit's typical Liberty is that of the 512x32
-(0.53 against 0.54), and its leakage is small against the logic's, so the
-block should draw about release 1.2's 74.2 mW on the sustained workload, a
-little more for the taller trunk (estimate). The lane's TopMetal1 straps run
-132 um longer but are fed from the top's TopMetal2 every 50.4 um, and the top
-has 59 straps of each rail of the same length as before against 48, so the
-drops should stay near release 1.2's 0.063% and 0.195% (estimates), against
-1.5% in each level.
+The derivative reads and writes as many words per cycle as release 1.2. A
+read of the 1024x32 costs 48.27 against 36.01 in the kit's typical Liberty
+(34% more), a write 58.92 against 42.32, and its leakage is twice the
+512x32's at 396 nW. The four memories of a lane drew 1.12 mW in run 013, so
+the larger run banks add up to about 0.4 mW a lane and the block should draw
+up to about 75.7 mW on the sustained workload against release 1.2's 74.2 mW,
+a little more for the taller trunk (estimate, typical Liberty and the
+workload's read rate). The lane's TopMetal1 straps run 113 um longer but are
+fed from the top's TopMetal2 every 50.4 um, and the top has 57 straps of each
+rail of the same length as before against 48, so the drops should stay near
+release 1.2's 0.063% and 0.195% (estimates), against 1.5% in each level.
 
 Scan
 ~~~~
