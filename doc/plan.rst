@@ -1592,6 +1592,34 @@ to spare. The lookahead FIFO and its depth of 48 do not change: the depth
 check counts code cycles against beats, which the bank's size does not enter
 (`FIFO depth and why it does not stall`_).
 
+Trial synthesis
+~~~~~~~~~~~~~~~
+
+Both levels were synthesized at 8.47 ns from the derivative's RTL
+(``make 1k-counts``, run 027):
+
+========= ================ ================ ================ ==========================
+level     cells            without buffers  flops            estimate, ceiling (locked)
+========= ================ ================ ================ ==========================
+lane      5,745            5,382            2,603            15,000, 30,000
+top       4,600            4,523            3,214            15,000, 30,000
+block     27,580           26,051           13,626           75,000 (the plan's start)
+========= ================ ================ ================ ==========================
+
+The lane has 18 cells more than release 1.0's, for the address bits, and the
+top 135 more than release 1.5's, for the twelve jobs and the upper half's
+base. Both are far under their ceilings, and nothing is padded to reach the
+estimates. The lookahead depth stays 48: the lane's slowest paths are the run
+banks' reads, which the memory branch closes, and the FIFO is not on them.
+
+The first trial of the top added the 2,048 bytes to the lane's base behind
+the lane select, a 21-bit ripple carry from the job counter to the fetch
+port's address register that kept only +0.26 ns at synthesis. The arbiter
+now registers the selected base first and starts a request one cycle after
+each change of job, which a request of 128 or 256 beats never notices, and
+the top's worst path at synthesis is then the fetch port's beat counter with
++1.38 ns.
+
 Fill and swap
 ~~~~~~~~~~~~~
 
