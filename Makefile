@@ -1039,3 +1039,4 @@ r14-rehearsal-signoff: $(R14_LANE_REHEARSAL)/6_final.gds $(R14_TOP_REHEARSAL)/6_
 
 include scripts/r15.mk
 include scripts/handoff.mk
+include scripts/1k.mk
