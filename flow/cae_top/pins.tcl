@@ -21,17 +21,23 @@ foreach index {0 1 2 3} {
     lappend lanes $inst
 }
 
+# Until the floorplan step has placed the lanes, their rows follow from the master's height and
+# the column of macros.tcl: a south strip of 60.48 um and channels of 30.24 um.
+set south_strip 60.48
+set channel 30.24
+set bottoms {}
+set tops {}
 foreach index {0 1 2 3} inst $lanes {
-    set box [$inst getBBox]
-    set placed [expr {[$inst getPlacementStatus] ni {NONE UNPLACED}}]
-    if {!$placed} {
-        # The lanes are placed in the next step; their rows follow from the column's pitch.
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
         set height [um [[$inst getMaster] getHeight]]
-        set bottom [expr {60.48 + (3 - $index) * ($height + 30.24)}]
+        set bottom [expr {$south_strip + (3 - $index) * ($height + $channel)}]
     } else {
+        set box [$inst getBBox]
         set bottom [um [$box yMin]]
         set height [um [$box dy]]
     }
+    lappend bottoms $bottom
+    lappend tops [expr {$bottom + $height}]
     set band "[format %.2f [expr {$bottom + 2.0}]]-[format %.2f [expr {$bottom + $height - 2.0}]]"
 
     set west [concat [bits pix_in_data [expr {96 * $index}] 96] \
@@ -43,7 +49,13 @@ foreach index {0 1 2 3} inst $lanes {
         [bits pix_out_threshold [expr {192 * $index}] 192] \
         [lmap name {pix_out_valid pix_out_line_start pix_out_line_end pix_out_swath_start pix_out_swath_end} {
             string cat $name "\[$index\]"}]]
-    set_io_pin_constraint -region right:$band -pin_names $east
+    # A grade may let tap 0's outputs run on up the east edge beside the north strip
+    # (PIX_OUT_NORTH), where lane 0's east station spills over the top of the lane.
+    set east_band $band
+    if {$index == 0 && [info exists ::env(PIX_OUT_NORTH)]} {
+        set east_band "[format %.2f [expr {$bottom + 2.0}]]-[format %.2f [expr {[um [$die yMax]] - 2.0}]]"
+    }
+    set_io_pin_constraint -region right:$east_band -pin_names $east
 }
 
 set north {}
@@ -58,7 +70,7 @@ set_io_pin_constraint -region top:* -pin_names $north
 set_io_pin_constraint -region bottom:* -pin_names $south
 
 # Clock and reset in the middle channel, between lanes 1 and 2
-set channel_y [expr {60.48 + 2 * (544.32 + 30.24) - 15.12}]
+set channel_y [expr {([lindex $bottoms 1] + [lindex $tops 2]) / 2}]
 set west_x [um [$die xMin]]
 place_pin -pin_name clk -layer Metal3 -location [list $west_x [expr {0.42 * round($channel_y / 0.42)}]] \
     -force_to_die_boundary
