@@ -62,11 +62,26 @@ D1K_FLAT_INPUTS = $(D1K_LANE_SPEF) $(D1K_SPEF) $(D1K_LANE_RESULTS)/cae_lane_timi
 
 .PHONY: 1k-flat-timing 1k-budget-checks 1k-release-targets 1k-spares 1k-own-checks signoff-1k
 
+1k-flat-timing 1k-budget-checks: export FLAT_SRAMS := $(D1K_SRAMS)
+
 1k-flat-timing: $(D1K_FLAT_INPUTS)
 	$(call flat_timing,$(D1K)/flat,$(D1K_RESULTS),$(D1K_LANE_RESULTS))
 
 1k-budget-checks: $(D1K_FLAT_INPUTS)
 	$(call budget_checks,$(D1K)/budgets,$(D1K_LANE_RESULTS),$(D1K_RESULTS),$(D1K_LANE_SDC),)
+
+# Fault input of flat timing: the derivative's levels with release 1.0's memories, whose run banks
+# would be linked as black boxes, must fail on the missing Liberty
+1k-flat-timing-fault: | $(D1K_FLAT_INPUTS)
+	mkdir -p $(D1K)/faults/flat
+	! env -u FLAT_SRAMS FLAT_CORNER=slow FLAT_OUT=$(D1K)/faults/flat FLAT_SDC=constraints/cae_top.func.sdc \
+	    LANE_RESULTS=$(D1K_LANE_RESULTS) TOP_RESULTS=$(D1K_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    sta -no_splash -exit scripts/flat_timing.tcl > $(D1K)/faults/flat/slow.log 2>&1
+	grep -x 'FLAT FAIL no Liberty for RM_IHPSG13_1P_1024x32_c2_bm_bist' $(D1K)/faults/flat/slow.log
+
+check-own-faults: 1k-flat-timing-fault
+
+.PHONY: 1k-flat-timing-fault
 
 # Release 1.4's targets that the sign-off does not give: hold cells under 300 in the lane and
 # under 1,000 at the top, flat setup met at the slow corner, flat hold of at least 0.10 ns and the
@@ -77,7 +92,7 @@ D1K_FLAT_INPUTS = $(D1K_LANE_SPEF) $(D1K_SPEF) $(D1K_LANE_RESULTS)/cae_lane_timi
 
 # Spare cells of both routed levels, with release 1.4's rules
 D1K_LANE_SPARE_CLUSTERS ?= 24
-D1K_TOP_SPARE_CLUSTERS  ?= 37
+D1K_TOP_SPARE_CLUSTERS  ?= 39
 
 1k-spares: $(D1K_LANE_RESULTS)/6_final.gds $(D1K_RESULTS)/6_final.gds
 	$(call spare_check,$(D1K)/spares,lane,$(D1K_LANE_RESULTS)/6_final.def,$(D1K_LANE_SPARE_CLUSTERS))
