@@ -14,6 +14,11 @@ MINIMUM_RUN = 16
 PIXELS_PER_BEAT = 8
 LANES = 4
 
+# Run-code bank sizes: the block's, and the 1K derivative's. A map's bank size
+# is the length of its code list, and its addresses wrap at that size.
+CODE_WORDS_1K = 1024
+BANK_SIZES = (CODE_WORDS, CODE_WORDS_1K)
+
 # Largest accepted LOOKAHEAD_DEPTH. A code error this many runs (plus the
 # window, the held run and the reads in flight) beyond the last run that a
 # swath takes can still be read before the swath's flags are looked at.
@@ -59,13 +64,15 @@ def threshold_record(bright, dark, unused=0):
     return ((unused & 0xFF) << 24) | ((dark & 0xFFF) << 12) | (bright & 0xFFF)
 
 
-def pad_codes(words, fill=None):
-    """Place words at address 0 and fill the rest of the bank."""
-    if len(words) > CODE_WORDS:
-        raise ValueError("more than %d code words" % CODE_WORDS)
+def pad_codes(words, fill=None, size=CODE_WORDS):
+    """Place words at address 0 and fill the rest of a bank of the given size."""
+    if size not in BANK_SIZES:
+        raise ValueError("no run-code bank of %d words" % size)
+    if len(words) > size:
+        raise ValueError("more than %d code words" % size)
     if fill is None:
         fill = unused_code()
-    return list(words) + [fill] * (CODE_WORDS - len(words))
+    return list(words) + [fill] * (size - len(words))
 
 
 @dataclass(frozen=True)
@@ -87,8 +94,8 @@ class LaneMaps:
     thresholds: List[int]
 
     def __post_init__(self):
-        if len(self.codes) != CODE_WORDS or len(self.thresholds) != THRESHOLD_WORDS:
-            raise ValueError("a lane map has 512 code words and 256 threshold words")
+        if len(self.codes) not in BANK_SIZES or len(self.thresholds) != THRESHOLD_WORDS:
+            raise ValueError("a lane map has 512 or 1,024 code words and 256 threshold words")
 
 
 def throughput_guaranteed(words):
@@ -112,6 +119,7 @@ def decode_runs(codes):
     rewind or by the address wrap. On a code error it yields the run that
     was held for its line-end bit, then a CodeError, and stops.
     """
+    size = len(codes)
     address = 0
     held = None
     line_runs = []
@@ -144,7 +152,7 @@ def decode_runs(codes):
                 yield held
             held = Run(region, count)
             line_runs.append(held)
-            address = (address + 1) % CODE_WORDS
+            address = (address + 1) % size
             continue
 
         if opcode == END_OF_LINE:
@@ -158,7 +166,7 @@ def decode_runs(codes):
                 address = 0
                 last_line = None
             else:
-                address = (address + 1) % CODE_WORDS
+                address = (address + 1) % size
             continue
 
         # Runs still open before a repeat go out without a line end, and
@@ -173,7 +181,7 @@ def decode_runs(codes):
             address = 0
             last_line = None
         else:
-            address = (address + 1) % CODE_WORDS
+            address = (address + 1) % size
 
 
 class RunSource:

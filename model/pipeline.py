@@ -4,7 +4,7 @@ from collections import deque
 from dataclasses import dataclass, field
 from typing import List, Optional
 
-from .cae_model import (CODE, CODE_WORDS, END_OF_LINE, LANES, MARKER, MINIMUM_RUN, MISSED,
+from .cae_model import (CODE, END_OF_LINE, LANES, MARKER, MINIMUM_RUN, MISSED,
                         PIXELS_PER_BEAT, REPEAT, RUN, UNDERRUN, UNUSED, Run, swath_beats,
                         split_code)
 
@@ -133,7 +133,7 @@ class LanePipeline:
             if used < self.assumptions.depth:
                 decode_cycle = cycle + 1 + self.assumptions.speculative_reads
                 self.pipe.append((decode_cycle, self.next_address))
-                self.next_address = (self.next_address + 1) % CODE_WORDS
+                self.next_address = (self.next_address + 1) % len(self.codes)
 
         # window slot and FIFO at the clock edge
         if self.following is None and self.fifo:
@@ -217,14 +217,14 @@ class LanePipeline:
                 self.replays_left -= 1
                 if self.replays_left > 0:
                     return push, self.previous_line_start
-                self.line_start = (self.repeat_address + 1) % CODE_WORDS
+                self.line_start = (self.repeat_address + 1) % len(self.codes)
                 if self.repeat_die_end:
                     self._new_die()
                     return push, 0
                 return push, self.line_start
             self.die_has_line = True
             self.previous_line_start = self.line_start
-            self.line_start = (address + 1) % CODE_WORDS
+            self.line_start = (address + 1) % len(self.codes)
             if die_end:
                 self._new_die()
                 return push, 0
@@ -236,7 +236,7 @@ class LanePipeline:
         push = self.held
         self.held = None
         self.line_has_run = False
-        self.line_start = (address + 1) % CODE_WORDS
+        self.line_start = (address + 1) % len(self.codes)
         if count == 0:
             if die_end:
                 self._new_die()
