@@ -307,9 +307,11 @@ the base plus 2,048 bytes to words 512 to 1,023, and its threshold bank one of
 request is written to address 512 + w. The fetch error rules below apply to
 each of the twelve requests alike.
 
-1K derivative: the port holds ``fetch_rsp_ready`` at 1 in every cycle but
-the one after each beat that it keeps, so it takes at most one beat every
-other cycle. A fill moves 5,120 words in 2,560 beats. With a controller that
+1K derivative: from the second cycle after a core reset ends, the port holds
+``fetch_rsp_ready`` at 1 in every cycle but the one after each beat that it
+keeps, so it takes at most one beat every other cycle. In the first cycle
+after the reset ends it is 0, so a beat on the pins then is taken in the next
+cycle. A fill moves 5,120 words in 2,560 beats. With a controller that
 takes each request at once, sends its first beat L\ :sub:`m` cycles later
 and then a beat in every cycle in which the port is ready, a fill completes
 within 5,120 + 12 (2 + L\ :sub:`m`) cycles of its start. A swath shorter than

@@ -129,3 +129,5 @@ ci-1k: $(D1K_SRC)/applied $(D1K_LANE_NETLIST) $(D1K_NETLIST)
 	signoff run signoff/cae_top_1k.toml --early $(D1K_NETLIST) --out $(BUILD)/signoff-early-cae_top_1k
 
 .PHONY: ci-1k
+
+include tests/1k.mk
