@@ -22,10 +22,10 @@ set_load 0.020 [all_outputs]
 
 # Port budgets
 # Every port but clock, reset and test is registered on both sides. The budgets are release 1.4's
-# in ns, counted from the mean clock arrival at the lane's registers. The top's side of each port
-# is mostly strip wire and station clocking, which taller lanes change little, so they stand until
-# they are derived again from the derivative's routed top. An output's minimum is the hold that
-# the top asks of the pin.
+# in ns, counted from the mean clock arrival at the lane's registers, except the pixel inputs'
+# minimum at the slow corner. The derivative's routed tops put that side at -0.069 ns at the
+# earliest, and the minimum is the earliest arrival less at least 0.05 ns, so -0.15 ns. An
+# output's minimum is the hold that the top asks of the pin.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -49,7 +49,7 @@ proc minimum {slow fast} {
 }
 
 set_input_delay {*}$outside -max 2.8 [get_ports {pix_in_*}]
-set_input_delay {*}$outside -min [minimum 0.0 -0.1] [get_ports {pix_in_*}]
+set_input_delay {*}$outside -min [minimum -0.15 -0.1] [get_ports {pix_in_*}]
 
 set_input_delay {*}$outside -max 2.2 [get_ports {wr_*}]
 set_input_delay {*}$outside -min [minimum -0.3 -0.2] [get_ports {wr_*}]

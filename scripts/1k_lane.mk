@@ -18,7 +18,9 @@ $(D1K_LANE_RESULTS)/3_place.odb: $(D1K_LANE_RESULTS)/2_floorplan.odb
 	$(call d1k_lane_flow,place)
 
 $(D1K_LANE_RESULTS)/4_cts.odb: $(D1K_LANE_RESULTS)/3_place.odb $(call content,1k_lane_cts,flow/cts_repair.tcl \
-    flow/cae_lane/sram_clock_detach.tcl flow/cae_lane/sram_clock.tcl flow/cae_lane/post_cts_r14.tcl flow/cae_lane/port_clock_delay.tcl)
+    flow/cae_lane/sram_clock_detach.tcl flow/cae_lane/sram_clock.tcl flow/cae_lane/port_clock_delay.tcl \
+    flow/cae_lane/pre_cts_1k.tcl flow/cae_lane/clock_gate_split.tcl flow/cae_lane/post_cts_1k.tcl \
+    flow/cae_lane/register_tree_delay.tcl flow/cae_lane/input_clock_ahead.tcl)
 	rm -f $(D1K_LANE_RESULTS)/[456]_*
 	$(call d1k_lane_flow,cts)
 

@@ -32,3 +32,16 @@ SPARE_POCKET_ROWS    = 190 290
 SPARE_POCKET_COLUMNS = 1041 1335 1630
 export SPARE_POINTS = $(foreach y,$(SPARE_ROWS),$(foreach x,$(SPARE_COLUMNS),$(x),$(y),clk)) \
     $(foreach y,$(SPARE_POCKET_ROWS),$(foreach x,$(SPARE_POCKET_COLUMNS),$(x),$(y),clk))
+
+# Clock tree
+# The pixel pipeline's registers sit near the west pins and their gates' other registers at the
+# east end, so three gates are split at x = 1,100 um before the tree is built. The register tree
+# then starts one sg13g2_buf_8 after the pin, and the input registers' gate moves one level up
+# the tree, as the pixel inputs' paths from the pins are short.
+export PRE_CTS_TCL = $(LANE_DIR)/pre_cts_1k.tcl
+export CLOCK_SPLIT_GATES = u_join.u_join_gate.u_cell u_out_gate.u_cell u_expander.u_stage_gate.u_cell
+export CLOCK_SPLIT_X = 1100
+export POST_CTS_TCL = $(LANE_DIR)/post_cts_1k.tcl
+export REGISTER_TREE_DELAY_CELL = sg13g2_buf_8
+export INPUT_CLOCK_PORTS = pix_in_*
+export INPUT_CLOCK_LEVELS = 1
