@@ -540,8 +540,10 @@ their edges. Six faults were found.
        gives the port's rate (ready in every cycle but the one after a kept
        beat) and the bound 5,120 + 12 (2 + L\ :sub:`m`) cycles, and cites
        the plan's "Fill and swap".
-     - The derivative testbench's fill runs, whose memory model answers at
-       the port's rate.
+     - The specification alone. The derivative's testbench takes every
+       fill at a random rate and latency and does not measure a fill's
+       cycles against the bound or the port's ready pattern (listed as
+       open).
    * - G6
      - The plan's offset table used the mean of the two run banks (the worse
        keeps 0.78 ns at 1.00 ns of offset, not more than 0.8), took the

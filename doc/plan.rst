@@ -1707,9 +1707,15 @@ Top floorplan and paths
 
 The top keeps release 1.0's column, strips and channels around the taller
 lanes: 60 + 1,835.04 + 80.16 = 1,975.2 um wide and
-60.48 + 4 x 657.72 + 3 x 30.24 + 130 = 2,912.08 um high. Its pins
-are release 1.5's in name, width and order, placed by edge and beside each
-lane's band, with ``clk`` and ``rst_n`` in the middle channel. What the taller
+60.48 + 4 x 657.72 + 3 x 30.24 + 130 = 2,912.08 um high. Its pins keep
+release 1.5's names, widths, edges and order along each edge. Each is placed
+where release 1.0's placement put it, scaled along its edge
+(flow/cae_top/pins_scaled.tcl): into its lane's band on the west and east
+edges and across the width on the north and south. Tap 0's outputs spread up
+to the north-east corner, beside the north strip, since lane 0's east station
+spills over the lane there and global routing overflowed at that corner with
+the pins held below it (run 027). ``clk`` and ``rst_n`` stay in the middle
+channel. What the taller
 column changes, from `Top`_'s measured spans (run 009) with 113 um more per
 lane (estimates):
 
@@ -1760,6 +1766,29 @@ The derivative synthesizes the ring node with MASKED's register like every
 other register, so it is a scan flop in chain 11 with the rest of the
 ``ring_clk`` flops (design review F1 does not apply). The scan shift check
 shows it there.
+
+RTL freeze of the 1K derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's first full pass (runs 027 to 029) asked for no change of its
+RTL: the bench passes on the RTL and on both levels' netlists, both levels
+keep more than a nanosecond of setup, and every miss that the pass left lies
+in the layout. The derivative's RTL is frozen at commit d821ca1 (release 1.5's
+RTL with eco/rtl.patch, eco/r15_rtl.patch and eco/1k_rtl.patch, and its
+testbench with eco/1k_tb.patch after release 1.5's), with these outlines:
+
+=========== ======================= ==================== =============================================
+level       outline                 die area             set from
+=========== ======================= ==================== =============================================
+lane        1,835.04 x 657.72 um    1,206,942.5 um2      its synthesized area at 53% utilization,
+                                                         2.79:1 (`Lane floorplan`_)
+top         1,975.2 x 2,912.08 um   5,751,940.4 um2      four lanes in one column, channels of
+                                                         30.24 um and release 1.0's strips
+=========== ======================= ==================== =============================================
+
+From the freeze on, a change of the derivative's RTL needs a reason from a
+report, a review or a failing test, and the outlines join the
+specification's limits of the derivative.
 
 Figures and their sources
 -------------------------
