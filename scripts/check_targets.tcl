@@ -48,8 +48,11 @@ set platform $::env(PLATFORM_DIR)
 set sram_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram_lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
-read_lef $sram_lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+set srams {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+if {[info exists ::env(TARGET_SRAMS)]} { set srams $::env(TARGET_SRAMS) }
+foreach sram $srams {
+    read_lef $sram_lef/$sram.lef
+}
 if {$level eq "top"} { read_lef $::env(LANE_LEF) }
 read_def $::env(TARGET_DEF)
 set block [ord::get_db_block]
