@@ -103,7 +103,7 @@ D1K_TOP_SPARE_CLUSTERS  ?= 39
 D1K_CHECKS := $(D1K)/checks
 
 1k-own-checks: $(D1K_SRC)/applied
-	SCAN_OFF_CHAIN='spare_*' $(MAKE) --no-print-directory own-checks CHECKS=$(D1K_CHECKS) TOP_RESULTS=$(D1K_RESULTS) \
+	SCAN_OFF_CHAIN='spare_*' TARGET_SRAMS='$(D1K_SRAMS)' $(MAKE) --no-print-directory own-checks CHECKS=$(D1K_CHECKS) TOP_RESULTS=$(D1K_RESULTS) \
 	    LANE_RESULTS=$(D1K_LANE_RESULTS) TOP_SIGNOFF_REPORT=build/signoff/cae_top_1k/report.json \
 	    LANE_SIGNOFF_REPORT=build/signoff/cae_lane_1k/report.json \
 	    CHECK_RTL="$(sort $(D1K_LANE_RTL) $(D1K_TOP_RTL))" CHECK_SRAMS="$(D1K_SRAMS)" \
@@ -112,7 +112,7 @@ D1K_CHECKS := $(D1K)/checks
 
 # The derivative's sign-off: both levels, flat timing and our own checks. Every step runs, and
 # the target fails if any of them failed.
-signoff-1k: 1k-lane-views 1k-views $(D1K_SRC)/applied
+signoff-1k: 1k-lane-views 1k-views $(D1K_SRC)/applied | $(R14_RESULTS)/6_final.gds
 	rm -f $(D1K)/signoff.failed
 	signoff run signoff/cae_lane_1k.toml || touch $(D1K)/signoff.failed
 	signoff run signoff/cae_top_1k.toml || touch $(D1K)/signoff.failed

@@ -4,12 +4,13 @@ D1K_TOP_CONFIG := $(CURDIR)/flow/cae_top/config_1k.mk
 D1K_TOP_FLOW   := $(CURDIR)/$(D1K)/top/flow
 D1K_RESULTS    := $(D1K_TOP_FLOW)/results/ihp-sg13g2/cae_top/base
 D1K_REPORTS    := $(D1K_TOP_FLOW)/reports/ihp-sg13g2/cae_top/base
-D1K_TOP_FLOW_FILES := $(R14_TOP_FLOW_FILES) flow/cae_top/config_1k.mk flow/cae_top/post_place_1k.tcl
+D1K_TOP_FLOW_FILES := $(R14_TOP_FLOW_FILES) flow/cae_top/config_1k.mk flow/cae_top/post_place_1k.tcl \
+    flow/cae_top/pins_scaled.tcl
 
 # $(call d1k_top_flow,TARGETS)
 d1k_top_flow = $(call flow,$(D1K_TOP_CONFIG),$(D1K_TOP_FLOW),$(D1K_RESULTS),$(D1K_NETLIST),constraints/cae_top.func.sdc,$(1))
 
-$(D1K_RESULTS)/2_floorplan.odb: $(D1K_NETLIST) $(D1K_LANE_VIEWS) $(call content,1k_top_flow,$(D1K_TOP_FLOW_FILES))
+$(D1K_RESULTS)/2_floorplan.odb: $(D1K_NETLIST) $(D1K_LANE_VIEWS) $(R12_PINS_FROM) $(call content,1k_top_flow,$(D1K_TOP_FLOW_FILES))
 	rm -rf $(D1K_TOP_FLOW)
 	$(call d1k_top_flow,floorplan)
 
@@ -72,3 +73,4 @@ $(D1K_RESULTS)/cae_top_timing.v: $(D1K_RESULTS)/6_final.gds $(call content,1k_to
 	DEF_FILE=$(D1K_RESULTS)/6_final.def PNG_FILE=$(CURDIR)/$(D1K)/top/top_spares.png EXTRA_LEFS=$(D1K_LANE_RESULTS)/cae_lane.lef \
 	    QT_QPA_PLATFORM=offscreen openroad -gui scripts/save_spare_picture.tcl > $(D1K)/top/top_spares_picture.log 2>&1 \
 	    && test -s $(D1K)/top/top_spares.png || { tail $(D1K)/top/top_spares_picture.log; exit 1; }
+

@@ -18,10 +18,14 @@ export DIE_AREA  = 0 0 1975.2 2912.08
 export CORE_AREA = 0 0 1975.2 2910.6
 
 # Pins
-# The pins keep release 1.5's names, order and sides, but the outline is new, so they are placed
-# by edge and lane band, not copied from release 1.0's placed top.
-unexport RELEASE_PINS
-export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
+# The pins keep release 1.5's names, sides and order along each edge, which are release 1.0's. The
+# outline is new, so each is placed where release 1.0's placement put it, scaled along its edge:
+# within its lane's band on the west and east edges (release 1.0's lanes of 544.32 um from
+# y = 1,784.16, 1,209.6, 635.04 and 60.48 um), and across the width on the north and south.
+export RELEASE_DIE          = 1927.2 2458.48
+export RELEASE_LANE_BOTTOMS = 1784.16 1209.6 635.04 60.48
+export RELEASE_LANE_HEIGHT  = 544.32
+export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins_scaled.tcl
 
 # The lane's outputs lie in the upper 282 um of its east edge (358 to 640 um), too short a stretch
 # of the east strip for a station of 357 registers at the placement density, so lane 0's station
