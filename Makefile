@@ -92,14 +92,18 @@ eco-difference: $(ECO_SRC)/rtl.applied $(ECO_LOGIC)
 # of the flow's checks, the early sign-off of both levels and the four-state check of the RTL,
 # then release 1.1's testbench, coverage, mutants, early sign-off and fault input, and the early
 # sign-off of releases 1.2, 1.3 and 1.4, release 1.5's lock, testbench and early sign-off, and the
-# 1K derivative's lock, testbench and early sign-off of both levels. These parts run side by side;
-# the mutant proofs follow alone, since one of them needs 8 free cores.
-CI_PARTS := ci-model ci-function ci-lane-place ci-lane-equiv check-faults early-lane early-top four-state-rtl \
-    bench-fault-cut-beat ci-eco bench-fault-mask early-r12 early-r13 early-r14 ci-r15 ci-1k
-CI_JOBS  ?= 4
+# 1K derivative's lock, testbench and early sign-off of both levels. The parts without a layout
+# run side by side. The lane's flow follows on its own, since the layout flow's make runs its
+# steps' side outputs as separate targets and fails under -j, and the mutant proofs last, since one
+# of them needs 8 free cores.
+CI_PARTS      := ci-model ci-function early-top four-state-rtl bench-fault-cut-beat ci-eco bench-fault-mask \
+    early-r12 early-r13 early-r14 ci-r15 ci-1k
+CI_FLOW_PARTS := ci-lane-place ci-lane-equiv check-faults early-lane
+CI_JOBS       ?= 4
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) -O $(CI_PARTS)
+	$(MAKE) --no-print-directory $(CI_FLOW_PARTS)
 	$(MAKE) --no-print-directory prove-mutants
 
 # Reference model: unit tests and the lookahead depth check over the accepted range
