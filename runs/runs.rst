@@ -41,6 +41,14 @@ run   RTL       level     stage reached         WNS       TNS      hold         
 025   1.5       cae_top   ECO, SIGNOFF PASS     +0.311    0.000    +0.096        0          0         88.4% (b), 24 spares used, no cell
                                                                                                       added, moved or resized
 026   1.5       both      release, PASS         as 025    0.000    as 025        0          0         as 009 to 025, 48bd0a1 from a clean clone
+027   1K        both      trials, routed        +1.626    0.000    +0.092        0          0         lane 5,745 and top 4,600 cells
+                                                                                                      synthesized; 2 lane and 5 top builds
+028   1K        cae_lane  SIGNOFF PASS (1K)     +1.078    0.000    +0.003        0          0         53.2%, 9,669 placed, 435 hold cells
+028   1K        cae_top   SIGNOFF FAIL (1K)     +1.626    0.000    +0.092        0          0         mean arrival 2.036 ns over the goal;
+                                                                                                      481 hold cells; pins out of order
+029   1K        cae_lane  SIGNOFF PASS (1K)     +0.986    0.000    +0.001        0          0         52.9%, 182 hold cells
+029   1K        cae_top   SIGNOFF FAIL (1K)     +1.895    0.000    +0.101        0          0         port registers 0.653 ns from the
+                                                                                                      mean; 665 hold cells; pins in order
 ===== ========= ========= ===================== ========= ======== ============= ========== ========= ===========================
 
 (a) Before the clock tree and hold repair. The misses are into the SRAMs'
@@ -55,7 +63,9 @@ RTL out again as release 1.2, on release 1.0's floorplan, pins and lane. Runs
 of its own, and runs 020 to 024 release 1.4, both levels of release 1.3 laid
 out again with spare cells. Runs 025 and 026 are release 1.5, a metal-only
 ECO on release 1.4's routed top (RTL 3bd96a4 with eco/rtl.patch and
-eco/r15_rtl.patch); the lane is release 1.4's.
+eco/r15_rtl.patch); the lane is release 1.4's. Runs 027 to 029 are the 1K
+derivative (RTL 1K: release 1.5's with eco/1k_rtl.patch, commit d821ca1),
+with 1024x32 run-code banks at 118 MHz; it is not signed off.
 
 Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
 `003, trial placement of the lane <003-lane-placement.rst>`_,
@@ -80,4 +90,7 @@ Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
 `023, release 1.4 <023-release.rst>`_,
 `024, release 1.4 in one run <024-release.rst>`_,
 `025, release 1.5's ECO from spare cells <025-r15-eco.rst>`_,
-`026, release 1.5 <026-release.rst>`_.
+`026, release 1.5 <026-release.rst>`_,
+`027, the 1K derivative's trial synthesis and first layouts <027-1k-trials.rst>`_,
+`028, the 1K derivative's first full pass <028-1k-first-pass.rst>`_,
+`029, the 1K derivative's second pass <029-1k-second-pass.rst>`_.

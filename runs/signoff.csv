@@ -29,6 +29,21 @@ cae_lane_140mhz,setup_slack_ns,0.213046
 cae_lane_140mhz,synth_cells,5753
 cae_lane_140mhz,timed_endpoints,14488
 cae_lane_140mhz,wire_length_um,760165
+cae_lane_1k,bench_latency_cycles,6
+cae_lane_1k,bench_latency_spread_cycles,0
+cae_lane_1k,bench_pixels_per_cycle,32
+cae_lane_1k,cell_area_um2,230345
+cae_lane_1k,core_area_um2,1.15252e+06
+cae_lane_1k,die_area_um2,1.20694e+06
+cae_lane_1k,excepted_endpoints,0
+cae_lane_1k,exceptions,3
+cae_lane_1k,hold_slack_ns,0.00109
+cae_lane_1k,period_ns,8.47
+cae_lane_1k,power_mw,13.6879
+cae_lane_1k,setup_slack_ns,0.985687
+cae_lane_1k,synth_cells,5741
+cae_lane_1k,timed_endpoints,14545
+cae_lane_1k,wire_length_um,778454
 cae_lane_r14,bench_latency_cycles,6
 cae_lane_r14,bench_latency_spread_cycles,0
 cae_lane_r14,bench_pixels_per_cycle,32
@@ -93,6 +108,23 @@ cae_top_140mhz,setup_slack_ns,0.70583
 cae_top_140mhz,synth_cells,4448
 cae_top_140mhz,timed_endpoints,21647
 cae_top_140mhz,wire_length_um,1.4122e+06
+cae_top_1k,bench_latency_cycles,6
+cae_top_1k,bench_latency_spread_cycles,0
+cae_top_1k,bench_pixels_per_cycle,32
+cae_top_1k,cell_area_um2,300559
+cae_top_1k,core_area_um2,5.74902e+06
+cae_top_1k,die_area_um2,5.75194e+06
+cae_top_1k,excepted_endpoints,4078
+cae_top_1k,exceptions,15
+cae_top_1k,hold_slack_ns,0.101067
+cae_top_1k,latency_drift_cycles,0
+cae_top_1k,max_delays_ns,8.47
+cae_top_1k,period_ns,8.47
+cae_top_1k,power_mw,77.3881
+cae_top_1k,setup_slack_ns,1.89504
+cae_top_1k,synth_cells,4600
+cae_top_1k,timed_endpoints,21852
+cae_top_1k,wire_length_um,1.44811e+06
 cae_top_eco,bench_latency_cycles,6
 cae_top_eco,bench_latency_spread_cycles,0
 cae_top_eco,bench_pixels_per_cycle,32
