@@ -197,6 +197,27 @@ lane's error level up), which the chip's test program must add. 346 of the
 top's 370 spare gates and registers are left, in 32 clusters that still
 hold every kind; the hand-off's spare list marks the used ones.
 
+The 1K derivative
+-----------------
+
+The 1K derivative is not signed off and has no hand-off views yet. A chip
+that plans for it can count on these, which its RTL freeze fixes:
+
+- its outline is 1,975.2 x 2,912.08 um, 48 um wider and 453.6 um taller than
+  the block's, with its lanes at 1,835.04 x 657.72 um,
+- its pins have release 1.5's names, widths, edges and order along each
+  edge, at new places: each pin lies where release 1.0's does, scaled along
+  its edge into its lane's band on the west and east and across the width on
+  the north and south. Tap 0's outputs reach up to the north-east corner,
+  beside the north strip, so the detector's wires for tap 0 must reach that
+  far,
+- REV reads ``0x20``, by which the host can tell the 1,024-word map format
+  from the block's 512-word one,
+- a fill makes twelve requests and moves 5,120 words, so it takes at least
+  5,144 + 12 L\ :sub:`m` core cycles (43.6 us plus twelve memory latencies),
+  and the host must commit that long before the swath before its own ends
+  (the design plan, "Fill and swap").
+
 Clocks and resets
 -----------------
 
