@@ -1702,6 +1702,43 @@ Spare clusters are placed over the band and in the pocket, at least 2% of the
 placed cells with every register within 300 um of a complete cluster, as in
 release 1.4.
 
+Lane clock tree of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane keeps release 1.4's clock structure: the memories' own branch,
+clocked ahead, and the output registers on weaker leaf cells. As built, the
+run banks are 0.98 ns and the threshold banks about 0.6 ns ahead of the
+registers at the slow corner, and the run banks' reads keep 1.02 and 1.15 ns
+(run 029).
+
+The first build showed what the taller lane does to the register tree. The
+placer puts the pixel pipeline's four register stages (``in_pixels`` to
+``out_pixels``, 96 bits each) near the west pins, while the join's, the
+output registers' and the expander stage's clock gates also clock registers
+at the east end. Those three gates' trees then spanned the lane, 0.72 to 0.78
+ns below the gate at the slow corner against 0.40 to 0.51 ns in release 1.4,
+and the tree builder balanced every register to them, so the lane's registers
+came 1.605 ns after its pin (release 1.4: 1.393 ns). The top, which balances
+its own registers to the lanes', then missed its 2.0 ns aim (2.036 ns), and
+the lane took 435 hold cells, 183 of them on ``pix_in_*``, whose registers
+now sit right at their pins (run 028).
+
+Three steps fix it (run 029):
+
+* before the tree, each of those three gates gets a twin at the centre of its
+  registers west of x = 1,100 um, on the same clock, enable and test pin, so
+  no gate's tree crosses the lane (flow/cae_lane/clock_gate_split.tcl),
+* the register tree starts one ``sg13g2_buf_8`` after the lane's clock pin,
+  since a lane 0.26 ns earlier brought its outputs too early for the top's
+  east stations, which already sit at the trunk's root, and the top then took
+  1,077 hold cells (register_tree_delay.tcl),
+* the pixel inputs' clock gate hangs one level up the tree, so that their
+  short paths from the pins meet the inputs' minimum budget with fewer
+  cells (input_clock_ahead.tcl).
+
+The lane's registers then arrive at 1.515 ns (slow) and 0.653 ns (fast) in
+the sign-off, and the lane has 182 hold cells.
+
 Top floorplan and paths
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1847,4 +1884,13 @@ release 1.5 ECO: spares, nets       24 spares, 129 nets       ``make r15-eco`` a
                                     rerouted (71 of its own)
 release 1.5 paths through the ECO   +6.463 ns, +0.260 ns      ``make r15-eco-paths``, run 025
 release 1.5 flat timing             +0.219 ns, +0.109 ns      ``make r15-flat-timing``, run 025
+1K derivative cell counts           lane 5,745, top 4,600     ``make 1k-counts``, run 027
+1K derivative memory offsets        see `Lane clock tree of   ``make 1k-lane-sram-clock``, runs 027 and 029
+                                    the derivative`_
+1K derivative lane and top timing   +0.986, +0.001 ns;        sign-off, run 029
+                                    +1.895 ns, +0.101 ns
+1K derivative flat timing           +1.069 ns, +0.119 ns      ``make 1k-flat-timing``, run 029
+1K derivative hold cells, power,    182 a lane, 665 top,      ``make 1k-release-targets`` and the sign-off,
+insertion                           77.39 mW, 1.970 ns        run 029
+1K derivative fill time             5,144 + 12 L_m cycles     arithmetic (estimate)
 =================================== ========================= ==================================================
