@@ -181,6 +181,27 @@ verdicts                               lane PASS, top FAIL  lane PASS, top FAIL
                                        (goal)               (port skew)
 ====================================== ==================== ====================
 
+Releases 1.0 to 1.5
+-------------------
+
+The derivative changed four scripts that the releases use: the synthesis
+script (the memories' Liberty), pins.tcl (by query), the flat-timing loader
+(the memories' Liberty and its check) and the outline and pin-order checks
+(the memories' LEFs), each with release 1.0's memories by default. All seven
+synthesized netlists of releases 1.0 to 1.5 came out byte-equal to the build
+folder's. Release 1.0's lane, rebuilt to GDS with the new synthesis script,
+and release 1.0's top through placement, with the new pins.tcl, are byte-equal
+to release run 026's (netlist, placed and final DEF, SPEF, pin placement), and
+release 1.4's pin placement is byte-equal too. Flat timing of releases 1.2,
+1.3, 1.4 and 1.5 with the new loader prints the same figures as their runs.
+``signoff run signoff/cae_top_r15.toml`` on release 1.5's routed top with this
+checkout gave SIGNOFF PASS (33 passed, its record within 2%, 1,051 s). A whole
+``make signoff`` of releases 1.0 to 1.5 was not run in this session.
+
+A fresh clone of commit b9fbba8 with an empty HOME passed ``.ci/run`` in
+21.0 minutes, with the derivative's parts, while that sign-off shared the
+machine.
+
 Not run in this pass: the kit's extra DRC rules, which the configuration
 runs as at a release, and the stricter antenna deck for partitions. The
 hand-off views were not gathered, since the derivative is not signed off.
