@@ -131,3 +131,9 @@ ci-1k: $(D1K_SRC)/applied $(D1K_LANE_NETLIST) $(D1K_NETLIST)
 .PHONY: ci-1k
 
 include tests/1k.mk
+
+# The kit's extra DRC rules on the derivative's top, once, in a run of their own
+1k-extra-rules: $(D1K_RESULTS)/6_final.gds $(D1K_SRC)/applied
+	signoff run signoff/cae_top_1k_extra_rules.toml --only drc --out $(BUILD)/signoff-1k-extra-rules
+
+.PHONY: 1k-extra-rules
