@@ -202,6 +202,15 @@ A fresh clone of commit b9fbba8 with an empty HOME passed ``.ci/run`` in
 21.0 minutes, with the derivative's parts, while that sign-off shared the
 machine.
 
-Not run in this pass: the kit's extra DRC rules, which the configuration
-runs as at a release, and the stricter antenna deck for partitions. The
-hand-off views were not gathered, since the derivative is not signed off.
+The kit's extra DRC rules, which the sign-off configuration runs as at a
+release, found nothing on the top's GDS in a run of their own (``make
+1k-extra-rules``, 844 s, the lanes taken as checked blocks), and the stricter
+antenna deck for partitions, run by hand on the same GDS (``signoff help
+closing``), reported 0 items in 590 s.
+
+A trial top with the offsets step's late side at 0.25 ns in place of 0.40 ns
+(a copy of the configuration, not kept) came out with the same 665 hold cells
+and the same 0.653 ns on lane 3's swap hop, so that setting does not place the
+late registers.
+
+The hand-off views were not gathered, since the derivative is not signed off.
