@@ -11,7 +11,7 @@ derived in the Contagem-CAE design plan.
 The 1K derivative (levels ``cae_lane_1k`` and ``cae_top_1k``, modules still
 ``cae_lane`` and ``cae_top``) holds 1,024 words in each run-code bank, where
 the block holds 512, so that a die's map can be twice as long. It has release
-1.5's function, pins, clocks and modes, at 118 MHz only. Where it differs,
+1.6's function, pins, clocks and modes, at 118 MHz only. Where it differs,
 this document says so in paragraphs marked "1K derivative": the run-code
 bank's size and wrap, the fill's requests, the lane's write address and REV.
 
@@ -62,7 +62,8 @@ beats on the pins are dropped. In ring reset ``ring_out_frame`` and
        synchronizers of ring requests
    * - ``ring_rst_n``
      - ring node (pass-through register, frame decoder, staging registers,
-       sticky flags, snapshot copy), ring request flops; sets ``CORE_RESET``
+       sticky flags, snapshot copy), ring request flops, the held status
+       levels (from release 1.6); sets ``CORE_RESET``
      - hold registers, the ring's synchronizers of core acknowledges
 
 A core reset alone leaves the ring working, and the ring's ``CORE_RESET``
@@ -143,7 +144,12 @@ last run that the swath uses (end of line and repeat codes take no FIFO
 entry, so they don't count). A code error that the decoder reads while it
 primes, before its swath starts, is flagged from that swath's first beat. A
 run that is held when a code error is read is delivered without a line end.
-A valid beat between swaths passes unmapped. A swath start inside a swath
+A valid beat between swaths passes unmapped. So does the rest of a swath
+that a core reset cut, which the front end sends on because it does not see
+that reset. A swath-end marker on a beat between swaths ends nothing: the lane
+keeps the maps swapped in since the last swath ended, and the sequencer's
+count after the last swath's end beat goes on (`Swaths, fills and swaps`_).
+A swath start inside a swath
 begins a new swath, which is flagged as marker and missed. After the beat
 that sets underrun or marker, the lane checks nothing more in that swath, so
 one beat can set both and later beats set neither.
@@ -239,7 +245,7 @@ memory (`Fetch port`_). When every shadow bank is full, the sequencer swaps
 if the fill's tag equals the next swath number, no swath is running, and
 either the sequencer is waiting for the first swath (no swath with maps has
 started since the core reset, or the last swath was missed) or at most 32
-cycles have passed since the last swath-end beat was on the west pins. A swap reaches all
+cycles have passed since the end beat of the last swath was on the west pins. A swap reaches all
 lanes together and they are primed well within the 64 idle cycles. A fill
 that is complete when the last beat of the previous swath is on the west pins,
 or up to 8 cycles later, is always swapped in for the next swath. A fill
@@ -375,7 +381,7 @@ address              name       access  content
 ``0x29``             LANE_ERR1  R/W1C   lane 2 flags in bits 3:0, lane 3 in bits 7:4
 ``0x2A``             ID         R       ``0xCA``
 ``0x2B``             REV        R       the register map's revision: ``0x11`` from release 1.1, ``0x15`` from release 1.5,
-                                        ``0x20`` in the 1K derivative
+                                        ``0x16`` from release 1.6, ``0x20`` in the 1K derivative
 ``0x2C``             LANE_MASK  RW      bit k masks lane k's flags (bits 3:0); bits 7:4 read 0; from release 1.1
 ==================== ========== ======= ===========================================================
 
@@ -402,8 +408,21 @@ bit clears it. If hardware sets a bit in the cycle in which it is cleared, it
 stays set. ``CORE_RESET`` is set while the core is in reset, after a ring
 reset, and is cleared by writing 1. ``FETCH_ERROR`` and the lane flags are
 set from synchronized core levels, in every ring cycle in which the level is
-1, so a bit cleared while its level is still 1 is set again. READY and FILL_BUSY are synchronized core
-levels. ``FILL_BUSY`` is 1 from the core taking a commit until its fill has
+1, so a bit cleared while its level is still 1 is set again.
+
+From release 1.6, and in the 1K derivative, the core holds the fetch error
+level and the sixteen lane flags on their way to the ring. A held level rises
+in the cycle after its level and falls only once the level has been 0 through
+two ticks of a free-running count of 8 core cycles. It is therefore 1 for at
+least 9 core cycles (64 ns at 7.14 ns, more than two ring periods) and falls
+at most 17 core cycles after its level. Each set of a level reaches its sticky
+copy within that time and two ring cycles more, also when the core clears the
+level in the next cycle by a fill start, a swath start or a core reset. A ring
+reset clears the held levels, and a core reset leaves them to fall as above.
+In releases 1.0 to 1.5 the ring samples the levels as the core sets them, so a
+level that is 1 for less than a ring period can be missed.
+
+READY and FILL_BUSY are synchronized core levels. ``FILL_BUSY`` is 1 from the core taking a commit until its fill has
 written every word.
 
 LANE_MASK (from release 1.1) holds one bit for each lane, and the ring reset
@@ -438,12 +457,13 @@ clears it for good, while LANE_ERR1 bit 0 is set again from edge p + 1 on.
 
 REV gives the revision of what the host programs and reads, not of the
 layout. Releases 1.2 to 1.4 keep release 1.1's map and read ``0x11``. Release
-1.5 adds MASKED and reads ``0x15``. The value changes only with a release that
+1.5 adds MASKED and reads ``0x15``. Release 1.6 holds the status levels
+(above) and reads ``0x16``. The value changes only with a release that
 changes what this section specifies, the map format or the fill.
 
 1K derivative: REV reads ``0x20``, since the derivative's map format and
-fill differ from release 1.5's, so that host software can tell a 1,024-word
-map from a 512-word one. ID and every other register are release 1.5's.
+fill differ from release 1.6's, so that host software can tell a 1,024-word
+map from a 512-word one. ID and every other register are release 1.6's.
 
 Write spine and sequencer (lane ports)
 --------------------------------------
