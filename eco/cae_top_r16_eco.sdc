@@ -1,0 +1,2 @@
+# Core clock of the ECO's logic, for its synthesis alone
+create_clock -name clk -period 7.14 [get_ports clk]
