@@ -1,6 +1,6 @@
 # Top level of the 140 MHz grade (release 1.3): release 1.2's function, outline and pins, on the
 # lane laid out again for 7.14 ns
-include = ["signoff/cae_top_140mhz.limits.toml", "signoff/cae_top.common.toml"]
+include = ["signoff/cae_top_140mhz.limits.toml", "signoff/cae_top.common.toml", "signoff/cae_top.status_levels.toml"]
 design = "designs/cae_top_140mhz.json"
 
 [vars]

@@ -1,5 +1,5 @@
 # Sign-off of the top level, release 1.1: the ECO on release 1.0's routed top
-include = ["signoff/cae_top.limits.toml", "signoff/cae_top.common.toml", "signoff/cae_top.impl.toml"]
+include = ["signoff/cae_top.limits.toml", "signoff/cae_top.common.toml", "signoff/cae_top.status_levels.toml", "signoff/cae_top.impl.toml"]
 design = "designs/cae_top_eco.json"
 
 [files]

@@ -1,6 +1,6 @@
 # Sign-off of the top level, release 1.2: release 1.1's function laid out again on release 1.0's
 # floorplan, with the strip taps clocked on purpose in place of per-bit hold cells
-include = ["signoff/cae_top.limits.toml", "signoff/cae_top.common.toml", "signoff/cae_top.impl.toml"]
+include = ["signoff/cae_top.limits.toml", "signoff/cae_top.common.toml", "signoff/cae_top.status_levels.toml", "signoff/cae_top.impl.toml"]
 design = "designs/cae_top_r12.json"
 
 [files]

@@ -1,6 +1,6 @@
 # Top level of release 1.4: release 1.3's function, grade, outline and pins with spare cells, on
 # release 1.4's lane; shared by its sign-off and its metal-only rehearsal
-include = ["signoff/cae_top_140mhz.limits.toml", "signoff/cae_top.common.toml"]
+include = ["signoff/cae_top_140mhz.limits.toml", "signoff/cae_top.common.toml", "signoff/cae_top.status_levels.toml"]
 design = "designs/cae_top_r14.json"
 
 # Both modes read the constraints of the 118 MHz grade at the shorter period

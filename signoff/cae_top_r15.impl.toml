@@ -1,7 +1,7 @@
 # Top level of release 1.5: release 1.4's routed top with FLAGS bit 3 (MASKED) and REV 0x15 made
 # from its spare cells, on release 1.4's lane; shared by its sign-off and its run of the kit's extra
 # DRC rules
-include = ["signoff/cae_top_140mhz.limits.toml", "signoff/cae_top.common.toml"]
+include = ["signoff/cae_top_140mhz.limits.toml", "signoff/cae_top.common.toml", "signoff/cae_top.status_levels.toml"]
 design = "designs/cae_top_r15.json"
 
 # Both modes read the constraints of the 118 MHz grade at the shorter period
