@@ -68,10 +68,13 @@ beats on the pins are dropped. In ring reset ``ring_out_frame`` and
 
 A core reset alone leaves the ring working, and the ring's ``CORE_RESET``
 flag is set, so that the host commits again. A ring reset alone leaves the
-pixel path working on the maps that it has. A commit that is pending when the
-core is reset is taken by the core after its reset ends, since the hold
-registers keep their value. A ring reset withdraws a pending commit or
-snapshot: if the core has not yet taken it, it never will.
+pixel path working on the maps that it has. A commit that the core has not
+acknowledged when it is reset is taken after its reset ends, since the hold
+registers keep their value. One that it has acknowledged may be lost with its
+fill, and the host commits again after ``CORE_RESET`` as usual. A ring reset
+withdraws a pending commit or snapshot: if the core has not yet taken it, it
+never will. A withdrawn snapshot loads nothing, so SWATH_CNT reads 0 until the
+next snapshot.
 
 Pixel path
 ----------
@@ -140,7 +143,8 @@ is unmapped. A swath that is missed is unmapped from its first beat. A code
 error stops the decoder for the rest of the swath, so the beats after the last
 good run underrun. The decoder reads ahead of the pixels, so a code error can
 be flagged for a code that lies up to ``LOOKAHEAD_DEPTH`` + 4 runs beyond the
-last run that the swath uses (end of line and repeat codes take no FIFO
+last run that the swath uses, counted as the decoder delivers them, replays
+included (end of line and repeat codes take no FIFO
 entry, so they don't count). A code error that the decoder reads while it
 primes, before its swath starts, is flagged from that swath's first beat. A
 run that is held when a code error is read is delivered without a line end.
@@ -152,7 +156,9 @@ count after the last swath's end beat goes on (`Swaths, fills and swaps`_).
 A swath start inside a swath
 begins a new swath, which is flagged as marker and missed. After the beat
 that sets underrun or marker, the lane checks nothing more in that swath, so
-one beat can set both and later beats set neither.
+one beat can set both and later beats set neither. The decoder still reads
+ahead, so a code error within the window above, counted from the last run used
+before that beat, can still be flagged.
 
 The flags of a lane are levels. Each is set for the rest of its swath and for
 the gap after it, and is cleared when the lane's next swath starts or by a
@@ -275,7 +281,8 @@ the swap back (a fill that completes while the sequencer waits, or one that
 completes between swaths within the 32-cycle limit), ``READY`` reaches
 the core's status within 40 cycles of the fetch port taking the fill's last
 response beat, and the ring's status register within 5 more ring cycles. A
-fill that completes during a swath is swapped after that swath ends.
+fill that completes during a swath is swapped after that swath ends, and
+``READY`` reaches the core's status within 40 cycles of that swath's end beat.
 
 Fetch port
 ----------
@@ -320,7 +327,7 @@ after the reset ends it is 0, so a beat on the pins then is taken in the next
 cycle. A fill moves 5,120 words in 2,560 beats. With a controller that
 takes each request at once, sends its first beat L\ :sub:`m` cycles later
 and then a beat in every cycle in which the port is ready, a fill completes
-within 5,120 + 12 (2 + L\ :sub:`m`) cycles of its start. A swath shorter than
+within 5,120 + 12 (2 + L\ :sub:`m`) cycles of its first request. A swath shorter than
 that can't be followed by fresh maps, since the next fill starts only at the
 swap before it ("Contagem-CAE design plan", section "Fill and swap").
 
@@ -375,7 +382,7 @@ address              name       access  content
 ``0x22``             COMMIT     W       any write commits; reads 0
 ``0x23``             SNAPSHOT   W       any write requests a copy of the swath count; reads 0
 ``0x24``, ``0x25``   SWATH_CNT  R       swath starts since the core reset, from the last snapshot
-``0x26``             STATUS     R       bit 0 READY, 1 COMMIT_PENDING, 2 SNAPSHOT_PENDING, 3 FILL_BUSY
+``0x26``             STATUS     R       bit 0 READY, 1 COMMIT_PENDING, 2 SNAPSHOT_PENDING, 3 FILL_BUSY; bits 7:4 read 0
 ``0x27``             FLAGS      R/W1C   bit 0 OVERRUN, 1 CORE_RESET, 2 FETCH_ERROR, 3 MASKED (from release 1.5)
 ``0x28``             LANE_ERR0  R/W1C   lane 0 flags in bits 3:0, lane 1 in bits 7:4
 ``0x29``             LANE_ERR1  R/W1C   lane 2 flags in bits 3:0, lane 3 in bits 7:4
