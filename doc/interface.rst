@@ -63,7 +63,8 @@ beats on the pins are dropped. In ring reset ``ring_out_frame`` and
    * - ``ring_rst_n``
      - ring node (pass-through register, frame decoder, staging registers,
        sticky flags, snapshot copy), ring request flops, the held status
-       levels (from release 1.6); sets ``CORE_RESET``
+       levels and the lanes' status registers of the top (from release
+       1.6); sets ``CORE_RESET``
      - hold registers, the ring's synchronizers of core acknowledges
 
 A core reset alone leaves the ring working, and the ring's ``CORE_RESET``
@@ -419,15 +420,19 @@ set from synchronized core levels, in every ring cycle in which the level is
 
 From release 1.6, and in the 1K derivative, the core holds the fetch error
 level and the sixteen lane flags on their way to the ring. A held level rises
-in the cycle after its level and falls only once the level has been 0 through
-two ticks of a free-running count of 8 core cycles. It is therefore 1 for at
-least 9 core cycles (64 ns at 7.14 ns, more than two ring periods) and falls
-at most 17 core cycles after its level. Each set of a level reaches its sticky
-copy within that time and two ring cycles more, also when the core clears the
-level in the next cycle by a fill start, a swath start or a core reset. A ring
-reset clears the held levels, and a core reset leaves them to fall as above.
-In releases 1.0 to 1.5 the ring samples the levels as the core sets them, so a
-level that is 1 for less than a ring period can be missed.
+in the cycle after its level and falls in the cycle after its level falls, but
+not before two ticks of a free-running count of 8 core cycles have passed
+since it rose. It is therefore 1 for at least 10 core cycles (71 ns at
+7.14 ns, more than two ring periods), at most 17 after a short set, and a
+level that has been 1 for 17 core cycles or more is followed one cycle late.
+Each set reaches its sticky copy within two core cycles and three ring
+cycles, also when the core clears the level one cycle after setting it, by a
+fill start or a swath start, or by a core reset that comes after the next
+rising edge of ``clk``. A clear of the sticky copy sticks from three ring
+cycles after the held level has fallen. A ring reset clears the held levels,
+and a core reset leaves them to fall as above. In releases 1.0 to 1.5 the ring
+samples the levels as the core sets them, so a level that is 1 for less than
+a ring period can be missed.
 
 READY and FILL_BUSY are synchronized core levels. ``FILL_BUSY`` is 1 from the core taking a commit until its fill has
 written every word.
