@@ -26,12 +26,14 @@
  
 --- a/rtl/cae_status_hold.v
 +++ b/rtl/cae_status_hold.v
-@@ -0,0 +1,42 @@
+@@ -0,0 +1,47 @@
 +// Hold of the core status levels that the ring node keeps sticky copies of.
 +// A level can be set for a single core cycle, which the ring's two-flop
-+// synchronizer would miss. Each set stays on its output until two ticks of a
-+// free-running 8-cycle count have passed with the level at 0, so the output is
-+// 1 for at least 9 core cycles (64 ns at 7.14 ns), over two ring periods.
++// synchronizer would miss. Each held copy rises with its level and falls with
++// it, but only once two ticks of a free-running 8-cycle count have passed since
++// it rose, so it stays 1 for at least 10 core cycles (71 ns at 7.14 ns), over
++// two ring periods. A level that has been 1 that long falls on time, so the
++// host's clear of its sticky copy sticks as soon as it would without the hold.
 +module cae_status_hold #(
 +    parameter WIDTH = 1
 +) (
@@ -42,9 +44,11 @@
 +);
 +
 +    reg       [2:0] tick_count;
-+    reg [WIDTH-1:0] aged;
++    reg [WIDTH-1:0] ticked;
++    reg [WIDTH-1:0] served;
 +
-+    wire tick = tick_count == 3'd7;
++    wire             tick = tick_count == 3'd7;
++    wire [WIDTH-1:0] held_next = level | (held & ~served);
 +
 +    // Tick count
 +    always @(posedge clk or negedge rst_n) begin
@@ -56,15 +60,16 @@
 +    end
 +
 +    // Held levels
-+    // A bit is aged at the first tick after its level falls and released at
-+    // the next one.
++    // Only ticks while a copy is already up count, and both marks go with it.
 +    always @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
 +            held <= {WIDTH{1'b0}};
-+            aged <= {WIDTH{1'b0}};
++            ticked <= {WIDTH{1'b0}};
++            served <= {WIDTH{1'b0}};
 +        end else begin
-+            held <= level | (held & ~(aged & {WIDTH{tick}}));
-+            aged <= ~level & (aged | {WIDTH{tick}});
++            held <= held_next;
++            ticked <= held_next & (ticked | (held & {WIDTH{tick}}));
++            served <= held_next & (served | (ticked & {WIDTH{tick}}));
 +        end
 +    end
 +
@@ -120,7 +125,29 @@
      // West stations
      wire   [3:0] west_valid;
      wire  [15:0] west_mark;
-@@ -550,6 +561,19 @@
+@@ -296,12 +307,20 @@
+             clear_hop <= 4'd0;
+             lane_idle_port <= 4'd0;
+             lane_full_port <= 8'd0;
+-            lane_error_port <= 16'd0;
+         end else begin
+             swap_hop <= {4{seq_swap}};
+             clear_hop <= {4{seq_clear}};
+             lane_idle_port <= lane_idle;
+             lane_full_port <= lane_full;
++        end
++    end
++
++    // The lanes' flags go to the status hold alone, so their return register is
++    // cleared with the hold and keeps a flag that a core reset cuts after it.
++    always @(posedge clk or negedge status_rst_n) begin
++        if (!status_rst_n) begin
++            lane_error_port <= 16'd0;
++        end else begin
+             lane_error_port <= lane_error;
+         end
+     end
+@@ -550,6 +569,19 @@
          .core_up        (core_up)
      );
  
@@ -140,7 +167,7 @@
      // Register-ring node
      cae_ring_node #(
          .RING_NODE (RING_NODE)
-@@ -569,9 +593,9 @@
+@@ -569,9 +601,9 @@
          .snapshot_count   (snapshot_count),
          .core_ready       (core_ready),
          .core_fill_busy   (fill_busy),

@@ -1,5 +1,6 @@
 # Release 1.6 ECO on release 1.5's routed top: the status hold before the ring's status
-# synchronizer, with its reset synchronizer, and the sequencer's swath end gated by a running swath
+# synchronizer, with its reset synchronizer, which also takes over the lanes' status registers,
+# the sequencer's swath end gated by a running swath, and REV 0x16
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
@@ -114,6 +115,14 @@ dict set inputs fetch_error [register_q u_fetch.error]
 dict set inputs swath_start [register_q u_west0.out_mark\[2\]]
 dict set inputs swath_end [register_q u_west0.out_mark\[3\]]
 dict set inputs swath_running [register_q u_sequencer.swath_running]
+foreach bit {0 1} {
+    dict set inputs frame_byte\[$bit\] [register_q u_ring.frame_byte\[$bit\]]
+}
+dict set inputs frame_hit [register_q u_ring.frame_hit]
+dict set inputs frame_write [register_q u_ring.frame_write]
+for {set bit 0} {$bit < 8} {incr bit} {
+    dict set inputs reg_address\[$bit\] [register_q u_ring.reg_address\[$bit\]]
+}
 
 # Pins that the ECO logic takes over
 # The status synchronizer's inputs are bit 2 for the fetch error and 19:4 for the lane levels.
@@ -122,6 +131,21 @@ dict set takeovers fetch_error_held [list [[register u_ring.u_status_sync.stage1
 for {set bit 0} {$bit < 16} {incr bit} {
     set flop [register u_ring.u_status_sync.stage1\[[expr {$bit + 4}]\]]
     dict set takeovers lane_error_held\[$bit\] [list [$flop findITerm D]]
+}
+
+# The lanes' status registers take the status reset in place of the core reset
+set reset_pins {}
+for {set bit 0} {$bit < 16} {incr bit} {
+    lappend reset_pins [[register lane_error_port\[$bit\]] findITerm RESET_B]
+}
+dict set takeovers status_rst_n $reset_pins
+
+# REV's two lowest bits: the response registers take the ECO's next state, which reads the one
+# that release 1.5 gives them
+foreach bit {0 1} {
+    set flop [register u_ring.ring_out_data\[$bit\]]
+    dict set inputs ring_out_next\[$bit\] [[$flop findITerm D] getNet]
+    dict set takeovers ring_out_next_eco\[$bit\] [list [$flop findITerm D]]
 }
 
 # The swath-end marker of tap 0 feeds lane 0 and the sequencer. Every gate that reads it, or a
@@ -145,7 +169,7 @@ utl::info FLW 1604 "ECO: [llength $sequencer_loads] sequencer pins read the swat
     [lmap iterm $sequencer_loads {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]."
 
 # Pins tapped later where their buffered copies pass nearest
-set tapped_ports {ring_rst_n test_mode}
+set tapped_ports {ring_rst_n test_mode ring_in_frame}
 
 # Cells and nets of the ECO logic
 # New cells are named eco16_CELL, their nets eco16_net_NET, and the new registers as the patched
@@ -227,23 +251,30 @@ dict for {name cell} $logic_cells {
 }
 
 # Hand the taken-over pins to the ECO's outputs
+# The core reset tree's leaves are held under dont_touch, which is lifted for the disconnect.
 set released {}
 dict for {output loads} $takeovers {
     set net [logic_net $output]
     foreach iterm $loads {
-        lappend released [$iterm getNet]
+        set old [$iterm getNet]
+        lappend released $old
+        set kept [$old isDoNotTouch]
+        $old setDoNotTouch 0
         $iterm disconnect
+        $old setDoNotTouch $kept
         $iterm connect $net
     }
 }
 
 # Buffers whose every load was taken over go, with their nets, back to the first net that still
-# has a load
+# has a load. That takes the core reset tree's leaf buffers that fed the lanes' status registers
+# alone.
 set removed_cells {}
 set pending [lsort -unique $released]
 while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
+    if {[catch {$net getName}]} continue
     if {[load_count $net] > 0} {
         lappend changed_nets $net
         continue
@@ -255,18 +286,24 @@ while {[llength $pending] > 0} {
     set buffer [$driver getInst]
     set upstream [[$buffer findITerm A] getNet]
     lappend removed_cells "[$buffer getName] [[$buffer getMaster] getName]"
+    $buffer setDoNotTouch 0
+    $net setDoNotTouch 0
+    set kept [$upstream isDoNotTouch]
+    $upstream setDoNotTouch 0
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
-    lappend pending $upstream
+    $upstream setDoNotTouch $kept
+    if {$upstream ni $pending} { lappend pending $upstream }
 }
 utl::info FLW 1609 "ECO: [llength $removed_cells] buffers left without a load taken out."
 
 # Placement
-# A cell that drives a taken-over pin sits at that pin's cell, so that the path into the
-# synchronizer or the sequencer gains no wire. Every other new cell starts at the middle of the
+# A cell that drives one taken-over pin sits at that pin's cell, so that the path into the
+# synchronizer or the response register gains no wire. Every other new cell starts at the middle of the
 # placed cells that it connects to, taken three times so that cells behind other new cells follow
 # them.
 dict for {output loads} $takeovers {
+    if {[llength $loads] > 1} continue
     set net [logic_net $output]
     set driver [[driver_of $net] getInst]
     dict set targets [$driver getName] [center [[lindex $loads 0] getInst]]
@@ -374,20 +411,40 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc take_leaf {location} {
+proc take_leaf {location size} {
     global leaves
-    set room [lmap entry [dict values $leaves] {expr {[lindex $entry 1] > 0 ? [lindex $entry 0] : [continue]}}]
+    set room [lmap entry [dict values $leaves] {expr {[lindex $entry 1] >= $size ? [lindex $entry 0] : [continue]}}]
     set leaf [nearest_net $room $location]
     if {$leaf eq ""} {
-        utl::error FLW 1611 "ECO: no core clock leaf has room."
+        utl::error FLW 1611 "ECO: no core clock leaf has room for $size registers."
     }
-    dict set leaves [$leaf getName] [list $leaf [expr {[lindex [dict get $leaves [$leaf getName]] 1] - 1}]]
+    dict set leaves [$leaf getName] [list $leaf [expr {[lindex [dict get $leaves [$leaf getName]] 1] - $size}]]
     return $leaf
 }
 
+# The new registers' scan enables hang on a tap of their own on the nearest scan enable net with
+# room, so that the start net gains one buffer's pin, whatever wire its new registers need, and
+# the repair can buffer that wire.
+set enable_taps {}
 proc take_enable {location} {
-    global enable_nets
-    nearest_net [lmap net [dict values $enable_nets] {expr {[load_count $net] < 8 ? $net : [continue]}}] $location
+    global enable_nets enable_taps block db new_insts new_nets changed_nets targets
+    set net [nearest_net [lmap net [dict values $enable_nets] {expr {[load_count $net] < 8 ? $net : [continue]}}] $location]
+    if {$net eq ""} {
+        utl::error FLW 1623 "ECO: no scan enable net has room."
+    }
+    if {![dict exists $enable_taps [$net getName]]} {
+        set index [dict size $enable_taps]
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "eco16_tap_scan_en_$index"]
+        set tap [odb::dbNet_create $block "eco16_net_tap_scan_en_$index"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $tap
+        lappend new_insts $buffer
+        lappend new_nets $tap
+        lappend changed_nets $net
+        dict set targets [$buffer getName] [center [[driver_of $net] getInst]]
+        dict set enable_taps [$net getName] $tap
+    }
+    return [dict get $enable_taps [$net getName]]
 }
 
 # Scan: a register goes into its leaf's chain right after a register of that leaf that is no
@@ -425,35 +482,39 @@ proc stitch {insts leaf} {
     lappend stitched "[join [lmap inst $insts {$inst getName}] {, }] after [$before getName], before [[$next_scan getInst] getName]"
 }
 
-# Each new register goes on the leaf with room whose buffer is nearest to its target, among that
-# leaf's registers, and takes its scan enable from the net with room whose driver is nearest.
+# The registers of one level (held, ticked, served), the count's and the reset synchronizer's
+# go together on the leaf with room for them whose buffer is nearest to their targets' middle,
+# among that leaf's registers, so that the paths inside the hold stay short. Each takes its scan
+# enable from the net with room whose driver is nearest.
 set groups {}
-set synchronizer {}
 dict for {name inst} $flops {
-    if {[string match u_status_reset.* $name]} {
-        lappend synchronizer $inst
+    if {[regexp {^u_status_hold\.(held|ticked|served)\[(\d+)\]} $name -> kind bit]} {
+        set key "level $bit"
+        set order [lsearch {held ticked served} $kind]
+    } elseif {[regexp {^u_status_hold\.tick_count\[(\d+)\]} $name -> bit]} {
+        set key count
+        set order $bit
+    } elseif {[regexp {^u_status_reset\.stage(\d)} $name -> stage]} {
+        set key synchronizer
+        set order $stage
     } else {
-        lappend groups [list $inst]
+        utl::error FLW 1624 "ECO: register $name belongs to no group."
     }
+    dict lappend groups $key [list $order $inst]
 }
-lappend groups [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $synchronizer]
 
-foreach group $groups {
-    set leaf [take_leaf [dict get $targets [[lindex $group 0] getName]]]
+dict for {key members} $groups {
+    set group [lmap member [lsort -integer -index 0 $members] {lindex $member 1}]
+    set points [lmap inst $group {dict get $targets [$inst getName]}]
+    set middle [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+                     [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+    set leaf [take_leaf $middle [llength $group]]
     set place [sink_center $leaf]
     foreach inst $group {
-        if {$inst ne [lindex $group 0]} {
-            set leaf_entry [dict get $leaves [$leaf getName]]
-            if {[lindex $leaf_entry 1] <= 0} {
-                utl::error FLW 1613 "ECO: [$leaf getName] has no room for [$inst getName]."
-            }
-            dict set leaves [$leaf getName] [list $leaf [expr {[lindex $leaf_entry 1] - 1}]]
-        }
         dict set targets [$inst getName] $place
         [$inst findITerm CLK] connect $leaf
         set enable [take_enable $place]
         [$inst findITerm SCE] connect $enable
-        lappend changed_nets $enable
         utl::info FLW 1614 "ECO: [$inst getName] on [$leaf getName], scan enable [$enable getName]."
     }
     lappend changed_nets $leaf
@@ -559,7 +620,11 @@ foreach inst $new_insts {
 }
 
 # Repair of what the ECO touched
-# Every start cell and net is held, so that sizing and buffering act on the ECO's own nets alone.
+# Every start cell is held, and every start net but those whose pins the ECO changed (the clock
+# and reset trees' leaves aside), so that sizing and buffering act on the ECO's own nets and on
+# the start nets that lost or gained wire.
+# A status register's output lost its long wire to the synchronizer, for one, which took hold
+# slack from its scan path.
 # The lanes' status registers and the sequencer's cells lie up to 2.4 mm from the synchronizer's
 # registers, and the hold's count reaches all of them, so the new wires are buffered every 800 um.
 estimate_parasitics -placement
@@ -570,8 +635,12 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
+set touched_names {}
+foreach net $changed_nets {
+    if {![catch {$net getName} name] && ![string match clknet_* $name]} { dict set touched_names $name 1 }
+}
 foreach net [$block getNets] {
-    if {$net ni $new_nets && ![$net isDoNotTouch]} {
+    if {$net ni $new_nets && ![dict exists $touched_names [$net getName]] && ![$net isDoNotTouch]} {
         $net setDoNotTouch 1
         lappend held $net
     }
@@ -665,7 +734,7 @@ check_placement -verbose
 
 # Record of the change
 set record [open $::env(REPORTS_DIR)/eco.txt w]
-puts $record "cells added [llength $new_insts] (logic [dict size $logic_cells] and port taps [dict size $port_taps], of which the repair took out $repair_removed, and repair [llength $repair_insts])"
+puts $record "cells added [llength $new_insts] (logic [dict size $logic_cells], net taps [dict size $inputs], port taps [dict size $port_taps] and scan enable taps [dict size $enable_taps], of which the repair took out $repair_removed, and repair [llength $repair_insts])"
 foreach inst $new_insts {
     lassign [$inst getLocation] x y
     puts $record "  [$inst getName] [[$inst getMaster] getName] [expr {$x / double($units)}] [expr {$y / double($units)}]"
