@@ -10,4 +10,4 @@ reason = "the ring reset pin is asserted at once and released through the two-fl
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_status_hold.held", "u_arbiter.fill_busy", "u_sequencer.ready", "u_sequencer.core_up"]
-reason = "core status levels read by the ring node through its two-flop status synchronizer; the hold keeps every set of a level with a sticky copy for at least 9 core cycles, over two ring periods, READY and FILL_BUSY are read as live levels, and the core's up level is low for a whole core reset, at least 200 ns"
+reason = "core status levels read by the ring node through its two-flop status synchronizer; the hold keeps every set of a level with a sticky copy for at least 10 core cycles, over two ring periods, READY and FILL_BUSY are read as live levels, and the core's up level is low for a whole core reset, at least 200 ns"
