@@ -1049,5 +1049,7 @@ r14-rehearsal-signoff: $(R14_LANE_REHEARSAL)/6_final.gds $(R14_TOP_REHEARSAL)/6_
 .PHONY: r14-rehearsal-signoff
 
 include scripts/r15.mk
+include scripts/r16.mk
+include tests/r16.mk
 include scripts/handoff.mk
 include scripts/1k.mk
