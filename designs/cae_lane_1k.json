@@ -28,6 +28,7 @@
     "files": [
       "build/1k/src/rtl/cae_sync.v",
       "build/1k/src/rtl/cae_reset_sync.v",
+      "build/1k/src/rtl/cae_status_hold.v",
       "build/1k/src/rtl/cae_station.v",
       "build/1k/src/rtl/cae_fetch.v",
       "build/1k/src/rtl/cae_prefetch_arbiter.v",

@@ -11,6 +11,7 @@
     "build/1k/src/rtl/cae_lane.v",
     "build/1k/src/rtl/cae_sync.v",
     "build/1k/src/rtl/cae_reset_sync.v",
+    "build/1k/src/rtl/cae_status_hold.v",
     "build/1k/src/rtl/cae_station.v",
     "build/1k/src/rtl/cae_fetch.v",
     "build/1k/src/rtl/cae_prefetch_arbiter.v",

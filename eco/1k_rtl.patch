@@ -1,4 +1,3 @@
-diff -ruN a/rtl/cae_lane.v b/rtl/cae_lane.v
 --- a/rtl/cae_lane.v
 +++ b/rtl/cae_lane.v
 @@ -31,7 +31,7 @@
@@ -53,7 +52,6 @@ diff -ruN a/rtl/cae_lane.v b/rtl/cae_lane.v
      .clk(clk),
      .enable(run1_enable),
      .write_enable(run1_write),
-diff -ruN a/rtl/cae_prefetch_arbiter.v b/rtl/cae_prefetch_arbiter.v
 --- a/rtl/cae_prefetch_arbiter.v
 +++ b/rtl/cae_prefetch_arbiter.v
 @@ -1,8 +1,9 @@
@@ -179,19 +177,17 @@ diff -ruN a/rtl/cae_prefetch_arbiter.v b/rtl/cae_prefetch_arbiter.v
              wr_data <= beat_data[31:0];
          end else begin
              wr_addr[0] <= 1'b1;
-diff -ruN a/rtl/cae_ring_node.v b/rtl/cae_ring_node.v
 --- a/rtl/cae_ring_node.v
 +++ b/rtl/cae_ring_node.v
 @@ -46,7 +46,7 @@
      localparam [7:0] ADDR_ID = 8'h2A;
      localparam [7:0] ID_VALUE = 8'hCA;
      localparam [7:0] ADDR_REV = 8'h2B;
--    localparam [7:0] REV_VALUE = 8'h15;
+-    localparam [7:0] REV_VALUE = 8'h16;
 +    localparam [7:0] REV_VALUE = 8'h20;
      localparam [7:0] ADDR_LANE_MASK = 8'h2C;
      localparam       STAGING_BYTES = 34;
  
-diff -ruN a/rtl/cae_run_decoder.v b/rtl/cae_run_decoder.v
 --- a/rtl/cae_run_decoder.v
 +++ b/rtl/cae_run_decoder.v
 @@ -20,7 +20,7 @@
@@ -346,7 +342,6 @@ diff -ruN a/rtl/cae_run_decoder.v b/rtl/cae_run_decoder.v
          else
            resume_address <= after_code;
        end
-diff -ruN a/rtl/cae_sram_1024x32.v b/rtl/cae_sram_1024x32.v
 --- a/rtl/cae_sram_1024x32.v
 +++ b/rtl/cae_sram_1024x32.v
 @@ -0,0 +1,34 @@
@@ -384,10 +379,9 @@ diff -ruN a/rtl/cae_sram_1024x32.v b/rtl/cae_sram_1024x32.v
 +  );
 +
 +endmodule
-diff -ruN a/rtl/cae_top.v b/rtl/cae_top.v
 --- a/rtl/cae_top.v
 +++ b/rtl/cae_top.v
-@@ -183,7 +183,7 @@
+@@ -194,7 +194,7 @@
      wire         spine_valid;
      wire   [1:0] spine_lane;
      wire         spine_bank;
@@ -396,7 +390,7 @@ diff -ruN a/rtl/cae_top.v b/rtl/cae_top.v
      wire  [31:0] spine_data;
      wire         spine_last;
  
-@@ -212,13 +212,13 @@
+@@ -223,13 +223,13 @@
      );
  
      // Spine hops, one per lane, each the same depth from the arbiter
@@ -413,7 +407,7 @@ diff -ruN a/rtl/cae_top.v b/rtl/cae_top.v
          .MARK_WIDTH (1)
      ) u_hop0 (
          .clk       (clk),
-@@ -229,11 +229,11 @@
+@@ -240,11 +240,11 @@
          .in_data   (spine_word),
          .out_valid (hop_valid[0]),
          .out_mark  (hop_last[0]),
@@ -427,7 +421,7 @@ diff -ruN a/rtl/cae_top.v b/rtl/cae_top.v
          .MARK_WIDTH (1)
      ) u_hop1 (
          .clk       (clk),
-@@ -244,11 +244,11 @@
+@@ -255,11 +255,11 @@
          .in_data   (spine_word),
          .out_valid (hop_valid[1]),
          .out_mark  (hop_last[1]),
@@ -441,7 +435,7 @@ diff -ruN a/rtl/cae_top.v b/rtl/cae_top.v
          .MARK_WIDTH (1)
      ) u_hop2 (
          .clk       (clk),
-@@ -259,11 +259,11 @@
+@@ -270,11 +270,11 @@
          .in_data   (spine_word),
          .out_valid (hop_valid[2]),
          .out_mark  (hop_last[2]),
@@ -455,7 +449,7 @@ diff -ruN a/rtl/cae_top.v b/rtl/cae_top.v
          .MARK_WIDTH (1)
      ) u_hop3 (
          .clk       (clk),
-@@ -274,7 +274,7 @@
+@@ -285,7 +285,7 @@
          .in_data   (spine_word),
          .out_valid (hop_valid[3]),
          .out_mark  (hop_last[3]),
@@ -464,7 +458,7 @@ diff -ruN a/rtl/cae_top.v b/rtl/cae_top.v
      );
  
      // Sequencer hops and lane return registers. The four copies of each hop
-@@ -338,8 +338,8 @@
+@@ -349,8 +349,8 @@
          .pix_out_swath_start (lane_out_mark[2]),
          .pix_out_swath_end   (lane_out_mark[3]),
          .wr_valid            (hop_valid[0]),
@@ -475,7 +469,7 @@ diff -ruN a/rtl/cae_top.v b/rtl/cae_top.v
          .wr_data             (hop_word[31:0]),
          .wr_last             (hop_last[0]),
          .seq_swap            (swap_hop[0]),
-@@ -371,9 +371,9 @@
+@@ -382,9 +382,9 @@
          .pix_out_swath_start (lane_out_mark[6]),
          .pix_out_swath_end   (lane_out_mark[7]),
          .wr_valid            (hop_valid[1]),
@@ -488,7 +482,7 @@ diff -ruN a/rtl/cae_top.v b/rtl/cae_top.v
          .wr_last             (hop_last[1]),
          .seq_swap            (swap_hop[1]),
          .seq_clear           (clear_hop[1]),
-@@ -404,9 +404,9 @@
+@@ -415,9 +415,9 @@
          .pix_out_swath_start (lane_out_mark[10]),
          .pix_out_swath_end   (lane_out_mark[11]),
          .wr_valid            (hop_valid[2]),
@@ -501,7 +495,7 @@ diff -ruN a/rtl/cae_top.v b/rtl/cae_top.v
          .wr_last             (hop_last[2]),
          .seq_swap            (swap_hop[2]),
          .seq_clear           (clear_hop[2]),
-@@ -437,9 +437,9 @@
+@@ -448,9 +448,9 @@
          .pix_out_swath_start (lane_out_mark[14]),
          .pix_out_swath_end   (lane_out_mark[15]),
          .wr_valid            (hop_valid[3]),

@@ -543,7 +543,7 @@
          fail($sformatf("register %h reads %h after reset", address, data));
        if (address == REG_STATUS && data[3:0] !== 4'h0)
          fail($sformatf("STATUS reads %h after reset", data));
--      if (address == REG_REV && data !== 8'h15)
+-      if (address == REG_REV && data !== 8'h16)
 +      if (address == REG_REV && data !== 8'h20)
          fail($sformatf("REV reads %h after reset", data));
      end
@@ -552,10 +552,10 @@
      expect_read(REG_COMMIT, 8'h00, 8'hFF, "COMMIT reads 0");
      expect_read(REG_SNAPSHOT, 8'h00, 8'hFF, "SNAPSHOT reads 0");
      ring_write(REG_REV, 8'h00);
--    expect_read(REG_REV, 8'h15, 8'hFF, "REV after writing 00");
+-    expect_read(REG_REV, 8'h16, 8'hFF, "REV after writing 00");
 +    expect_read(REG_REV, 8'h20, 8'hFF, "REV after writing 00");
      ring_write(REG_REV, 8'hEE);
--    expect_read(REG_REV, 8'h15, 8'hFF, "REV after writing EE");
+-    expect_read(REG_REV, 8'h16, 8'hFF, "REV after writing EE");
 +    expect_read(REG_REV, 8'h20, 8'hFF, "REV after writing EE");
      expect_read(REG_LANE_MASK, 8'h00, 8'hFF, "LANE_MASK after writes to REV");
  
@@ -564,7 +564,7 @@
      end
      ring_write(REG_LANE_MASK, 8'h09);
      expect_read(REG_ID, 8'hCA, 8'hFF, "ID after writes to LANE_MASK");
--    expect_read(REG_REV, 8'h15, 8'hFF, "REV after writes to LANE_MASK");
+-    expect_read(REG_REV, 8'h16, 8'hFF, "REV after writes to LANE_MASK");
 +    expect_read(REG_REV, 8'h20, 8'hFF, "REV after writes to LANE_MASK");
  
      // the map ends at LANE_MASK: outside it a read returns 0 and a write changes nothing
@@ -573,8 +573,8 @@
      frames.push_back({2'd1, 6'(NODE), REG_LANE_MASK, 8'h09, 8'hF2});
      frames.push_back({2'd2, 6'(NODE), REG_REV, 8'h00, 8'hFC});
      ring_frames(frames, replies);
--    if (replies[0] !== 16'h09A9 || replies[1] !== 16'h0057 || replies[2] !== 16'h09F3 || replies[3] !== 16'h15FD)
--      fail($sformatf("frames at the end of the map answer %h %h %h %h, want 09a9 0057 09f3 15fd", replies[0], replies[1],
+-    if (replies[0] !== 16'h09A9 || replies[1] !== 16'h0057 || replies[2] !== 16'h09F3 || replies[3] !== 16'h16FD)
+-      fail($sformatf("frames at the end of the map answer %h %h %h %h, want 09a9 0057 09f3 16fd", replies[0], replies[1],
 +    if (replies[0] !== 16'h09A9 || replies[1] !== 16'h0057 || replies[2] !== 16'h09F3 || replies[3] !== 16'h20FD)
 +      fail($sformatf("frames at the end of the map answer %h %h %h %h, want 09a9 0057 09f3 20fd", replies[0], replies[1],
                       replies[2], replies[3]));
@@ -620,7 +620,7 @@
          idle(63);
          // no flags
          send_plain_swath(5, 8);
-@@ -1017,10 +1017,10 @@
+@@ -1018,10 +1018,10 @@
      fork
        begin
          for (int set = 0; set < 5; set++) begin
@@ -633,7 +633,7 @@
          end
          send_swath(5, 100);
          idle(63);
-@@ -1069,19 +1069,19 @@
+@@ -1071,19 +1071,19 @@
      bring_up(0, tag);
      fork
        begin
@@ -658,13 +658,14 @@
          idle(63);
          send_swath(7, 100);
          idle(63);
-@@ -1157,6 +1157,99 @@
+@@ -1159,9 +1159,102 @@
        fail("a passed or early fill reached a swath");
      if (sw_mode[6] != MODE_MAPPED || sw_set[6] != 5)
        fail("the fill for a later swath was not swapped in for it");
 +    passed_fills();
-+  endtask
-+
+     stray_before_fill_start(tag + 100);
+   endtask
+ 
 +  // polls STATUS until the core has taken a commit and started its fill
 +  task automatic wait_fill_busy(string what);
 +    bit [7:0] status;
@@ -755,10 +756,12 @@
 +    if (sw_mode[swaths - 1] != MODE_MAPPED || sw_set[swaths - 1] != 13)
 +      fail("the fill after a passed fill did not serve its swath");
 +    check_lane_flags("after the passed fills");
-   endtask
- 
++  endtask
++
    // ---------------------------------------------------------------------
-@@ -1182,7 +1275,7 @@
+   // Core reset in mid-swath and mid-burst
+   // ---------------------------------------------------------------------
+@@ -1185,7 +1278,7 @@
      bring_up(0, tag);
      fork
        begin
@@ -767,7 +770,7 @@
        end
        begin
          wait_swaths(1);
-@@ -1245,13 +1338,14 @@
+@@ -1248,13 +1341,14 @@
      // the host commits again with a new tag; the next swath checks every map word
      fill_allowed = '0;
      host_commit(2, tag + 40);
@@ -784,7 +787,7 @@
  
      // a second reset clears the core's fetch error level; MASKED stays 0
      pulse_resets(1'b1, 1'b0, 220.0);
-@@ -1266,13 +1360,84 @@
+@@ -1269,7 +1363,7 @@
      check_lane_flags("after the core resets");
      clear_lane_flags();
      host_commit(3, tag + 50);
@@ -793,7 +796,8 @@
      send_swath(3, 300);
      idle(63);
      drain();
-     masked_against_lane_err();
+@@ -1277,6 +1371,77 @@
+     core_reset_in_swath_recovery(tag + 60);
    endtask
  
 +  // A core reset of the minimum length while an upper run-code request is answered. In the first
@@ -870,7 +874,7 @@
    // ---------------------------------------------------------------------
    // MASKED against LANE_ERR at the edge where the lane levels fall
    // ---------------------------------------------------------------------
-@@ -1483,9 +1648,9 @@
+@@ -1509,9 +1674,9 @@
      bring_up(0, tag);
      fork
        begin
@@ -882,16 +886,16 @@
          idle(63);
          send_swath(2, 300);
          idle(63);
-@@ -1537,7 +1702,7 @@
+@@ -1563,7 +1728,7 @@
          lane_quiet = '0;
          expect_read(8'h10, 8'h00, 8'hFF, "staging after the ring reset");
          expect_read(REG_LANE_MASK, 8'h00, 8'hFF, "LANE_MASK after the ring reset");
--        expect_read(REG_REV, 8'h15, 8'hFF, "REV after the ring reset");
+-        expect_read(REG_REV, 8'h16, 8'hFF, "REV after the ring reset");
 +        expect_read(REG_REV, 8'h20, 8'hFF, "REV after the ring reset");
          expect_flags(8'h02, 8'h07, "CORE_RESET after the ring reset");
          clear_flags(8'h02);
          expect_read(REG_LANE_ERR0, 8'h00, 8'hFF, "LANE_ERR0 after the ring reset");
-@@ -1547,14 +1712,56 @@
+@@ -1573,14 +1738,56 @@
          acc_may = '0;
          wait_swaths(2);
          host_commit(2, tag + 2);
@@ -948,7 +952,7 @@
    // A ring reset alone between swaths, with lane 0 masked and its marker level 1: it clears MASKED
    // and the mask, so FLAGS read in the first ring cycle after the reset ends has CORE_RESET alone,
    // and the level then sets lane 0's flag, not MASKED.
-@@ -1613,7 +1820,7 @@
+@@ -1639,7 +1846,7 @@
      clear_flags(8'h02);
      bring_up(0, tag);
      fork
@@ -957,7 +961,7 @@
        begin
          wait_swaths(1);
          host_commit(1, tag + 1);
-@@ -1861,7 +2068,7 @@
+@@ -1888,7 +2095,7 @@
      fork
        begin
          for (int set = 0; set < 5; set++) begin
@@ -966,7 +970,7 @@
            idle(rnd_range(64, 90));
          end
          done = 1'b1;
-@@ -1923,23 +2130,27 @@
+@@ -2596,23 +2803,27 @@
    // The reference model's cases
    // ---------------------------------------------------------------------
  
@@ -1000,7 +1004,7 @@
      end
    endfunction
  
-@@ -1982,7 +2193,8 @@
+@@ -2655,7 +2866,8 @@
      idle(1);
    endtask
  
@@ -1010,7 +1014,7 @@
      int count;
      int first_beat [4];
      int total;
-@@ -1990,9 +2202,9 @@
+@@ -2663,9 +2875,9 @@
        case_swaths[i] = 32'hFFFF_FFFF;
      for (int i = 0; i < CASE_BEATS; i++)
        case_expect[i] = '1;
@@ -1023,7 +1027,7 @@
      count = 0;
      total = 0;
      while (count < 4 && case_swaths[4 * count] != 32'hFFFF_FFFF) begin
-@@ -2001,12 +2213,12 @@
+@@ -2674,12 +2886,12 @@
        count++;
      end
      if (count == 0 || total > CASE_BEATS / 4 || case_expect[4 * total - 1] === '1) begin
@@ -1038,7 +1042,7 @@
  
      // every case starts from a core reset
      pulse_resets(1'b1, 1'b0, 220.0);
-@@ -2015,7 +2227,7 @@
+@@ -2688,7 +2900,7 @@
      mem_hold_last = 1'b0;
      fill_allowed = '0;
      host_commit(1, int'(case_swaths[0][15:0]));
@@ -1047,7 +1051,7 @@
      for (int swath = 0; swath < count; swath++) begin
        bit [15:0] want;
        bit [7:0] err0;
-@@ -2028,7 +2240,7 @@
+@@ -2701,7 +2913,7 @@
        case_pos = first_beat[swath];
        case_set_id = swath + 1;
        fork
@@ -1056,7 +1060,7 @@
          begin
            // the host clears the flags of the swath before and commits the next swath's maps
            wait_swaths(swaths_at_case + swath + 1);
-@@ -2061,13 +2273,19 @@
+@@ -2734,13 +2946,19 @@
      acc_may = '0;
    endtask
  

@@ -1,23 +1,25 @@
-# The 1K derivative: release 1.5's function with 1024x32 run-code banks in every lane, at
-# 118 MHz. Its RTL and testbench changes are patches that go on top of release 1.5's, in a copy
+# The 1K derivative: release 1.6's function with 1024x32 run-code banks in every lane, at
+# 118 MHz. Its RTL and testbench changes are patches that go on top of release 1.6's, in a copy
 # of their own, and its levels are laid out anew with release 1.4's scripts and settings of their
 # own. Its steps run as make signoff-1k.
 D1K     := $(BUILD)/1k
 D1K_SRC := $(D1K)/src
 
-$(D1K_SRC)/rtl.applied: $(call content,1k_rtl,rtl/*.v eco/rtl.patch eco/r15_rtl.patch eco/1k_rtl.patch)
+$(D1K_SRC)/rtl.applied: $(call content,1k_rtl,rtl/*.v eco/rtl.patch eco/r15_rtl.patch eco/r16_rtl.patch eco/1k_rtl.patch)
 	rm -rf $(D1K_SRC)/rtl && mkdir -p $(D1K_SRC)
 	cp -r rtl $(D1K_SRC)/
 	patch -s -d $(D1K_SRC) -p1 < eco/rtl.patch
 	patch -s -d $(D1K_SRC) -p1 < eco/r15_rtl.patch
+	patch -s -d $(D1K_SRC) -p1 < eco/r16_rtl.patch
 	patch -s -d $(D1K_SRC) -p1 < eco/1k_rtl.patch
 	touch $@
 
-$(D1K_SRC)/tb.applied: $(call content,1k_tb,tb/*.sv tb/*.svh tb/*/* eco/tb.patch eco/r15_tb.patch eco/1k_tb.patch)
+$(D1K_SRC)/tb.applied: $(call content,1k_tb,tb/*.sv tb/*.svh tb/*/* eco/tb.patch eco/r15_tb.patch eco/r16_tb.patch eco/1k_tb.patch)
 	rm -rf $(D1K_SRC)/tb && mkdir -p $(D1K_SRC)
 	cp -r tb $(D1K_SRC)/
 	patch -s -d $(D1K_SRC) -p1 < eco/tb.patch
 	patch -s -d $(D1K_SRC) -p1 < eco/r15_tb.patch
+	patch -s -d $(D1K_SRC) -p1 < eco/r16_tb.patch
 	patch -s -d $(D1K_SRC) -p1 < eco/1k_tb.patch
 	touch $@
 
@@ -30,7 +32,7 @@ $(D1K_SRC)/applied: $(D1K_SRC)/rtl.applied $(D1K_SRC)/tb.applied
 
 # Synthesis of both levels at 8.47 ns, the top with the lane as a black box
 D1K_LANE_RTL  = $(addprefix $(D1K_SRC)/,$(subst cae_sram_512x32,cae_sram_1024x32,$(LANE_RTL)))
-D1K_TOP_RTL   = $(addprefix $(D1K_SRC)/,$(TOP_RTL) rtl/cae_lane.v)
+D1K_TOP_RTL   = $(addprefix $(D1K_SRC)/,$(TOP_RTL) rtl/cae_status_hold.v rtl/cae_lane.v)
 D1K_LANE_SDC := constraints/cae_lane_1k.func.sdc
 
 D1K_LANE_SYNTH   := $(D1K)/lane/synth

@@ -32,7 +32,7 @@ k1_mutant_run      = $(lastword $(subst :, ,$(filter $(1):%,$(K1_MUTANTS))))
 
 K1_SRAM_MODELS := $(foreach sram,RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
                   RM_IHPSG13_1P_core_behavioral_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(sram).v)
-K1_RTL_FILES    = $(subst cae_sram_512x32,cae_sram_1024x32,$(BENCH_RTL_FILES))
+K1_RTL_FILES    = $(subst cae_sram_512x32,cae_sram_1024x32,$(BENCH_RTL_FILES)) cae_status_hold.v
 
 # $(call k1_mutant_bench,DIR): the bench of the copy in DIR
 define k1_mutant_bench

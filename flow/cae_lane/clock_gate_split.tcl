@@ -29,7 +29,8 @@ foreach name $::env(CLOCK_SPLIT_GATES) {
         }
     }
     if {[llength $west] == 0 || $east == 0} {
-        utl::error FLW 1601 "Clock gate split: $name has [llength $west] sinks west and $east east of x = $::env(CLOCK_SPLIT_X) um."
+        utl::info FLW 1601 "Clock gate split: $name has [llength $west] sinks west and $east east of x = $::env(CLOCK_SPLIT_X) um, so it stays whole."
+        continue
     }
 
     # Twin at the west sinks' centre
