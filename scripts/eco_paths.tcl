@@ -1,4 +1,4 @@
-# Worst setup and hold paths through the nets of a metal-only ECO, in flat timing of one corner
+# Worst setup and hold paths through the nets of an ECO, in flat timing of one corner
 # (FLAT_CORNER) and one mode (FLAT_SDC). The ECO's nets are named by ECO_NETS (patterns).
 source [file join [file dirname [info script]] flat_load.tcl]
 set mode $::env(ECO_MODE)
@@ -11,6 +11,32 @@ if {[llength $nets] == 0} {
     exit 1
 }
 
+# Nets that may have no timed path, as "pattern mode delay reason" lines in ECO_UNTIMED (mode and
+# delay may be *). A net that a tie cell drives is constant and needs no line.
+set untimed {}
+if {[info exists ::env(ECO_UNTIMED)]} {
+    foreach line [split $::env(ECO_UNTIMED) "\n"] {
+        if {[string trim $line] eq ""} continue
+        lappend untimed [list [lindex $line 0] [lindex $line 1] [lindex $line 2] [lrange $line 3 end]]
+    }
+}
+
+proc untimed_reason {net mode delay} {
+    global untimed
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        if {[string match sg13g2_tie* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            return "a tie cell drives it"
+        }
+    }
+    foreach entry $untimed {
+        lassign $entry pattern entry_mode entry_delay reason
+        if {[string match $pattern [get_full_name $net]] && [string match $entry_mode $mode] && [string match $entry_delay $delay]} {
+            return [join $reason]
+        }
+    }
+    return ""
+}
+
 # One line for each net and check, worst path first
 set report [open $out/eco_paths_${corner}_$mode.rpt w]
 set status 0
@@ -20,8 +46,13 @@ foreach net $nets {
     foreach delay {max min} {
         set paths [find_timing_paths -through $net -path_delay $delay -group_path_count 1]
         if {[llength $paths] == 0} {
-            puts "ECO_PATH FAIL $corner $mode $delay $name: no timed path"
-            set status 1
+            set reason [untimed_reason $net $mode $delay]
+            if {$reason eq ""} {
+                puts "ECO_PATH FAIL $corner $mode $delay $name: no timed path"
+                set status 1
+            } else {
+                puts $report [format "%s %-28s untimed: %s" $delay $name $reason]
+            }
             continue
         }
         set path [lindex $paths 0]

@@ -143,6 +143,15 @@ r16-budget-checks: $(R16_LANE_SPEF) $(R16_SPEF) $(R16_LANE_RESULTS)/cae_lane_tim
 
 R16_ECO_NETS := eco16_* u_status_hold.* u_status_reset.*
 
+# Nets of the ECO that have no timed path in a mode, with the reason
+define R16_ECO_UNTIMED
+eco16_net_tap_test_mode * * test_mode is a constant in both modes
+eco16_net_tap_scan_en_* shift * scan_en is held at 1 in shift mode
+eco16_net_tap_ring_rst_n * min the ring reset pin has no hold check, only its maximum delay
+eco16_net_status_rst_n shift min in shift mode the status reset follows the ring reset pin, which has no hold check
+endef
+export R16_ECO_UNTIMED
+
 r16-eco-paths: export CORE_PERIOD := $(R13_PERIOD)
 r16-eco-paths: $(R16_LANE_SPEF) $(R16_SPEF) $(R16_LANE_RESULTS)/cae_lane_timing.v $(R16_RESULTS)/cae_top_timing.v
 	rm -rf $(R16)/eco_paths && mkdir -p $(R16)/eco_paths
@@ -151,7 +160,7 @@ r16-eco-paths: $(R16_LANE_SPEF) $(R16_SPEF) $(R16_LANE_RESULTS)/cae_lane_timing.
 	    for mode in func shift; do \
 	        log=$(R16)/eco_paths/$${corner}_$$mode.log; \
 	        FLAT_CORNER=$$corner FLAT_SDC=constraints/cae_top.$$mode.sdc ECO_MODE=$$mode ECO_OUT=$(R16)/eco_paths \
-	        ECO_NETS='$(R16_ECO_NETS)' LANE_RESULTS=$(R16_LANE_RESULTS) TOP_RESULTS=$(R16_RESULTS) \
+	        ECO_NETS='$(R16_ECO_NETS)' ECO_UNTIMED="$$R16_ECO_UNTIMED" LANE_RESULTS=$(R16_LANE_RESULTS) TOP_RESULTS=$(R16_RESULTS) \
 	        PLATFORM_DIR=$(PLATFORM_DIR) sta -no_splash -exit scripts/eco_paths.tcl > $$log 2>&1 || status=1; \
 	        grep '^ECO_PATH' $$log; \
 	        tail -n 1 $$log | grep -q "^ECO_PATH PASS $$corner $$mode" || status=1; \

@@ -29,7 +29,7 @@ keep = ["pins", "pin_order", "outline"]
 # of the core reset tree that fed only the lanes' status registers. The logic synthesized alone
 # is 199 cells, its taps of 34 nets, 3 ports and 13 scan enable nets add 50, and the repair
 # buffers wires of up to 2.4 mm between the lanes' status registers, the synchronizer's registers
-# and the sequencer (266 cells, with 44 of the logic's taken out, 471 in all, in run 030).
+# and the sequencer (169 cells, with 36 of the logic's taken out, 382 in all, in run 030).
 [[goal]]
 figure = "cells_moved"
 max = 0

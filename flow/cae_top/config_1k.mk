@@ -57,3 +57,8 @@ export SPARE_POINTS = $(foreach y,$(SPARE_STRIP_Y),30,$(y),clk 1935,$(y),clk) \
     250,2846,ring_clk 600,2846,ring_clk 950,2846,clk 1300,2846,clk 1650,2846,clk \
     $(foreach x,$(SPARE_BAND_X),$(x),30,clk) \
     $(foreach y,$(SPARE_CHANNEL_Y),$(foreach x,$(SPARE_BAND_X),$(x),$(y),clk))
+
+# Reset trees
+# The status reset clears the lanes' status registers and the status hold, across the whole
+# height of the block, so it gets a tree like the core and ring resets.
+export RESET_TREES = u_core_reset u_ring_reset u_status_reset

@@ -503,11 +503,23 @@ dict for {name inst} $flops {
     dict lappend groups $key [list $order $inst]
 }
 
+# The reset synchronizer and its test-mode mux go beside the ring reset pin's buffer instead: in
+# shift mode the pin reaches every register of the status reset through the mux within a core
+# period, and a mux in the middle of its loads made that path run up the block and back.
+set reset_pin_buffer [[lindex [lmap iterm [[[$block findBTerm ring_rst_n] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+set status_mux [[driver_of [logic_net status_rst_n]] getInst]
+dict set targets [$status_mux getName] [center $reset_pin_buffer]
+dict set anchored [$status_mux getName] 1
+
 dict for {key members} $groups {
     set group [lmap member [lsort -integer -index 0 $members] {lindex $member 1}]
     set points [lmap inst $group {dict get $targets [$inst getName]}]
     set middle [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
                      [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+    if {$key eq "synchronizer"} {
+        set middle [center $reset_pin_buffer]
+    }
     set leaf [take_leaf $middle [llength $group]]
     set place [sink_center $leaf]
     foreach inst $group {
