@@ -720,6 +720,7 @@ foreach net $reroute {
 }
 utl::info FLW 1621 "ECO: [llength $reroute] nets to route, $destroyed of them routed before."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+write_guides $::env(RESULTS_DIR)/route.guide
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
