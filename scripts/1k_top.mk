@@ -4,7 +4,7 @@ D1K_TOP_CONFIG := $(CURDIR)/flow/cae_top/config_1k.mk
 D1K_TOP_FLOW   := $(CURDIR)/$(D1K)/top/flow
 D1K_RESULTS    := $(D1K_TOP_FLOW)/results/ihp-sg13g2/cae_top/base
 D1K_REPORTS    := $(D1K_TOP_FLOW)/reports/ihp-sg13g2/cae_top/base
-D1K_TOP_FLOW_FILES := $(R14_TOP_FLOW_FILES) flow/cae_top/config_1k.mk flow/cae_top/post_place_1k.tcl \
+D1K_TOP_FLOW_FILES := $(R14_TOP_FLOW_FILES) flow/cae_top/config_1k.mk flow/cae_top/post_place_1k.tcl flow/cae_top/lane_status_registers.tcl \
     flow/cae_top/pins_scaled.tcl
 
 # $(call d1k_top_flow,TARGETS)

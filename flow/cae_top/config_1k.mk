@@ -62,3 +62,7 @@ export SPARE_POINTS = $(foreach y,$(SPARE_STRIP_Y),30,$(y),clk 1935,$(y),clk) \
 # The status reset clears the lanes' status registers and the status hold, across the whole
 # height of the block, so it gets a tree like the core and ring resets.
 export RESET_TREES = u_core_reset u_ring_reset u_status_reset
+
+# Placement
+# The lanes' status registers go to their lanes' flag pins after global placement
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/lane_status_registers.tcl
