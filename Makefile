@@ -91,13 +91,13 @@ eco-difference: $(ECO_SRC)/rtl.applied $(ECO_LOGIC)
 # through placement and its checks, the equivalence proof of its placed netlist, the fault inputs
 # of the flow's checks, the early sign-off of both levels and the four-state check of the RTL,
 # then release 1.1's testbench, coverage, mutants, early sign-off and fault input, and the early
-# sign-off of releases 1.2, 1.3 and 1.4, release 1.5's lock, testbench and early sign-off, and the
-# 1K derivative's lock, testbench and early sign-off of both levels. The parts without a layout
+# sign-off of releases 1.2, 1.3 and 1.4, the lock, testbench and early sign-off of releases 1.5
+# and 1.6, and the 1K derivative's lock, testbench and early sign-off of both levels. The parts without a layout
 # run side by side. The lane's flow follows on its own, since the layout flow's make runs its
 # steps' side outputs as separate targets and fails under -j, and the mutant proofs last, since one
 # of them needs 8 free cores.
 CI_PARTS      := ci-model ci-function early-top four-state-rtl bench-fault-cut-beat ci-eco bench-fault-mask \
-    early-r12 early-r13 early-r14 ci-r15 ci-1k
+    early-r12 early-r13 early-r14 ci-r15 ci-r16 ci-1k
 CI_FLOW_PARTS := ci-lane-place ci-lane-equiv check-faults early-lane
 CI_JOBS       ?= 4
 
@@ -537,7 +537,7 @@ OWN_CHECKS := own-checks
 endif
 
 signoff: lane-views top-final eco-views r12-views r13-lane-views r13-views r14-lane-views r14-views \
-    r14-rehearsal-lane r14-rehearsal-top r15-views r15-sources $(ECO_SRC)/applied
+    r14-rehearsal-lane r14-rehearsal-top r15-views r15-sources r16-lane-views r16-views r16-sources $(ECO_SRC)/applied
 	rm -f $(BUILD)/signoff.failed
 	signoff run signoff/cae_lane.toml || touch $(BUILD)/signoff.failed
 	signoff run signoff/cae_top.toml || touch $(BUILD)/signoff.failed
@@ -563,6 +563,11 @@ signoff: lane-views top-final eco-views r12-views r13-lane-views r13-views r14-l
 	$(MAKE) --no-print-directory r15-flat-timing r15-budget-checks r15-eco-paths r15-release-targets r15-spares r15-masks \
 	    || touch $(BUILD)/signoff.failed
 	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory r15-own-checks || touch $(BUILD)/signoff.failed)
+	signoff run signoff/cae_lane_r16.toml || touch $(BUILD)/signoff.failed
+	signoff run signoff/cae_top_r16.toml || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory r16-flat-timing r16-budget-checks r16-eco-paths r16-release-targets r16-spares r16-masks \
+	    || touch $(BUILD)/signoff.failed
+	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory r16-own-checks || touch $(BUILD)/signoff.failed)
 	! test -e $(BUILD)/signoff.failed
 
 # The north-west corner of the top, where the ring node's logic lies, before and after the ECO,

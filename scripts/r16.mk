@@ -211,10 +211,11 @@ r16-masks: $(R14_LANE_RESULTS)/6_final.gds $(R16_LANE_RESULTS)/6_final.gds
 r16-extra-rules: $(R16_RESULTS)/6_final.gds $(R16_SRC)/applied
 	signoff run signoff/cae_top_r16_extra_rules.toml --only drc --out $(BUILD)/signoff-r16-extra-rules
 
-# Release 1.6's RTL and testbench: the function checks and the early sign-off of its synthesized
-# top, for CI
-ci-r16: $(R16_SRC)/applied $(R16_NETLIST)
+# Release 1.6's RTL and testbench: the function checks and the early sign-off of both levels'
+# synthesized netlists, for CI
+ci-r16: $(R16_SRC)/applied $(R16_NETLIST) $(R16_LANE_NETLIST)
 	signoff run signoff/cae_top_r16.toml --only lock,design,bench --out $(BUILD)/signoff-ci-cae_top_r16
+	signoff run signoff/cae_lane_r16.toml --early $(R16_LANE_NETLIST) --out $(BUILD)/signoff-early-cae_lane_r16
 	signoff run signoff/cae_top_r16.toml --early $(R16_NETLIST) --out $(BUILD)/signoff-early-cae_top_r16
 
 # Both levels of release 1.6 to GDS and their sign-off, then our own checks
