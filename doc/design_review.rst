@@ -554,3 +554,79 @@ their edges. Six faults were found.
      - The figures are corrected in the plan.
      - ``make 1k-lane-sram-clock`` on the routed lane: each memory's offset
        and the slack of every pin group at both corners.
+
+Release 1.6 mends the swath-end marker between swaths and the short status
+levels (the plan's "Release 1.6: swath ends and held status levels"). The
+plan of its first build was reviewed against the interface specification,
+the RTL patch and the top's ECO: the hold was simulated over every phase of
+its count and of the ring clock at both grades, with each reset alone around
+a level's set and clear, a stray swath-end marker was worked through every
+position against swaps, fills and the 32-cycle window, and the build was timed
+again at both corners in both modes. The hold's length, the ring period it
+covers and the register count were recomputed. Five faults were found; the
+build that was signed off (run 030) carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - case
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - H1
+     - The hold read the top's return registers of the lane flags, which the
+       core reset cleared. A lane flag that rose at edge E reached the return
+       register at E + 1, and a core reset a quarter cycle later cleared it
+       before the hold sampled it at E + 2, so the set never reached the ring,
+       though the specification said it would.
+     - minor
+     - The return registers (``lane_error_port``) feed the hold alone, so they
+       take the hold's reset, the ring reset through ``u_status_reset``, and
+       keep a flag that a core reset cuts after the next clock edge.
+     - The testbench's sets cut by a core reset at every offset and seven
+       ring phases (``reset_min``), and the mutant that gives the hold and the
+       return registers the core reset (caught). No test tells a core reset
+       on the return registers alone from the ring reset (listed open).
+   * - H2
+     - The first hold let a copy fall only at the second tick after its
+       level fell, up to 16 cycles late. A host that wrote 1 to FETCH_ERROR in
+       the frame after FILL_BUSY rose found it set again, though the fill
+       start had cleared a level that had been up for a long time: 18 of 80
+       cases of ring and count phase at 8.47 ns.
+     - minor
+     - The hold keeps two marks a level and lets a copy fall with its level
+       once two ticks have passed since it rose, so a level that was up 17
+       cycles or more is followed one cycle late, and a clear sticks as it did
+       without the hold. The specification gives when a clear sticks.
+     - The testbench's clear after a long level, 2 core and 3 ring cycles
+       after a core reset, at four count phases (``reset_min``), and the
+       mutant that lets a copy fall only at a tick (caught).
+   * - H3
+     - ``make r16-eco-paths`` failed on a build that met timing: nets that
+       case analysis holds constant (the ``test_mode`` tap, a tie net, the
+       scan enable taps in shift mode) and the ring reset tap's hold check,
+       a false path, have no timed path.
+     - minor
+     - The script takes a list of such nets with their reasons, and a net
+       that a tie cell drives, and still fails on any other untimed net.
+     - ``make r16-eco-paths`` at both corners in both modes (run 030).
+   * - H4
+     - The plan's figures did not match the builds on disk: the hold's
+       length (a one-cycle set was held 9 to 16 cycles, not 17), the lane
+       ECO's edits and nets, and the top ECO's cells and nets.
+     - minor
+     - The figures are taken from the build that was signed off, and the
+       hold's new length (10 to 17 cycles) from the RTL.
+     - Run 030's record.
+   * - H5
+     - Design review F1 left MASKED's register off every chain, with the
+       fix recorded for the next metal change. Release 1.6 does not take it
+       and did not say why, though its own registers change the chains.
+     - minor
+     - Not taken: release 1.6 changes only what its mends need. The plan
+       says so, and F1 stays listed as open.
+     - The scan shift through every chain of release 1.6, with the spares
+       off the chains (``make r16-own-checks``, run 030).
+
