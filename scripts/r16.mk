@@ -186,12 +186,13 @@ r16-spares: $(R16_LANE_RESULTS)/6_final.gds $(R16_RESULTS)/6_final.gds
 	$(call spare_check,$(R16_SPARES),top,$(R16_RESULTS)/6_final.def,37,--eco-edits flow/cae_top/eco_r15_edits.tcl)
 
 # Our own checks on release 1.6, on its patched RTL. Every spare register stays off the scan
-# chains, and the pins are release 1.4's.
+# chains, and the pins are release 1.4's, whose placed lane the metal edits left as it was.
 R16_CHECKS := $(R16)/checks
 
 r16-own-checks: $(R16_SRC)/applied
 	SCAN_OFF_CHAIN='spare_*' $(MAKE) --no-print-directory own-checks CHECKS=$(R16_CHECKS) TOP_RESULTS=$(R16_RESULTS) \
-	    LANE_RESULTS=$(R16_LANE_RESULTS) TOP_SIGNOFF_REPORT=build/signoff/cae_top_r16/report.json \
+	    LANE_RESULTS=$(R16_LANE_RESULTS) LANE_PLACED_DEF=$(R14_LANE_RESULTS)/3_place.def \
+	    TOP_SIGNOFF_REPORT=build/signoff/cae_top_r16/report.json \
 	    LANE_SIGNOFF_REPORT=build/signoff/cae_lane_r16/report.json TOP_PLACED_DEF=$(R14_RESULTS)/3_place.def \
 	    CHECK_RTL="$(addprefix $(R16_SRC)/,$(sort $(LANE_RTL) $(TOP_RTL) rtl/cae_status_hold.v))" \
 	    TOP_SYNTH_NETLIST=$(R16_NETLIST) LANE_SYNTH_NETLIST=$(R16_LANE_NETLIST) \
