@@ -29,6 +29,9 @@ release          commit     what it is
 1.5              48bd0a1    release 1.4 with FLAGS bit 3 (MASKED) and REV 0x15, a
                             metal-only ECO on release 1.4's routed top made from its
                             spare cells
+1.6              4fdb23f    release 1.5 with two faults mended: a swath-end marker between
+                            swaths ends nothing, and the status levels with sticky
+                            copies are held until the ring has seen them; REV 0x16
 ================ ========== ===========================================================
 
 Release 1.1 changes the register map and nothing else. REV reads 0x11, and
@@ -196,6 +199,46 @@ functional patterns (a LANE_MASK write and reads of FLAGS and REV with a
 lane's error level up), which the chip's test program must add. 346 of the
 top's 370 spare gates and registers are left, in 32 clusters that still
 hold every kind; the hand-off's spare list marks the used ones.
+
+Release 1.6: swath ends and held status levels
+----------------------------------------------
+
+Release 1.6 mends two faults that releases 1.0 to 1.5 keep ("Contagem-CAE
+interface specification", sections "Pixel path" and "Register ring"):
+
+- A valid beat with ``swath_end`` between swaths ended a swath that was not
+  running. The front end does not see a core reset, so the rest of a swath
+  that a core reset cut reaches the block as such beats, and in the
+  documented recovery (below, "The host") the maps swapped in after the reset
+  were dropped and the next swath came out unmapped and missed on every lane.
+  Release 1.6 passes such beats unmapped with the marker flag set, keeps the
+  maps, and no longer restarts the sequencer's 32-cycle swap window on them.
+  With releases 1.0 to 1.5 the front end must drop the rest of a cut swath,
+  or send it without ``swath_end``.
+- FETCH_ERROR and the lane flags could miss a core level that was 1 for less
+  than a ring period, such as a stray fetch beat just before a fill starts or
+  a valid beat just before a swath starts. Release 1.6 holds each set for at
+  least 10 core cycles on its way to the ring.
+
+What the host sees changes in two ways. REV reads ``0x16``. And a clear of
+FETCH_ERROR or a lane flag sticks from three ring cycles after the held level
+falls, which is one core cycle after the level for a level that was up 17
+core cycles or more, and up to 17 core cycles after a shorter one was set.
+So a host that clears FETCH_ERROR right after seeing ``FILL_BUSY`` rise, less
+than about 200 ns after the fill start that cleared a short error level, can
+find it set again. Everything else of release 1.5 stands: the grade (7.14 ns),
+the pins and their order, the outline, the supply straps, the clocks, the
+port delays and the latency.
+
+The lane is release 1.4's with two spare cells wired in by metal edits alone,
+so only its Metal1 and above change. The top is release 1.5's with 471 cells
+added and 14 buffers taken out, and no start cell moved or resized
+("Contagem-CAE design plan", section "Release 1.6: swath ends and held status
+levels"), so its base layers change too. The chip must take both levels'
+GDS, abstracts, Liberty, netlists, SPEF and plain SDC of release 1.6. The new
+registers are on the scan chains of the leaves they joined, which changes
+chains of release 1.5 in length and order, so the test patterns must be
+generated again from release 1.6's netlists.
 
 The 1K derivative
 -----------------

@@ -243,6 +243,7 @@ register-ring node    ``cae_ring_node``        south strip (placed north)   fram
 pipeline stations     ``cae_station``          west and east strips, spine  pixel in and out registers, hop registers
 reset synchronizers   ``cae_reset_sync``       west strip (``rst_n``),      assert at once, release after two clock edges
                                                south strip (``ring_rst_n``)
+status hold           ``cae_status_hold``      north strip (from 1.6)       each set of a level with a sticky copy for 10 to 17 cycles
 ===================== ======================== ============================ ==========================================================
 
 The write spine is one shared bus (``wr_valid``, ``wr_lane``, ``wr_bank``,
@@ -258,8 +259,12 @@ Configuration lives in the ring domain. Ring writes go to staging registers,
 a commit copies them into hold registers in one ring cycle, and a four-phase
 request (two-flop synchronizers each way) has the core copy them. The hold
 registers and the core's snapshot register have no reset and load only while
-their handshake is idle. These handshakes are the only crossings between the
-clocks, and each has a maximum delay of one core period (8.47 ns).
+their handshake is idle. Besides these handshakes, the ring node reads the
+core's status levels (READY, FILL_BUSY, the core's up level, the fetch error
+level and the sixteen lane flags) through a two-flop synchronizer of its own.
+From release 1.6 the levels that it keeps sticky copies of pass the status
+hold first ("Release 1.6: swath ends and held status levels"). Each crossing
+has a maximum delay of one core period (8.47 ns).
 
 The core's copy of the configuration is 8 x 32 bits of bases and a 16-bit tag,
 272 bits, and the arbiter reads one 32-bit base at a time through a select.
@@ -1516,6 +1521,123 @@ of the north band partly used, 810 of the top's registers now lie farther than
 025). The limits of 2% and 300 um were release 1.4's and are not judged after
 an ECO, but a second ECO in the north band would need repeaters.
 
+Release 1.6: swath ends and held status levels
+----------------------------------------------
+
+Release 1.6 mends two faults of releases 1.0 to 1.5 (interface specification,
+"Pixel path" and "Register ring"). A swath-end marker on a beat between
+swaths, such as the tail of a swath that a core reset cut, ended a swath
+that was not running: the expander cleared ``map_ready`` and flushed the
+window, so the maps that a swap had primed were lost, and the sequencer
+restarted its 32-cycle count. Now a marker ends a swath only while one runs,
+in both units. And the fetch error level and the lane flags could be 1 for a
+single core cycle, which the ring node's two-flop status synchronizer on
+``ring_clk`` misses. Now they pass a status hold first. REV reads ``0x16``.
+
+It is an ECO on release 1.5's routed databases: the lane of release 1.4 and
+the top of release 1.5. The RTL change is a patch on release 1.5's RTL, and
+each level's ECO is proved against it by the sign-off's ``equiv`` and ``rtl``
+checks.
+
+Status hold
+~~~~~~~~~~~
+
+``cae_status_hold`` sits between the core levels with sticky copies
+(``lane_error_port`` and ``u_fetch.error``) and the synchronizer. Its held
+copy of a level rises in the cycle after the level and falls in the cycle after
+the level falls, but not before two ticks of a free-running count of 8 core
+cycles have passed while it was up. A one-cycle set is therefore held for 10
+to 17 core cycles, and a level that has been up for 17 cycles or more is
+followed one cycle late, so the host's clear of its sticky copy sticks as
+soon as it did without the hold. The synchronizer's first stage must see the
+copy at 1 across a whole ring period with its setup and hold around the edge,
+and the copy's wire to it may take up to a core period (the crossings'
+maximum delay). At the 140 MHz grade that needs 25 + 7.14 ns plus the flop's
+window, about 33 ns, and 10 cycles give 71.4 ns, so a ring period of up to
+about 64 ns would still be covered. A count per level would cost three
+registers a level. We share one count and keep two marks a level instead
+(one tick seen, two ticks seen), 56 registers in all: 17 held, 34 marks, 3 for
+the count and 2 for the reset synchronizer.
+
+The hold belongs to the ring's view of the core, so ``ring_rst_n`` clears it,
+through a reset synchronizer of ``clk`` of its own (``u_status_reset``), and a
+core reset does not. The lanes' status registers of the top
+(``lane_error_port``), which hold a lane's flags one cycle on their way in,
+feed the hold alone and take the same reset, so a lane flag that a core reset
+clears one cycle after it rose still reaches its sticky copy, as the fetch
+error does. A core reset that comes before the next rising edge of ``clk``
+can still cut a set, and may leave a hold register metastable, which settles
+before the ring's second stage. READY, FILL_BUSY and the core's up level keep
+their direct path: the first two are read live, and the up level is low for
+a whole core reset, at least 200 ns.
+
+Lane: metal edits from spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed lane forms the raw end of a beat, ``in_valid & in_swath_end``, as
+``_00290_`` and its complement as ``_00289_``. Six pins read them as the end
+of a swath: the flush, the window's clear, the decoder's stop, the swath state
+(idle and ``map_ready``) and the mapping register. Those pins move to the
+gated end, finish = raw end AND (NOT idle OR ``in_swath_start``), made by the
+OAI21 and one inverter of spare cluster 03 at (1039, 244) um, between the
+expander's control cells. The idle register resets to 1, so synthesis keeps
+its complement and its output ``_00003_`` is NOT idle. The output marker's
+stage register keeps the raw end, so a stray beat still leaves with its
+markers. The edit list is ``flow/cae_lane/eco_r16_edits.tcl``, run by release
+1.5's metal-only ECO script (``make r16-lane-eco``): 12 edits, 9 nets
+routed again, no cell added, moved or removed (run 030).
+
+Top: new cells
+~~~~~~~~~~~~~~
+
+The hold's 56 registers are more than the 36 spare registers left in the top,
+so the top's ECO adds cells (``flow/cae_top/eco_r16.tcl``, ``make r16-eco``),
+in the way of release 1.1's ECO. The logic is synthesized alone
+(``eco/cae_top_r16_eco.v``: the hold, its reset synchronizer, the sequencer's
+gated end, and REV's two low read bits), 199 cells, and the script
+
+* taps every start net that the logic reads with a buffer of its own beside
+  the net's driver, 34 nets and the ports ``ring_rst_n``, ``test_mode`` and
+  ``ring_in_frame``, so that the repair can buffer the new wires,
+* takes over the D pins of the synchronizer's bits 2 and 4 to 19, the reset
+  pins of the 16 ``lane_error_port`` registers, the four sequencer pins that
+  read the tap-0 swath-end marker (lane 0's pin keeps it), and the D pins of
+  ``u_ring.ring_out_data[0]`` and ``[1]``, and takes out the buffers that then
+  feed nothing: five on the old level wires and the marker, and nine of the
+  core reset tree that fed only the ``lane_error_port`` registers,
+* puts each level's three registers, the count's three and the reset
+  synchronizer's two together on an ungated ``clk`` leaf with room under the
+  fanout of 8, at the leaf's registers, hangs their scan enables on taps of
+  the nearest scan enable nets with room, and stitches each group into the
+  chain of a live register of that leaf, the reset synchronizer's first
+  stage ahead of its second,
+* places the reset synchronizer and its test-mode mux beside the ring reset
+  pin's buffer, since in shift mode the pin reaches every register of the
+  status reset through the mux within a core period,
+* legalizes the new cells among the start cells, which are held in place,
+  repairs slew, load and timing on the new nets and on the start nets whose
+  pins it changed, routes the changed nets again and refills the gaps.
+
+The registers land where leaves have room, some far from the synchronizer,
+since their ``clk`` paths to it are crossings with a maximum delay of one core
+period. The build that was signed off (run 030) added 382 cells (169 of them
+repair buffers, which also took out 36 of the logic's) and took out 14, with
+470 nets routed again and no router or antenna violation. Its flat timing
+keeps +0.204 ns of setup at the slow corner and +0.107 ns of hold at the fast
+one (release 1.5: +0.219 and +0.109 ns). The least margins through the ECO's
+nets are +0.709 ns of setup (``scan_en`` to a hold register's scan enable in
+functional mode) and +0.172 ns of hold, and in shift mode the ring reset pin
+reaches the status registers with +1.570 ns (``make r16-eco-paths``).
+
+Scan and what is left open
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 56 new registers join the chains in 19 places, behind live registers of
+their leaves, so those chains grow and the test patterns must be generated
+again, as they must for REV anyway. Design review F1, which would join release 1.5's MASKED
+register to chain 11 by three metal edits, is not taken: release 1.6 changes
+only what its mends need, and the exception to full scan stays listed.
+
 1K derivative
 -------------
 
@@ -1826,6 +1948,16 @@ top         1,975.2 x 2,912.08 um   5,751,940.4 um2      four lanes in one colum
 From the freeze on, a change of the derivative's RTL needs a reason from a
 report, a review or a failing test, and the outlines join the
 specification's limits of the derivative.
+
+The first such change is release 1.6's mend, whose failing tests are the
+testbench's cases A to F ("Release 1.6: swath ends and held status levels").
+The derivative's patch now applies after release 1.6's (eco/r16_rtl.patch
+and eco/r16_tb.patch), its outlines stay, and both levels are laid out again
+from their synthesized netlists with the derivative's scripts (run 031). Its
+top gives the status reset a tree, as the core and ring resets have, and puts
+the lanes' status registers at their lanes' flag pins after global placement,
+since the placer had pulled one of them across the block toward the hold
+(``seq_error``'s top side 3.43 ns at lane 2, over its 3.0 ns budget).
 
 Figures and their sources
 -------------------------

@@ -49,6 +49,10 @@ run   RTL       level     stage reached         WNS       TNS      hold         
 029   1K        cae_lane  SIGNOFF PASS (1K)     +0.986    0.000    +0.001        0          0         52.9%, 182 hold cells
 029   1K        cae_top   SIGNOFF FAIL (1K)     +1.895    0.000    +0.101        0          0         port registers 0.653 ns from the
                                                                                                       mean; 665 hold cells; pins in order
+030   1.6       cae_lane  ECO, SIGNOFF PASS     +0.383    0.000    +0.011        0          0         2 spares used, no cell added, moved
+                                                                                                      or removed; 9 nets routed again
+030   1.6       cae_top   ECO, SIGNOFF PASS     +0.290    0.000    +0.097        0          0         382 cells added, 14 taken out, none
+                                                                                                      moved; 8 builds
 ===== ========= ========= ===================== ========= ======== ============= ========== ========= ===========================
 
 (a) Before the clock tree and hold repair. The misses are into the SRAMs'
@@ -65,7 +69,10 @@ out again with spare cells. Runs 025 and 026 are release 1.5, a metal-only
 ECO on release 1.4's routed top (RTL 3bd96a4 with eco/rtl.patch and
 eco/r15_rtl.patch); the lane is release 1.4's. Runs 027 to 029 are the 1K
 derivative (RTL 1K: release 1.5's with eco/1k_rtl.patch, commit d821ca1),
-with 1024x32 run-code banks at 118 MHz; it is not signed off.
+with 1024x32 run-code banks at 118 MHz; it is not signed off. Run 030 is
+release 1.6, an ECO on release 1.4's routed lane (metal edits alone) and on
+release 1.5's routed top (RTL 3bd96a4 with eco/rtl.patch, eco/r15_rtl.patch
+and eco/r16_rtl.patch).
 
 Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
 `003, trial placement of the lane <003-lane-placement.rst>`_,
@@ -93,4 +100,5 @@ Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
 `026, release 1.5 <026-release.rst>`_,
 `027, the 1K derivative's trial synthesis and first layouts <027-1k-trials.rst>`_,
 `028, the 1K derivative's first full pass <028-1k-first-pass.rst>`_,
-`029, the 1K derivative's second pass <029-1k-second-pass.rst>`_.
+`029, the 1K derivative's second pass <029-1k-second-pass.rst>`_,
+`030, release 1.6's ECOs <030-r16-eco.rst>`_.

@@ -74,6 +74,21 @@ cae_lane_r14_rehearsal,setup_slack_ns,0.38307
 cae_lane_r14_rehearsal,synth_cells,5753
 cae_lane_r14_rehearsal,timed_endpoints,14488
 cae_lane_r14_rehearsal,wire_length_um,752981
+cae_lane_r16,bench_latency_cycles,6
+cae_lane_r16,bench_latency_spread_cycles,0
+cae_lane_r16,bench_pixels_per_cycle,32
+cae_lane_r16,cell_area_um2,231351
+cae_lane_r16,core_area_um2,921675
+cae_lane_r16,die_area_um2,972722
+cae_lane_r16,excepted_endpoints,0
+cae_lane_r16,exceptions,3
+cae_lane_r16,hold_slack_ns,0.011237
+cae_lane_r16,period_ns,7.14
+cae_lane_r16,power_mw,15.1338
+cae_lane_r16,setup_slack_ns,0.382975
+cae_lane_r16,synth_cells,5681
+cae_lane_r16,timed_endpoints,14488
+cae_lane_r16,wire_length_um,753395
 cae_top,bench_latency_cycles,6
 cae_top,bench_latency_spread_cycles,0
 cae_top,bench_pixels_per_cycle,32
@@ -210,3 +225,20 @@ cae_top_r15,setup_slack_ns,0.311417
 cae_top_r15,synth_cells,4465
 cae_top_r15,timed_endpoints,21651
 cae_top_r15,wire_length_um,1.41962e+06
+cae_top_r16,bench_latency_cycles,6
+cae_top_r16,bench_latency_spread_cycles,0
+cae_top_r16,bench_pixels_per_cycle,32
+cae_top_r16,cell_area_um2,303636
+cae_top_r16,core_area_um2,4.73513e+06
+cae_top_r16,die_area_um2,4.73798e+06
+cae_top_r16,excepted_endpoints,4190
+cae_top_r16,exceptions,15
+cae_top_r16,hold_slack_ns,0.09727
+cae_top_r16,latency_drift_cycles,0
+cae_top_r16,max_delays_ns,7.14
+cae_top_r16,period_ns,7.14
+cae_top_r16,power_mw,89.152
+cae_top_r16,setup_slack_ns,0.290486
+cae_top_r16,synth_cells,4656
+cae_top_r16,timed_endpoints,22042
+cae_top_r16,wire_length_um,1.5835e+06
