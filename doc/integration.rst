@@ -243,13 +243,14 @@ generated again from release 1.6's netlists.
 The 1K derivative
 -----------------
 
-The 1K derivative is not signed off and has no hand-off views yet. A chip
-that plans for it can count on these, which its RTL freeze fixes:
+The 1K derivative has release 1.6's function, its two mends included, and
+no hand-off views yet. A chip that plans for it can count on these, which its
+RTL freeze fixes:
 
 - its outline is 1,975.2 x 2,912.08 um, 48 um wider and 453.6 um taller than
   the block's, with its lanes at 1,835.04 x 657.72 um,
-- its pins have release 1.5's names, widths, edges and order along each
-  edge, at new places: each pin lies where release 1.0's does, scaled along
+- its pins have release 1.5's and 1.6's names, widths, edges and order along
+  each edge, at new places: each pin lies where release 1.0's does, scaled along
   its edge into its lane's band on the west and east and across the width on
   the north and south. Tap 0's outputs reach up to the north-east corner,
   beside the north strip, so the detector's wires for tap 0 must reach that

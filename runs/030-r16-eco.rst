@@ -23,6 +23,11 @@ of release 1.5's routed levels ("Contagem-CAE design plan", section "Release
 (eco/r16_tb.patch), written from the specification by someone who wrote no
 RTL, each fail on release 1.5's RTL and pass on release 1.6's.
 
+.. image:: 030-r16-top.png
+
+Release 1.6's top as routed, the cells that the ECO added highlighted in the
+strips, bands and channels around the four lanes (``make r16-picture``).
+
 Builds
 ------
 
