@@ -459,13 +459,14 @@ are, without looking at their sources. The target fails when a view is missing,
 empty or older than the routed database it comes from, and ``make
 check-handoff-fault`` shows it failing on a missing abstract.
 
-Each release is gathered on its own. ``make handoff`` gathers release 1.5
-into build/handoff/, and ``make handoff HANDOFF_RELEASE=1.4``, ``1.3``,
-``1.2``, ``1.1`` or ``1.0`` gathers that release into build/handoff-1.4/ and
-so on, each through a work folder of its own (build/handoff-work-1.5/ and so
-on). Release 1.4 adds the spare list of both levels (spares/), and release
-1.5 marks the top's spares that its ECO used and adds the list of changed
-mask layers (masks/).
+Each release is gathered on its own. ``make handoff`` gathers release 1.6
+into build/handoff/, and ``make handoff HANDOFF_RELEASE=1.5``, ``1.4``,
+``1.3``, ``1.2``, ``1.1`` or ``1.0`` gathers that release into
+build/handoff-1.5/ and so on, each through a work folder of its own
+(build/handoff-work-1.6/ and so on). Release 1.4 adds the spare list of both
+levels (spares/), release 1.5 marks the top's spares that its ECO used and
+adds the list of changed mask layers (masks/), and release 1.6 marks the
+lane's used spares too and lists the lane's changed mask layers.
 For release 1.2 every view that depends on the top (GDS, abstract, Liberty,
 netlists, SPEF, plain SDC, flat timing, lane budgets and pin orders) is
 written from release 1.2's routed top in

@@ -1,13 +1,14 @@
 # Hand-off views of one release, gathered into its own folder with a manifest
 
 # Release
-# Release 1.5, release 1.4's top with MASKED made from its spare cells, is gathered unless
-# HANDOFF_RELEASE names another. Releases 1.3 and 1.4 have a lane and a top of their own, and
+# Release 1.6, the ECOs on release 1.5's lane and top, is gathered unless HANDOFF_RELEASE names
+# another. Releases 1.3 and 1.4 have a lane and a top of their own, and
 # every session that reads the top's constraints runs at their period. Release 1.4 adds the spare
-# list, and release 1.5 marks the spares that its ECO used and lists the mask layers it changed.
+# list, and release 1.5 marks the spares that its ECO used and lists the mask layers it changed,
+# as release 1.6 does for its lane.
 # Release 1.1 is release 1.0's routed top with the ECO on it and release 1.2 the patched RTL laid
 # out again, both on release 1.0's lane. Each release writes its views in a work folder of its own.
-HANDOFF_RELEASE ?= 1.5
+HANDOFF_RELEASE ?= 1.6
 
 # Release 1.0's lane, constraints and core period, unless the release sets its own
 HANDOFF_LANE_RESULTS   := $(LANE_RESULTS)
@@ -17,12 +18,15 @@ HANDOFF_LANE_SPEF      := $(LANE_SPEF)
 HANDOFF_LANE_FUNC_SDC  := constraints/cae_lane.func.sdc
 HANDOFF_LANE_FUNC_NOTE :=
 HANDOFF_LANE_TARGETS   := lane
+HANDOFF_LANE_GDS_WRITER = the flow's finish stage (make $(HANDOFF_LANE_TARGETS)-final)
 HANDOFF_TOP_CONFIG     := $(TOP_CONFIG)
 HANDOFF_PERIOD         :=
 HANDOFF_BUDGET_CHECKS  :=
 HANDOFF_SPARES         :=
 HANDOFF_SPARE_EDITS    :=
+HANDOFF_LANE_SPARE_EDITS :=
 HANDOFF_MASKS          :=
+HANDOFF_LANE_MASKS     :=
 
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF                := $(BUILD)/handoff-1.0
@@ -81,7 +85,7 @@ HANDOFF_PERIOD         := $(R13_PERIOD)
 HANDOFF_BUDGET_CHECKS  := yes
 HANDOFF_SPARES         := yes
 else ifeq ($(HANDOFF_RELEASE),1.5)
-HANDOFF                := $(BUILD)/handoff
+HANDOFF                := $(BUILD)/handoff-1.5
 HANDOFF_TOP_RESULTS    := $(R15_RESULTS)
 HANDOFF_TOP_VARIANT    := eco
 HANDOFF_TOP_CONFIG     := $(R14_TOP_CONFIG)
@@ -100,8 +104,30 @@ HANDOFF_BUDGET_CHECKS  := yes
 HANDOFF_SPARES         := yes
 HANDOFF_SPARE_EDITS    := flow/cae_top/eco_r15_edits.tcl
 HANDOFF_MASKS          := yes
+else ifeq ($(HANDOFF_RELEASE),1.6)
+HANDOFF                := $(BUILD)/handoff
+HANDOFF_TOP_RESULTS    := $(R16_RESULTS)
+HANDOFF_TOP_VARIANT    := eco
+HANDOFF_TOP_CONFIG     := $(R16_TOP_CONFIG)
+HANDOFF_TOP_RUN        := release 1.6's top, the ECO on release 1.5's routed top
+HANDOFF_TOP_GDS_WRITER := the flow's report and GDS stages on the ECO'd top (make r16-final)
+HANDOFF_TOP_PIN_SOURCE := release 1.6's 6_final.def (every pin kept from release 1.5)
+HANDOFF_LANE_RESULTS   := $(R16_LANE_RESULTS)
+HANDOFF_LANE_CONFIG    := $(R14_LANE_CONFIG)
+HANDOFF_LANE_VIEWS     := $(R16_LANE_VIEWS)
+HANDOFF_LANE_SPEF      := $(R16_LANE_SPEF)
+HANDOFF_LANE_FUNC_SDC  := $(R14_LANE_SDC)
+HANDOFF_LANE_FUNC_NOTE := , each minimum budget given by corner taken at this corner (CORNERS)
+HANDOFF_LANE_TARGETS   := r16-lane
+HANDOFF_LANE_GDS_WRITER = the flow's report and GDS stages on the ECO'd lane (make r16-lane-final)
+HANDOFF_PERIOD         := $(R13_PERIOD)
+HANDOFF_BUDGET_CHECKS  := yes
+HANDOFF_SPARES         := yes
+HANDOFF_SPARE_EDITS    := flow/cae_top/eco_r15_edits.tcl
+HANDOFF_LANE_SPARE_EDITS := flow/cae_lane/eco_r16_edits.tcl
+HANDOFF_LANE_MASKS     := yes
 else
-$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6, not $(HANDOFF_RELEASE))
 endif
 
 # Core period of the top's constraints
@@ -280,14 +306,15 @@ $(HANDOFF_GDS_CHECK): $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF_LANE_RESULTS)
 HANDOFF_SPARE_DIR   := $(HANDOFF_WORK)/spares
 HANDOFF_SPARE_FILES := $(if $(HANDOFF_SPARES),$(HANDOFF_SPARE_DIR)/spares_lane.csv $(HANDOFF_SPARE_DIR)/spares_top.csv)
 HANDOFF_SPARE_USED  := $(if $(HANDOFF_SPARE_EDITS),$(comma) and whether release 1.5's ECO used it)
+HANDOFF_LANE_SPARE_USED := $(if $(HANDOFF_LANE_SPARE_EDITS),$(comma) and whether release 1.6's ECO used it)
 
 $(HANDOFF_SPARE_DIR)/spares_lane.csv $(HANDOFF_SPARE_DIR)/spares_top.csv &: $(HANDOFF_LANE_RESULTS)/6_final.gds \
-        $(HANDOFF_TOP_RESULTS)/6_final.gds scripts/check_spares.py $(HANDOFF_SPARE_EDITS)
-	$(call spare_check,$(HANDOFF_SPARE_DIR),lane,$(HANDOFF_LANE_RESULTS)/6_final.def,24)
+        $(HANDOFF_TOP_RESULTS)/6_final.gds scripts/check_spares.py $(HANDOFF_SPARE_EDITS) $(HANDOFF_LANE_SPARE_EDITS)
+	$(call spare_check,$(HANDOFF_SPARE_DIR),lane,$(HANDOFF_LANE_RESULTS)/6_final.def,24,$(if $(HANDOFF_LANE_SPARE_EDITS),--eco-edits $(HANDOFF_LANE_SPARE_EDITS)))
 	$(call spare_check,$(HANDOFF_SPARE_DIR),top,$(HANDOFF_TOP_RESULTS)/6_final.def,37,$(if $(HANDOFF_SPARE_EDITS),--eco-edits $(HANDOFF_SPARE_EDITS)))
 
 HANDOFF_SPARE_VIEWS = $(if $(HANDOFF_SPARES), \
-    $(call handoff_view,spares/cae_lane_spares.csv,$(HANDOFF_SPARE_DIR)/spares_lane.csv,every spare cell of the lane: instance$(comma) cell$(comma) level$(comma) x and y of its origin (um) and cluster,scripts/check_spares.py on the lane's 6_final.def) \
+    $(call handoff_view,spares/cae_lane_spares.csv,$(HANDOFF_SPARE_DIR)/spares_lane.csv,every spare cell of the lane: instance$(comma) cell$(comma) level$(comma) x and y of its origin (um) and cluster$(HANDOFF_LANE_SPARE_USED),scripts/check_spares.py on the lane's 6_final.def) \
     $(call handoff_view,spares/cae_top_spares.csv,$(HANDOFF_SPARE_DIR)/spares_top.csv,every spare cell of the top: instance$(comma) cell$(comma) level$(comma) x and y of its origin (um) and cluster$(HANDOFF_SPARE_USED),scripts/check_spares.py on the top's 6_final.def))
 
 HANDOFF_MASK_FILES := $(if $(HANDOFF_MASKS),$(R15)/masks/changed_layers.txt)
@@ -296,7 +323,14 @@ $(R15)/masks/changed_layers.txt: $(R14_RESULTS)/6_final.gds $(R15_RESULTS)/6_fin
 	$(MAKE) --no-print-directory r15-masks
 
 HANDOFF_MASK_VIEWS = $(if $(HANDOFF_MASKS), \
-    $(call handoff_view,masks/cae_top_changed_layers.txt,$(R15)/masks/changed_layers.txt,the GDS layers whose shapes differ between release 1.4's and release 1.5's top$(comma) lanes included,scripts/compare_gds_layers.py (make r15-masks)))
+    $(call handoff_view,masks/cae_top_changed_layers.txt,$(R15)/masks/changed_layers.txt,the GDS layers whose shapes differ between release 1.4's and release 1.5's top$(comma) lanes included,scripts/compare_gds_layers.py (make r15-masks))) \
+    $(if $(HANDOFF_LANE_MASKS), \
+    $(call handoff_view,masks/cae_lane_changed_layers.txt,$(R16)/masks/changed_layers_lane.txt,the GDS layers whose shapes differ between release 1.4's and release 1.6's lane,scripts/compare_gds_layers.py (make r16-masks)))
+
+HANDOFF_MASK_FILES += $(if $(HANDOFF_LANE_MASKS),$(R16)/masks/changed_layers_lane.txt)
+
+$(R16)/masks/changed_layers_lane.txt: $(R14_LANE_RESULTS)/6_final.gds $(R16_LANE_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory r16-masks
 
 # View list: file in the release's folder | source | what it holds | what wrote it
 define handoff_newline
@@ -308,7 +342,7 @@ handoff_corner = $(if $(filter typ,$(1)),typical,$(1))
 
 HANDOFF_VIEWS := \
     $(call handoff_view,gds/cae_top.gds,$(HANDOFF_TOP_RESULTS)/6_final.gds,the top with its four lanes and their SRAMs merged under one top cell,$(HANDOFF_TOP_GDS_WRITER)) \
-    $(call handoff_view,gds/cae_lane.gds,$(HANDOFF_LANE_RESULTS)/6_final.gds,the lane with its four SRAMs merged,the flow's finish stage (make $(HANDOFF_LANE_TARGETS)-final)) \
+    $(call handoff_view,gds/cae_lane.gds,$(HANDOFF_LANE_RESULTS)/6_final.gds,the lane with its four SRAMs merged,$(HANDOFF_LANE_GDS_WRITER)) \
     $(call handoff_view,lef/cae_top.lef,$(HANDOFF_TOP)/views/cae_top.lef,abstract of the whole block: signal pins and TopMetal2 supply pins with every used layer blocked,flow/write_block_views.tcl in the layout program from $(HANDOFF_TOP_RUN)) \
     $(call handoff_view,lef/cae_lane.lef,$(HANDOFF_LANE_RESULTS)/cae_lane.lef,abstract of the lane: signal pins and TopMetal1 supply pins with every used layer blocked,flow/write_views.tcl (make $(HANDOFF_LANE_TARGETS)-views)) \
     $(foreach corner,slow typ fast, \
