@@ -53,6 +53,10 @@ run   RTL       level     stage reached         WNS       TNS      hold         
                                                                                                       or removed; 9 nets routed again
 030   1.6       cae_top   ECO, SIGNOFF PASS     +0.290    0.000    +0.097        0          0         382 cells added, 14 taken out, none
                                                                                                       moved; 8 builds
+031   1K        cae_lane  SIGNOFF PASS (1K)     +1.058    0.000    +0.017        0          0         release 1.6's function, laid out
+                                                                                                      again; 153 hold cells
+031   1K        cae_top   SIGNOFF FAIL (1K)     +1.575    0.000    +0.105        0          0         mean arrival 2.093 ns over the goal;
+                                                                                                      621 hold cells; skew and budgets met
 ===== ========= ========= ===================== ========= ======== ============= ========== ========= ===========================
 
 (a) Before the clock tree and hold repair. The misses are into the SRAMs'
@@ -72,7 +76,8 @@ derivative (RTL 1K: release 1.5's with eco/1k_rtl.patch, commit d821ca1),
 with 1024x32 run-code banks at 118 MHz; it is not signed off. Run 030 is
 release 1.6, an ECO on release 1.4's routed lane (metal edits alone) and on
 release 1.5's routed top (RTL 3bd96a4 with eco/rtl.patch, eco/r15_rtl.patch
-and eco/r16_rtl.patch).
+and eco/r16_rtl.patch). Run 031 is the 1K derivative on release 1.6's RTL,
+both levels laid out again.
 
 Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
 `003, trial placement of the lane <003-lane-placement.rst>`_,
@@ -101,4 +106,5 @@ Records: `001 and 002, first synthesis and sizing <001-sizing.rst>`_,
 `027, the 1K derivative's trial synthesis and first layouts <027-1k-trials.rst>`_,
 `028, the 1K derivative's first full pass <028-1k-first-pass.rst>`_,
 `029, the 1K derivative's second pass <029-1k-second-pass.rst>`_,
-`030, release 1.6's ECOs <030-r16-eco.rst>`_.
+`030, release 1.6's ECOs <030-r16-eco.rst>`_,
+`031, the 1K derivative with release 1.6's function <031-1k-r16.rst>`_.

@@ -126,20 +126,20 @@ cae_top_140mhz,wire_length_um,1.4122e+06
 cae_top_1k,bench_latency_cycles,6
 cae_top_1k,bench_latency_spread_cycles,0
 cae_top_1k,bench_pixels_per_cycle,32
-cae_top_1k,cell_area_um2,300559
+cae_top_1k,cell_area_um2,307071
 cae_top_1k,core_area_um2,5.74902e+06
 cae_top_1k,die_area_um2,5.75194e+06
-cae_top_1k,excepted_endpoints,4078
+cae_top_1k,excepted_endpoints,4196
 cae_top_1k,exceptions,15
-cae_top_1k,hold_slack_ns,0.101067
+cae_top_1k,hold_slack_ns,0.104807
 cae_top_1k,latency_drift_cycles,0
 cae_top_1k,max_delays_ns,8.47
 cae_top_1k,period_ns,8.47
-cae_top_1k,power_mw,77.3881
-cae_top_1k,setup_slack_ns,1.89504
-cae_top_1k,synth_cells,4600
-cae_top_1k,timed_endpoints,21852
-cae_top_1k,wire_length_um,1.44811e+06
+cae_top_1k,power_mw,77.0315
+cae_top_1k,setup_slack_ns,1.57472
+cae_top_1k,synth_cells,4778
+cae_top_1k,timed_endpoints,22243
+cae_top_1k,wire_length_um,1.56181e+06
 cae_top_eco,bench_latency_cycles,6
 cae_top_eco,bench_latency_spread_cycles,0
 cae_top_eco,bench_pixels_per_cycle,32
