@@ -92,6 +92,10 @@ spares                              lane 24 clusters, top 39       lane 24 (2.56
                                                                    39 (3.05%, 246 um)
 =================================== ============================== ==============================
 
+``make 1k-own-checks`` passes: the scan shift through every chain of both
+levels, the four-state runs on RTL, synthesis and the routed netlists, TopMetal2
+spacing, the outline and IR targets and the pin orders.
+
 Run 029's misses of the port registers' skew and the lane budgets did not
 come back on this layout. Nothing was changed to mend them: the top's
 placement and clock tree came out differently from a changed netlist, and

@@ -32,18 +32,18 @@ cae_lane_140mhz,wire_length_um,760165
 cae_lane_1k,bench_latency_cycles,6
 cae_lane_1k,bench_latency_spread_cycles,0
 cae_lane_1k,bench_pixels_per_cycle,32
-cae_lane_1k,cell_area_um2,230345
+cae_lane_1k,cell_area_um2,230610
 cae_lane_1k,core_area_um2,1.15252e+06
 cae_lane_1k,die_area_um2,1.20694e+06
 cae_lane_1k,excepted_endpoints,0
 cae_lane_1k,exceptions,3
-cae_lane_1k,hold_slack_ns,0.00109
+cae_lane_1k,hold_slack_ns,0.016819
 cae_lane_1k,period_ns,8.47
-cae_lane_1k,power_mw,13.6879
-cae_lane_1k,setup_slack_ns,0.985687
-cae_lane_1k,synth_cells,5741
-cae_lane_1k,timed_endpoints,14545
-cae_lane_1k,wire_length_um,778454
+cae_lane_1k,power_mw,12.9752
+cae_lane_1k,setup_slack_ns,1.05826
+cae_lane_1k,synth_cells,5776
+cae_lane_1k,timed_endpoints,14539
+cae_lane_1k,wire_length_um,786749
 cae_lane_r14,bench_latency_cycles,6
 cae_lane_r14,bench_latency_spread_cycles,0
 cae_lane_r14,bench_pixels_per_cycle,32
