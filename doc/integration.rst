@@ -231,7 +231,7 @@ the pins and their order, the outline, the supply straps, the clocks, the
 port delays and the latency.
 
 The lane is release 1.4's with two spare cells wired in by metal edits alone,
-so only its Metal1 and above change. The top is release 1.5's with 471 cells
+so only its Metal1 and above change. The top is release 1.5's with 382 cells
 added and 14 buffers taken out, and no start cell moved or resized
 ("Contagem-CAE design plan", section "Release 1.6: swath ends and held status
 levels"), so its base layers change too. The chip must take both levels'

@@ -1642,13 +1642,13 @@ only what its mends need, and the exception to full scan stays listed.
 -------------
 
 The 1K derivative gives every lane 1,024 words in each run-code bank, so that
-a die's map can hold twice as many codes. It has release 1.5's function, pins,
+a die's map can hold twice as many codes. It has release 1.6's function, pins,
 clocks, modes and port budgets' structure at 118 MHz, with the changes that
 "Contagem-CAE interface specification" marks "1K derivative": a bank of
 1,024 words that wraps from 1,023 to 0, a fill of twelve requests, one more
 ``wr_addr`` bit at the lane, and REV ``0x20``. Its levels are ``cae_lane_1k``
 and ``cae_top_1k``, built from the same module names. Its RTL and testbench
-changes are patches applied after release 1.5's to a copy, and its layouts
+changes are patches applied after release 1.6's to a copy, and its layouts
 are new builds with release 1.4's scripts and settings of their own.
 
 There is no 140 MHz grade of the derivative. The 1024x32 macro reads in 7.25
